@@ -1,0 +1,408 @@
+Queanbeyan-SSD design plan
+==========================
+
+Queanbeyan-SSD finds superspreaders, sources that contact unusually many
+destinations, on the four 800GbE ports of the 3.2 Tb/s network security
+monitor. Each port has its own engine, a hardened partition (``ssd_engine``)
+that takes one descriptor every core cycle and returns a verdict exactly 16
+cycles later. Flagged sources are reported to a 512-entry watch table in the
+top level (``ssd_top``), which merges them across ports and issues alerts.
+The block is built on ASAP7 at 1.4 GHz under the memory release that withdrew
+the two-port 128x64 shape, so every sketch bank is a two-port 64x64.
+
+This document is the specification. What is seen at the ports and registers,
+cycle by cycle, is in the interface specification (``doc/interface.rst``);
+this one gives the function, the arithmetic, the pipeline, the floorplan and
+the clocking.
+
+Levels, clocks and modes
+------------------------
+
+============  ================================================================
+Name          Meaning
+============  ================================================================
+``ssd_top``   top level: four engines, report queues, watch table, alert
+              queue, control port, reset synchronizers, verdict output
+              registers
+``ssd_engine`` hardened partition, instances ``u_engine0`` to ``u_engine3``,
+              all R0, one module with no parameter override
+``core_clk``  714 ps (1.4 GHz) in mode ``func``, 10 ns in mode ``shift``
+``cfg_clk``   10 ns in both modes, asynchronous to ``core_clk``, clocks only
+              the control port's own side
+``func``      functional mode, ``scan_en`` held at 0
+``shift``     scan shift, ``scan_en`` held at 1
+============  ================================================================
+
+Resets ``core_rst_n`` and ``cfg_rst_n`` are asynchronous active-low pins.
+Each goes through its own two-flop synchronizer and then resets its domain
+synchronously, so every flop can be a scan flop (ASAP7's scan flops have no
+reset pin). Only control state is reset: valid bits, written bits, queue
+pointers, counters, state machines and the control registers. Data registers
+are not reset.
+
+Function
+--------
+
+Descriptors and slots
+~~~~~~~~~~~~~~~~~~~~~
+
+Each engine sees one slot per core cycle. A slot carries the current epoch
+and may carry a descriptor (source key ``src[63:0]``, destination
+``dst[127:0]``, tag ``tag[15:0]``). The epoch moves down the pipeline with
+every slot, valid or not.
+
+An engine behaves exactly as if it handled its slots one at a time in
+arrival order, each seeing every update made by the slots before it. The
+pipeline, the forwarding paths and the written bits below exist only to give
+that result at one slot per cycle. Sections `Sketch state`_ to `Reports`_
+define the result.
+
+Hashes
+~~~~~~
+
+Every hash is an H3 hash: a constant binary matrix ``Q`` with one row per
+input bit, and ``h(x)`` is the XOR of the rows ``Q[i]`` for which ``x[i]`` is
+1. The rows come from the xorshift sequence
+
+.. code-block:: text
+
+   step(s) = s ^ (s << 13)      (64 bits, shifted-out bits lost)
+   step(s) = s ^ (s >> 7)
+   step(s) = s ^ (s << 17)
+
+   s[0] = seed,  s[i+1] = step(s[i]),  Q[i] = s[i+1][63:64-W]
+
+so ``Q[i]`` is the top ``W`` bits of the state after ``i+1`` steps.
+
+==============  =====  =============================  ========================
+Hash            W      Input, bit 0 first             Seed
+==============  =====  =============================  ========================
+row ``r``       8      ``src[63:0]``                   ``0x9E3779B97F4A7C15 + r``
+element         40     ``{dst[127:0], src[63:0]}``     ``0xD1B54A32D192ED03``
+watch           9      ``src[63:0]``                   ``0xA0761D6478BD642F``
+==============  =====  =============================  ========================
+
+The element hash has 192 input bits: bits 0 to 63 are ``src`` and bits 64 to
+191 are ``dst``. It is the same in every row and every engine, so register
+sets from different ports merge correctly. The RTL holds the matrices as
+constants computed at elaboration, and synthesis shares the XOR terms, which
+is the approach of "FPGA Based Highly Efficient AES Implementation" (section
+II.B, principle of CSE).
+
+From the hashes:
+
+* bucket ``b = row_hash_r(src)``, bank ``b[7:6]``, bank address ``b[5:0]``;
+* register index ``k = (e[39:32] * 12) >> 8``, which lies in 0 to 11;
+* rank ``q = min(31, 1 + clz32(e[31:0]))``, where ``clz32`` counts the
+  leading zeros of a 32-bit value (32 for zero), so ``q`` lies in 1 to 31;
+* watch entry ``w = watch_hash(src)``, bank ``w[8]``, bank address ``w[7:0]``.
+
+Sketch state
+~~~~~~~~~~~~
+
+Each engine has ``ROWS`` rows (planned 4, accepted 2 to 4; the design is
+built with 4, see `Sizing`_). A row has 256 buckets. A bucket holds
+
+* a register word: twelve 5-bit registers ``M[0..11]`` in bits [59:0]
+  (``M[j]`` in bits ``5j+4:5j``) and an epoch tag in bits [63:60];
+* a key word: the 64-bit candidate source;
+* a written bit, in flops.
+
+A bucket is *live* for a slot when it has been written since the last epoch
+change before that slot and since the last reset. A bucket that is not live
+reads as registers all 0, tag 0 and candidate 0. An epoch change happens
+between two consecutive slots whose epochs differ. Note that the epoch tag
+never decides liveness in this definition. It matters only inside the
+pipeline, where it is how an in-flight word from an older epoch is
+recognised.
+
+Update
+~~~~~~
+
+A valid slot with descriptor ``(src, dst, tag)`` and epoch ``E`` does, in
+each row ``r``, with ``(M, C)`` the registers and candidate of bucket ``b_r``
+as read under the liveness rule:
+
+1. ``changed_r = q > M[k]``;
+2. ``M'[k] = max(M[k], q)``, the other registers unchanged;
+3. ``C' = src`` if ``q > max(M[0..11])``, else ``C' = C``;
+4. the bucket is written with registers ``M'``, tag ``E`` and candidate
+   ``C'``, and becomes live;
+5. ``est_r = estimate(M')``.
+
+Because a bucket that is not live reads as all zeros and ``q >= 1``, the
+first descriptor of an epoch in a bucket always becomes its candidate and
+always counts as a change.
+
+Verdict
+~~~~~~~
+
+* ``estimate = min over r of est_r``;
+* the *min row* is the lowest-numbered row with ``est_r = estimate``;
+* ``over = estimate > threshold``, with the verdict threshold as defined in
+  the interface specification.
+
+The verdict carries ``estimate``, ``over`` and the descriptor's ``tag``.
+
+Reports
+~~~~~~~
+
+A report is sent when ``over`` is 1 and ``changed_r`` is 1 for at least one
+row. It carries ``src``, the min row's updated registers ``M'`` (60 bits),
+``estimate``, the slot's epoch ``E``, and ``candidate``, which is 1 when
+``src`` equals the min row's updated candidate ``C'``. The candidate bit
+decides which reports a nearly full report queue keeps (see the interface
+specification). Reports are a best-effort side stream and never stall an
+engine.
+
+The plan's first rule sent a report only when the source was the min row's
+candidate. That loses a heavy source for good whenever another source holds
+the candidate in its min row, so the rule was widened as above.
+
+Estimator
+~~~~~~~~~
+
+``estimate(M)`` is a HyperLogLog estimate for m = 12 registers, in integer
+arithmetic:
+
+1. ``S = sum over j of 2^(31 - M[j])``, a 35-bit integer;
+   ``V`` = number of ``j`` with ``M[j] = 0``.
+2. ``p`` = position of the leading one of ``S`` (``S >= 12``, so ``p`` lies
+   in 3 to 34); ``f = (S << (34 - p))[33:26]``, the eight bits just below
+   the leading one.
+3. ``T[f] = floor(97 * 2^25 / (513 + 2f))`` for ``f`` = 0 to 255, a 23-bit
+   table (``T[0] = 6344600``, ``T[128] = 4232483``, ``T[255] = 3181603``).
+4. ``R = floor(T[f] * 2^(15 - p))``, a left shift for ``p <= 15`` and a
+   right shift by ``p - 15`` otherwise.
+5. If ``R <= 30`` and ``V >= 1``, the estimate is ``LC[V]``; otherwise it
+   is ``min(R, 65535)``.
+
+===== == == == == == == == == == == == ==
+V     1  2  3  4  5  6  7  8  9  10 11 12
+LC[V] 30 22 17 13 11 8  6  5  3  2  1  0
+===== == == == == == == == == == == == ==
+
+``LC[V] = round(12 ln(12 / V))`` is linear counting. ``T[f]`` is
+``97 * 2^16 / (1 + (f + 0.5) / 256)``, so step 4 gives ``97 * 2^31 / S``,
+which is ``alpha * m^2 / sum(2^-M[j])`` with ``alpha * 144 = 97``
+(``alpha = 0.674``). Note that ``R > 65535`` whenever ``p <= 20``, so the
+right shift that matters spans 6 to 19 bits.
+
+Examples: registers all 0 give 0, one register at 1 and the rest at 0 give
+1, twelve registers at 3 give 64, twelve at 10 give 8266, and twelve at 31
+give 65535.
+
+Watch table
+~~~~~~~~~~~
+
+The watch table has 512 direct-mapped entries indexed by the watch hash
+``w``. An entry holds a key, twelve merged registers, an epoch tag, the
+resident estimate, the level last alerted, a written bit and a 4-bit set of
+contributing ports. An entry is live when its written bit is set and its tag
+equals the current epoch. Every epoch change clears all written bits, so the
+tag and the bit together are exact for any number of epoch writes.
+
+A report from port ``p`` whose epoch is not the current epoch when it is
+applied is dropped and counted as stale. Otherwise, with ``R`` the report
+and the entry read under the liveness rule:
+
+============================================  ==============================
+Entry                                         Action
+============================================  ==============================
+not live                                      install
+live, key equals ``R.src``                    merge
+live, other key, ``R.estimate`` > resident    install (replace)
+live, other key, otherwise                    discard; the entry is unchanged
+============================================  ==============================
+
+* install: key ``R.src``, registers ``R.regs``, level 0, ports ``{p}``;
+* merge: registers ``max(M_entry[j], R.regs[j])`` for each ``j``, level
+  unchanged, ports ``ports | {p}``.
+
+After an install or a merge, ``E_m = estimate(merged registers)`` becomes the
+resident estimate, the tag becomes the current epoch and the written bit is
+set. An alert is raised when ``E_m >= alert_threshold`` and ``E_m > level``;
+the level then becomes ``E_m``. The alert carries the key, ``E_m``, the ports
+set after the update, and the epoch.
+
+The ports set answers which ports contributed to the entry in this epoch. The
+256x128 and 256x32 words are full, so the set sits in 2,048 flops beside the
+written bits.
+
+Pipeline
+--------
+
+Engine
+~~~~~~
+
+Latency is 16 cycles at every port. A descriptor sampled at edge 1 by the
+engine's input register has its verdict sampled by the outside at edge 17.
+
+====  =====  ==================  ============================================
+Edge  Stage  Place               Work
+====  =====  ==================  ============================================
+1     IN     engine, west        capture descriptor and epoch
+2     HA     engine, west        row hashes; element hash partial XORs
+3     HB     engine, west        element hash, index one-hot, rank, bank
+                                 one-hot
+4     FO     each row            fan-out registers beside each row; drive
+                                 the read address
+5     RA     banks               read sampled by the selected bank; bank
+                                 one-hot copied for the mux
+6     RD     each row            bank mux, merge of in-flight words at
+                                 distance 2 and 3, liveness
+7     UP     each row            max update, candidate decision, distance-1
+                                 loop; drives the write pins
+8     WR/EA  banks, each row     write sampled; estimator terms
+9-11  EB-ED  each row            sum, normalise, reciprocal, row estimate
+12    GA     engine, east        row estimates gathered, pairwise minimum
+13    GB     engine, east        minimum, threshold compare
+14    GC     engine, east        report decision, register-set select
+15    OUT    engine, east edge   verdict and report registers
+16    TO     top, east edge      verdict output register, report queue
+====  =====  ==================  ============================================
+
+A read of descriptor n is sampled at edge 5 and its write at edge 8, so
+descriptors n+1 to n+3 can read the same bucket before the write lands (a
+read and a write of one address at one edge return the old data). They see
+the in-flight words by forwarding, chosen by bucket alone: the youngest
+in-flight word of the same bucket wins, carrying its tag. Distances 2 and 3
+are merged in RD. Distance 1 is the one-cycle loop in UP: the updated word
+register feeds back through a 2:1 select chosen by a same-bucket flag
+computed in RD. Liveness is applied after the merge: a forwarded word is
+live when its tag equals the slot's epoch, and a word from the bank when the
+bucket's written bit is set and its tag equals the slot's epoch.
+
+Forwarding by bucket alone, and not by bucket and epoch, matters at an epoch
+change. A word written 16 epochs ago carries the current tag again, and only
+its cleared written bit marks it dead. If a descriptor of the old epoch
+writes the bucket at distance 2 and its forwarded word were refused because
+its epoch differs, the new-epoch descriptor would read the bank's stale word
+with the written bit just set, and use it. Taking the in-flight word, whose
+tag is the old epoch, makes it read as empty, as it must.
+
+The written bits of a row are cleared in the cycle in which the epoch at RD
+differs from the epoch at UP, and set at UP; a clear wins over a set in the
+same cycle. The descriptor at UP in that cycle belongs to the old epoch, so
+the lost set never matters. This is exact as long as two epoch changes are
+at least four slots apart, which holds because each epoch write takes a
+whole control transfer (more than 20 core cycles).
+
+The forwarding loop holds a 2:1 select, a one-hot 12:1 select of 5 bits, a
+5-bit compare and the insert; the candidate decision is twelve parallel 5-bit
+compares against the rank.
+
+Top
+~~~
+
+The top's timing is given in the interface specification, because the order
+of reports and alerts follows from it: report queues, arbitration by bank
+phase, the watch pipeline with its in-flight check, and the alert queue.
+
+Memories and wrappers
+---------------------
+
+==========================  ============  =============================  =====
+Macro                       Count         Use                            IR mW
+==========================  ============  =============================  =====
+``fakeregfile_64x64``       32 an engine  sketch banks (two-port 64x64)  2.0
+``fakeram_256x128``         2             watch key, registers, tag      4.5
+``fakeram7_256x32``         2             watch estimate and level       1.5
+==========================  ============  =============================  =====
+
+Each row has four register banks and four key banks: bank ``b[7:6]``,
+address ``b[5:0]``. Every macro, clock gate and synchronizer sits behind a
+wrapper of the project's own: ``ssd_rf_64x64``, ``ssd_sp_256x128``,
+``ssd_sp_256x32``, ``ssd_clock_gate`` and ``ssd_sync``. The kit's simulation
+model of the 64x64 has the wrong ports, so the project has its own
+(``rtl/models/fakeregfile_64x64.v``).
+
+The kit set-up script (``flow/kit/setup_platform.sh``) makes a run-time copy
+of the ASAP7 platform outside the repository with ``fakeregfile_128x64``
+removed from every view and list. It removes nothing else and adds nothing,
+and every flow step uses the copy.
+
+Sizing
+------
+
+``ROWS`` is a localparam of ``ssd_engine`` (planned 4, accepted 2 to 4).
+Throughput and latency are the same for every value. The first synthesis
+sets it to the value whose engine comes nearest 62,000 cells; the count and
+the choice are recorded in ``runs/``.
+
+Floorplan
+---------
+
+The die is a rectangle about 1.3:1 wide. The four engines stack in one
+column, ``u_engine0`` in the north to ``u_engine3`` in the south, all R0,
+just east of a west port column about 5 um wide. Channels between engines
+are routing only, at most 10 um. The east strip holds the verdict output
+registers in each engine's band, the report queues at the engines' east
+edges, the watch table and its four macros at mid-height, the alert queue
+beside the alert pins and the control port under the north pins.
+
+========================  =====================================================
+Edge                      Pins
+========================  =====================================================
+west                      the four descriptor ports, input delay 320 ps
+east                      verdicts (output 390 ps), alerts (357 ps both
+                          ways), ``core_clk`` and ``core_rst_n`` at mid-height
+north                     control port (5 ns on ``cfg_clk``), ``cfg_clk``,
+                          ``cfg_rst_n``, ``scan_en``, ``scan_in``
+south                     ``scan_out``
+========================  =====================================================
+
+The engine is a west-to-east strip: intake and hashing at the west end, then
+the row slices, then gather, verdict and report at the east end.
+Descriptors enter on the west edge, verdicts and reports leave on the east
+edge, ``threshold``, ``epoch``, ``rst_n`` and ``core_clk`` enter on the east
+edge, scan enters on the north and leaves on the south. In each slice the
+eight banks stand in two tiers along the north and south edges, R0 or MY,
+each bank's pin edge facing the slice's logic.
+
+Engines use M1 to M6 and the top routes up to M7 over them. M8 and M9 carry
+power only. West-east buses run on M6 over the banks and on M4 and M2
+between them, because M5 is vertical.
+
+The starting utilization is 62% in the engine and 64% in the top. The top's
+utilization counts its own cells and macros over its own placeable area: the
+east strip, the west port column and the pin margins. The outline numbers
+are derived from the first synthesis and recorded in ``runs/``.
+
+Clocks
+------
+
+``core_clk`` enters the east edge at mid-height and a trunk in the east
+strip feeds each engine's clock pin and the top's registers and macros.
+Inside an engine the clock runs from its pin to the middle of the strip and
+from there out in matched legs, so the intake registers at the west end, the
+output registers at the east end and every row slice have the same insertion
+delay. A tree fed from one end would put about 150 ps between the two ends.
+The engine's insertion delay is published with its views, and the top's
+registers that exchange data with the engines are balanced to it.
+``cfg_clk`` has a small tree in the control port.
+
+Bank clocks ``rclk`` and ``wclk`` are gated by their read and write enables,
+because the macro's Liberty charges 1.345 pJ on every clock edge whether or
+not it is enabled (3.8 mW a pin at 1.4 GHz). The bank gates are tapped about
+50 ps ahead of the row's registers, which takes most of the macros' 50 ps
+hold requirement off their inputs, and the watch macros get the same
+treatment. Every gate's test enable is ``scan_en``.
+
+Scan
+----
+
+Scan is full mux-D scan, stitched by placement after global placement. Each
+engine has 8 chains entering on the north edge and leaving on the south. At
+the top, chain k runs from ``scan_in[k]`` through ``u_engine0`` to
+``u_engine3`` and the top's own ``core_clk`` flops to ``scan_out[k]``, and
+the ``cfg_clk`` flops form chain 8. No chain mixes clocks or ends on a
+synchronizer's first stage.
+
+Power
+-----
+
+The static drop budget of 3% per rail is shared as 1% inside an engine and
+2% in the top. Both grids are sized for the power that sign-off counts: the
+macros' Liberty energy at their gated activity plus the stated figure for
+each macro.

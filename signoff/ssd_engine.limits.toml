@@ -1,0 +1,39 @@
+# Queanbeyan-SSD port engine (hardened partition): limits from the specification
+kind = "block"
+kit = "asap7"
+
+# planned size 62,000 cells; ceiling at twice that
+cells = 124000
+
+[limits]
+# 3% per rail in all, shared as 1% in the engine and 2% in the top
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.714
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+# every port takes a descriptor every cycle: verdicts per 1000 cycles at the slowest port
+[[goal]]
+figure = "bench_throughput_per_kcycle"
+min = 1000
+
+# descriptor to verdict, the largest latency seen at any port
+[[goal]]
+figure = "bench_latency_cycles"
+max = 16
