@@ -224,15 +224,19 @@ edge c+2              the entry's words are read
 cycle c+2             liveness (written bit, tag and the current epoch), key
                       compare and action (plan, Watch table), register merge
 edges c+3 to c+7      merge register and the four estimator stages
-cycle c+7             stale check against the current epoch; alert decision
-                      against the current alert threshold
+cycle c+7             stale check against the current epoch (and the one of
+                      cycle c+2); alert decision against the current alert
+                      threshold
 edge c+8              written bit and ports set updated; alert appended;
                       counters updated
 edge c+9              the entry's words are written
 ====================  ==========================================================
 
-A stale report (its epoch differs from the current epoch in cycle c+7)
-increments ``STALE_REPORTS`` at edge c+8 and changes nothing else. A
+A stale report (its epoch differs from the current epoch in cycle c+2 or in
+cycle c+7) increments ``STALE_REPORTS`` at edge c+8 and changes nothing
+else. The check in cycle c+2 matters only when the epoch is written away
+from a report's epoch and back while the report waits in its queue: the
+entry was then read under the other epoch and must not be committed. A
 discarded report changes nothing.
 
 Same watch entry from several ports

@@ -1,0 +1,19 @@
+// Two-flop synchronizer
+
+module ssd_sync (
+  input  clk,
+  input  d,
+  output q
+);
+
+  reg meta;
+  reg stable;
+
+  always @(posedge clk) begin
+    meta <= d;
+    stable <= meta;
+  end
+
+  assign q = stable;
+
+endmodule
