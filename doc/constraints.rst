@@ -1,0 +1,235 @@
+Timing constraints
+==================
+
+Queanbeyan-SSD is timed at two levels, the hardened engine (``ssd_engine``)
+and the top (``ssd_top``), each in two modes. Every level and mode has one
+SDC file in ``flow/constraints``, in picoseconds and femtofarads as ASAP7's
+Liberty is:
+
+==========  ==========================  ==========================
+Level       ``func``                    ``shift``
+==========  ==========================  ==========================
+top         ``ssd_top.func.sdc``        ``ssd_top.shift.sdc``
+engine      ``ssd_engine.func.sdc``     ``ssd_engine.shift.sdc``
+==========  ==========================  ==========================
+
+The same files serve synthesis, the layout flow and sign-off. They name only
+ports and leaf cells, and the scan ports exist in the RTL from the start, so
+every file can be read on the synthesized netlist as well as on the routed
+database.
+
+Clocks and modes
+----------------
+
+============  ==========  ==========  ========================================
+Clock         ``func``    ``shift``   Reaches
+============  ==========  ==========  ========================================
+``core_clk``  714 ps      10 ns       engines, watch table, queues, core side
+                                      of the control port
+``cfg_clk``   10 ns       10 ns       control side of the control port (top
+                                      only)
+============  ==========  ==========  ========================================
+
+Both clocks carry 21 ps of setup and 8 ps of hold uncertainty in both modes.
+``scan_en`` is held at 0 by case analysis in ``func`` and at 1 in
+``shift``. No mode leaves it free, because the specification names no
+capture mode, so the transition of ``scan_en`` itself is not timed (see
+`Open points`_). The scan flops' ``SI`` checks do not depend on ``SE`` in
+ASAP7's Liberty, so the chains are timed in ``func`` as well (seen in a
+session on the engine's placed database), and the layout flow can repair
+their hold from the ``func`` file alone.
+
+On-chip variation is a derate of 5% early and late on every cell and net.
+The macros whose Liberty is typical only get 10% on their cell delays:
+``fakeregfile_64x64`` in the engine and wherever an engine is read flat,
+``fakeram_256x128`` and ``fakeram7_256x32`` at the top. The engine's own
+view at the top gets 10% as well unless it is given for each corner, which
+the sign-off configuration states with the mode variable ``ENGINE_VIEWS =
+corners``. Slack that rests on these macros is an estimate.
+
+Before clock tree synthesis the clocks are ideal. The flow sources the same
+SDC again after the tree is built, with ``::clock_tree_built`` set to 1. The
+files then propagate every clock, and the port delays count from the
+register nearest the mean clock arrival, found by sign-off's
+``at_mean_arrival``. Before the tree that helper returns the plain clock, so
+the figures below mean the same thing at every stage.
+
+Every input has a ``BUFx2_ASAP7_75t_R`` driver, clocks included, and every
+output a 4 fF load. A timing view written for the top must come from a copy
+without the ``set_driving_cell`` lines, because the view writer would
+otherwise count the clock port's driver into every arc.
+
+Top port budgets
+----------------
+
+These are the specification's budgets (design plan, section Floorplan), all
+from the mean clock arrival, with a minimum of 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 15 25
+
+   * - Ports
+     - Clock
+     - Budget
+     - Modes
+   * - ``descp_*`` (in)
+     - ``core_clk``
+     - 320 ps
+     - both
+   * - ``vrdp_*`` (out)
+     - ``core_clk``
+     - 390 ps
+     - both
+   * - ``alert_ready`` (in), the other ``alert_*`` (out)
+     - ``core_clk``
+     - 357 ps
+     - both
+   * - ``ctl_req``, ``ctl_write``, ``ctl_addr``, ``ctl_wdata`` (in),
+       ``ctl_ack``, ``ctl_rdata`` (out)
+     - ``cfg_clk``
+     - 5 ns
+     - both
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - 3 ns
+     - ``shift``
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``cfg_clk``
+     - 3 ns
+     - both
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - 330 ps
+     - ``func``
+
+In ``func`` the scan ports carry no function, but the path from a chain's
+last flop to ``scan_out`` and from ``scan_in`` to the first flop's scan pin
+still exist. We time them instead of cutting them: the engine at the end of
+the chain takes half a core cycle (357 ps), and the top's port takes the
+other half less 27 ps for its port buffer and wire. The
+descriptor, verdict and alert ports keep their functional budgets in
+``shift``, where the 10 ns clock leaves them slack.
+
+Engine port budgets
+-------------------
+
+Every port of the engine faces either a top buffer or a top register placed
+beside the engine, so its budget is the top's budget, or the top register's
+timing, plus what the top puts between that point and the engine's pin.
+We allow 30 ps for the clock balance between the levels, because the top's
+registers are balanced to the engine's published insertion delay and
+sign-off holds registers on port paths within 30 ps of the mean. Cell
+figures are OpenSTA's for single cells from ASAP7's LVT Liberty at the slow
+corner: a ``BUFx2`` driving one flop takes about 20 ps (32 ps into 4 fF), and
+a ``DFFHQNx1`` about 47 ps from clock to output, with about 16 ps of setup.
+
+============================  =========  ======  ==============================
+Ports                         Max        Min     Derivation of the maximum
+============================  =========  ======  ==============================
+``desc_*`` (in, west)         380 ps     0       top budget 320, port buffer
+                                                 20, 5 um of wire 10, balance
+                                                 30
+``threshold``, ``epoch``,     120 ps     0       top register clock to output
+``rst_n`` (in, east)                             47, buffer and wire 40,
+                                                 balance 30
+``vrd_*``, ``rpt_*``          100 ps     0       top register setup 16, wire
+(out, east)                                      and buffer 40, balance 30,
+                                                 rounded up
+``scan_in`` (in, north)       357 ps     0       half of a 714 ps cycle
+                              (5 ns)             (``shift``: half of 10 ns)
+``scan_out`` (out, south)     357 ps     -30 ps  as ``scan_in``
+                              (5 ns)
+============================  =========  ======  ==============================
+
+For example, a descriptor bit that the parser launches 320 ps after the
+top's mean clock arrival reaches the engine's ``desc_src`` pin by about
+350 ps. If the engine's registers are clocked 30 ps early against the top's,
+that is 380 ps on the engine's own clock, which leaves 313 ps of the 693 ps
+setup window for the wire to the input register at the west end.
+
+The minimums are the top's own (0 ps). Hold across the boundary is repaired
+on the top's side, where the top's sign-off sees the engine's Liberty: the
+descriptor ports have their hold cells in the west port column, and the
+east strip holds the registers that exchange data with the engine. The
+scan chains are the exception. A chain runs from ``scan_out`` of one
+engine straight into ``scan_in`` of the next, across a channel that holds
+no cells, so each engine holds ``scan_out`` 30 ps past its own clock to
+cover the skew between two engines. A chain shares one cycle between two
+engines, so each side of the boundary gets half of it.
+
+The engine's budgets are stated in its sign-off configuration
+(``signoff/ssd_engine.toml``), since they follow the implementation and are
+not the specification's.
+
+Crossings
+---------
+
+``cfg_clk`` and ``core_clk`` are unrelated. No clock groups are set, so
+every path between them either has a bound below or is timed, and the
+bounds name their start and end registers. Each bound is a
+``set_max_delay -ignore_clock_latency`` of 714 ps, the specification's
+longest, with ``set_false_path -hold`` on the same paths.
+
+=================================  ==================  ======================
+From                               To                  Scheme
+=================================  ==================  ======================
+``u_ctl_bridge.request``           ``u_ctl_regs.``     synchronizer
+(cfg_clk)                          ``u_request_sync``
+                                   first stage
+``u_ctl_regs.core_ack``            ``u_ctl_bridge.``   synchronizer
+(core_clk)                         ``u_ack_sync``
+                                   first stage
+``u_ctl_bridge.access_write``,     core_clk            qualified by the
+``access_address``,                registers           synchronized request
+``access_data`` (cfg_clk)
+``u_ctl_regs.core_rdata``          ``u_ctl_bridge.``   qualified by the
+(core_clk)                         ``ctl_rdata``       synchronized
+                                                       acknowledge
+``core_rst_n`` (pin)               ``u_core_reset_``   synchronizer
+                                   ``sync`` first
+                                   stage
+``cfg_rst_n`` (pin)                ``u_cfg_reset_``    synchronizer
+                                   ``sync`` first
+                                   stage
+=================================  ==================  ======================
+
+The qualified paths are safe because their sources do not move while they
+are read. The control side loads the access copies at the same
+``cfg_clk`` edge as the request and holds them until the acknowledge has
+dropped. The core reads them only after the request has passed its two
+synchronizer flops, at least two core cycles later (interface
+specification, section Control port). Likewise the core loads
+``core_rdata`` with the acknowledge, and the control side captures it only
+two ``cfg_clk`` edges after the acknowledge enters its synchronizer. The
+bound of 714 ps keeps each data path well inside that margin.
+
+The crossing schemes are listed in the top's sign-off configuration. In
+``shift`` the synchronizers' flops take their chain's data and the reset
+pins reach no flop, so the reset entry there is of the scheme "other".
+The engine has one clock and no crossing. Its ``rst_n`` comes from a top
+register and is an ordinary synchronous input.
+
+Exceptions
+----------
+
+Each exception carries its reason in a comment right above it. The full
+list, identical in both modes of a level:
+
+* ``set_case_analysis`` on ``scan_en`` (both levels), which selects the mode;
+* the twelve crossing exceptions above (top only).
+
+There is no false or multicycle path inside one clock.
+
+Open points
+-----------
+
+* ``scan_en`` is held constant in both modes, so its own timing into the
+  scan flops and clock gates is not checked anywhere. A capture mode would
+  need a third SDC.
+* The crossing exceptions name cells of the flat netlist (``u_ctl_bridge.``
+  and so on). A netlist that keeps the control port's modules apart would
+  need ``/`` in those names.
+* The skew allowance of 30 ps between levels and between engines is an
+  assumption until the top's tree is built. Flat timing across the levels
+  is the check that closes it.
