@@ -1,0 +1,157 @@
+# Flow targets of the kit, the engine (ssd_engine) and the withdrawn-shape check
+
+FLOW_DIR        ?= flow
+TOOLS_DIR       ?= tools
+BUILD_DIR       ?= build
+PLATFORM_DIR    ?= /tmp/queanbeyan-ssd-kit/asap7
+THREADS         ?= 8
+SIGNOFF_SDC_DIR ?= /opt/signoff
+export PLATFORM_DIR
+
+RTL_FILES  ?= $(sort $(wildcard rtl/*.v))
+ENGINE_SDC ?= $(FLOW_DIR)/constraints/ssd_engine.func.sdc
+
+LIB_NLDM   = $(PLATFORM_DIR)/lib/NLDM
+ENGINE_VT  = LVT RVT SLVT
+
+# synthesis settings
+SS_LIBS = $(foreach vt,$(ENGINE_VT), \
+  $(LIB_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+SYNTH_LIBS_ssd_engine = $(SS_LIBS) $(LIB_NLDM)/fakeregfile_64x64.lib
+SYNTH_LEFS_ssd_engine = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+SYNTH_SDC_ssd_engine  = $(ENGINE_SDC)
+SYNTH_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7*
+CLOCK_GATE_CELL  = ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_BITS = 8
+CLOCK_GATE_MAX_BITS = 32
+SYNTH_LEAK_PRICE = 0.04
+SYNTH_EFFORT     = high
+
+ENGINE_BUILD   = $(BUILD_DIR)/ssd_engine
+ENGINE_KEYS    = $(ENGINE_BUILD)/keys
+ENGINE_SYNTH   = $(ENGINE_BUILD)/synth
+ENGINE_NETLIST = $(ENGINE_SYNTH)/ssd_engine.v
+ENGINE_RESULTS = $(ENGINE_BUILD)/results/asap7/ssd_engine/base
+ENGINE_LOGS    = $(ENGINE_BUILD)/logs/asap7/ssd_engine/base
+
+include $(TOOLS_DIR)/flow.mk
+
+.PHONY: kit engine-synth engine-floorplan engine-place engine-paths engine-cts engine-route \
+        check-withdrawn check-withdrawn-bad FORCE
+FORCE:
+
+# A stage that fails half-way leaves no database behind to look finished.
+.DELETE_ON_ERROR:
+
+# content key: $(1) files, $(2) settings
+# A stage depends on its key file, which is rewritten only when the hash of its inputs moves, so
+# a stage is redone when their content changes and not when their dates do.
+define content_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.in || { rm -f $@.in; exit 1; }
+	@sha256sum < $@.in > $@.new && rm -f $@.in
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "key changed: $@"; fi
+endef
+
+# kit
+# The copy lives outside the build and can vanish with /tmp, so it is verified on every call.
+kit:
+	$(FLOW_DIR)/kit/setup_platform.sh
+
+# synthesis
+engine-synth: $(ENGINE_NETLIST)
+$(ENGINE_KEYS)/synth.key: FORCE | kit
+	$(call content_key,$(RTL_FILES) $(ENGINE_SDC) $(SYNTH_LIBS_ssd_engine) $(SYNTH_LEFS_ssd_engine) $(TOOL_FILES), \
+	  $(THREADS) '$(SYNTH_DONT_USE)' $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT))
+$(ENGINE_NETLIST): $(ENGINE_KEYS)/synth.key
+	$(call run_synthesis,ssd_engine,$(ENGINE_SYNTH))
+	$(FLOW_DIR)/cell_mix.sh $(ENGINE_NETLIST) | tee $(ENGINE_SYNTH)/cell_mix.txt
+	cp $(ENGINE_NETLIST) $(ENGINE_BUILD)/synth.v
+
+# layout stages
+# Each stage's key holds the key of the stage before and the content of its own scripts, so a
+# change reruns the flow from the stage that reads it. Every stage saves its database, and the
+# placed and later stages also a DEF and a netlist for sign-off.
+ENGINE_DIR = $(FLOW_DIR)/ssd_engine
+ENGINE_FLOORPLAN_FILES = $(addprefix $(ENGINE_DIR)/,config.mk floorplan.tcl scan_swap.tcl \
+  macro_place.tcl pins.tcl tapcell.tcl pdn.tcl)
+ENGINE_PLACE_FILES = $(addprefix $(ENGINE_DIR)/,config.mk pins.tcl scan_stitch.tcl)
+ENGINE_CTS_FILES   = $(addprefix $(ENGINE_DIR)/,config.mk cts.tcl)
+ENGINE_ROUTE_FILES = $(ENGINE_DIR)/config.mk
+
+$(ENGINE_KEYS)/floorplan.key: $(ENGINE_NETLIST) FORCE
+	$(call content_key,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_FLOORPLAN_FILES) $(TOOLS_DIR)/flow.mk, \
+	  $(THREADS) '$(PNR_VARS)')
+$(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key FORCE
+	$(call content_key,$(ENGINE_KEYS)/floorplan.key $(ENGINE_PLACE_FILES))
+$(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key FORCE
+	$(call content_key,$(ENGINE_KEYS)/place.key $(ENGINE_CTS_FILES))
+$(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/cts.key FORCE
+	$(call content_key,$(ENGINE_KEYS)/cts.key $(ENGINE_ROUTE_FILES))
+
+# $(1) stage name, $(2) the flow's steps, $(3) database to write out as DEF and netlist
+# The flow finds its databases when it starts, so the DEF and netlist take a second call.
+define layout_stage
+	$(call run_layout,ssd_engine,$(2)) > $(ENGINE_BUILD)/$(1).log 2>&1 \
+	  || { tail -30 $(ENGINE_BUILD)/$(1).log; exit 1; }
+	$(call run_layout,ssd_engine,$(3).def $(3).v) >> $(ENGINE_BUILD)/$(1).log 2>&1 \
+	  || { tail -30 $(ENGINE_BUILD)/$(1).log; exit 1; }
+endef
+
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_KEYS)/floorplan.key
+	mkdir -p $(ENGINE_RESULTS)
+	cp $(ENGINE_NETLIST) $(ENGINE_RESULTS)/1_2_yosys.v
+	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
+	$(call layout_stage,floorplan,do-1_synth do-floorplan,2_floorplan.odb)
+engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
+
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_KEYS)/place.key
+	$(call layout_stage,place,do-place,3_place.odb)
+engine-place: $(ENGINE_RESULTS)/3_place.odb
+
+# what the early sign-off run reads: the placed design
+EARLY_INPUT_ssd_engine = $(ENGINE_RESULTS)/3_place.odb.def
+
+# worst paths at the slow corner: make engine-paths STAGE=3_place
+STAGE ?= 3_place
+engine-paths: $(ENGINE_RESULTS)/$(STAGE).odb
+	$(call report_paths,ssd_engine,$(STAGE),$(ENGINE_BUILD)/$(STAGE)_paths.rpt)
+	sed -n '/^stage/,/^Startpoint/p' $(ENGINE_BUILD)/$(STAGE)_paths.rpt | grep -v '^Startpoint'
+
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_KEYS)/cts.key
+	$(call layout_stage,cts,do-cts,4_cts.odb)
+engine-cts: $(ENGINE_RESULTS)/4_cts.odb
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_KEYS)/route.key
+	$(call layout_stage,route,do-route,5_route.odb)
+engine-route: $(ENGINE_RESULTS)/5_route.odb
+
+# withdrawn shape
+# The LEF list holds every LEF that the engine's layout reads. The engine's netlist must exist;
+# every other netlist, LEF list and GDS under the build is checked as far as it has been built.
+$(ENGINE_BUILD)/layout.lefs: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef > $@
+check-withdrawn: $(ENGINE_NETLIST) $(ENGINE_BUILD)/layout.lefs
+	$(FLOW_DIR)/check_withdrawn.sh $(ENGINE_NETLIST) $(sort $(wildcard $(BUILD_DIR)/*/layout.lefs \
+	  $(BUILD_DIR)/*/synth/*.v $(BUILD_DIR)/*/synth.v $(BUILD_DIR)/*/results/asap7/*/base/*.v \
+	  $(BUILD_DIR)/*/*.gds $(BUILD_DIR)/*/results/asap7/*/base/*.gds))
+
+# The check must fail on each planted input, a packed copy of the netlist included.
+WITHDRAWN_CASES = tests/cases/withdrawn/bank_netlist.v tests/cases/withdrawn/macros.lefs \
+  $(BUILD_DIR)/withdrawn/bank_netlist.v.gz
+check-withdrawn-bad:
+	@mkdir -p $(BUILD_DIR)/withdrawn
+	@gzip -c tests/cases/withdrawn/bank_netlist.v > $(BUILD_DIR)/withdrawn/bank_netlist.v.gz
+	@for input in $(WITHDRAWN_CASES); do \
+	  if $(FLOW_DIR)/check_withdrawn.sh $$input; then \
+	    echo "check-withdrawn-bad: $$input was not caught"; exit 1; \
+	  fi; \
+	done; echo "check-withdrawn-bad: every planted input was caught"

@@ -1,0 +1,65 @@
+# Layout settings of the engine partition (ssd_engine), read by the OpenROAD flow scripts
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = ssd_engine
+export DESIGN_NICKNAME  = ssd_engine
+export ENGINE_FLOW_DIR  = $(FLOW_ROOT)/flow/ssd_engine
+
+# The netlist comes from our own synthesis and is copied into the results folder.
+export SDC_FILE         = $(RESULTS_DIR)/1_2_yosys.sdc
+export VERILOG_FILES    = $(RESULTS_DIR)/1_2_yosys.v
+
+# libraries
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# The platform sets this list itself, so ours overrides it. DFFHQx4 and the low-edge and
+# asynchronous flops have no scan twin; SDFHx* may be sized but is placed only by the scan swap.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \
+  ICG*DC_ASAP7*
+
+# floorplan
+# Outline from the first synthesis (see the engine outline run record): a core of 238 rows of
+# 0.27 um and 5868 sites of 0.054 um, with a 1.08 um margin to the die edge.
+export DIE_AREA         = 0 0 319.032 66.42
+export CORE_AREA        = 1.08 1.08 317.952 65.34
+
+# West intake and hashing zone and east gather and output zone; the four row slices share the rest.
+export ENGINE_WEST_UM   = 30
+export ENGINE_EAST_UM   = 23
+export MACRO_HALO_UM    = 1.0
+export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
+
+# Bank instance names give the row, the bank index and the kind (register or key), in that order.
+export ENGINE_ROWS        = 4
+export ENGINE_BANK_REGEXP = ^row\\?\[(\d+)\\?\]\.u_row\.bank\\?\[(\d)\\?\]\.u_(register|key)_bank\.u_macro$$
+
+export POST_FLOORPLAN_TCL   = $(ENGINE_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(ENGINE_FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL          = $(ENGINE_FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(ENGINE_FLOW_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(ENGINE_FLOW_DIR)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export ENGINE_PIN_LAYER_H   = $(IO_PLACER_H)
+export ENGINE_PIN_LAYER_V   = $(IO_PLACER_V)
+
+# placement
+export PLACE_DENSITY        = 0.62
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/scan_stitch.tcl
+export ENGINE_SCAN_CHAINS   = 8
+
+# clock tree
+# Timing repair moves after the tree hook, which reads the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL          = $(ENGINE_FLOW_DIR)/cts.tcl
+export ENGINE_SDC_FILE       = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# routing
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
