@@ -28,7 +28,7 @@ Faults and fixes
      - Reports carry ``rpt_epoch``; the watch table drops and counts a
        report whose epoch is not current and sends the report's epoch as
        ``alert_epoch``.
-     - testbench run ``epoch`` (epoch write while flagged sources report)
+     - testbench runs ``threshold`` and ``epoch_wrap`` (epoch writes while flagged sources report)
    * - DR2
      - Back-to-back descriptors to one bucket, the first in epoch 5, the
        second in epoch 6. The distance-1 loop passes the epoch-5 word on and
@@ -45,7 +45,7 @@ Faults and fixes
      - A written bit per bucket (256 a row) and per watch entry (512) in
        flops, cleared by reset and at every epoch change; the clearing sweep
        and the long reset were dropped.
-     - testbench run ``epoch`` (16 and 17 epoch writes between visits)
+     - testbench run ``epoch_wrap`` (16 and 17 epoch writes between visits)
    * - DR4
      - Two ports report one source in the same few cycles. The second
        report reads the entry before the first one's write lands, and the
@@ -53,7 +53,7 @@ Faults and fixes
      - serious
      - Each watch bank reads on its own phase and writes 7 cycles later; a
        report whose entry is in flight waits at its queue head.
-     - testbench run ``crossport``
+     - testbench run ``merge``
    * - DR5
      - Engine clock fed from one end: 145 to 235 ps between the intake and
        output registers, against sign-off's window for port registers.
@@ -95,14 +95,14 @@ Faults and fixes
      - minor
      - A write sets the epoch to ``ctl_wdata[3:0]``; minimum control reset
        4 ``cfg_clk`` cycles.
-     - testbench run ``reset_cfg`` (each phase of a transfer)
+     - testbench run ``cfg_reset`` (each phase of a transfer)
    * - DR11
      - The control port serves a request before the engines leave reset, and
        the first accepting cycle differs between ports.
      - minor
      - Reset reaches the four engines through pipelines of equal depth; the
        interface specification gives the first accepting cycle.
-     - testbench runs ``reset_core`` and ``reset_both``
+     - testbench runs ``core_reset`` and ``both_resets``
    * - DR12
      - Watch macros had no early clock: 17 ps of hold short at FF on 360
        pins.
@@ -134,7 +134,7 @@ Faults and fixes
      - serious
      - Forwarding at distances 1 to 3 by bucket alone, carrying the tag;
        liveness applied after the merge.
-     - testbench runs ``bursts`` and ``epoch``
+     - testbench runs ``bursts`` and ``epoch_wrap``
    * - R3
      - A core reset of 14 ns ends while the control side is in the middle of
        a transfer. The core's cleared synchronizer sees the held request as
@@ -145,14 +145,14 @@ Faults and fixes
        dropped its acknowledge; the core reads only the copies. A repeated
        access is harmless because every writable register is set, not
        stepped. Minimum resets: 4 core cycles and 4 ``cfg_clk`` cycles.
-     - testbench runs ``reset_core``, ``reset_cfg`` and ``reset_both``
+     - testbench runs ``core_reset``, ``cfg_reset`` and ``both_resets``
    * - R4
      - Port 0 and then port 2 report S; the alert should name ports 0 and 2,
        but the 256x128 and 256x32 words are full and cannot remember port 0.
      - serious
      - ``alert_ports`` is every port merged into the entry in this epoch,
        kept in 2,048 flops beside the written bits.
-     - testbench run ``crossport``
+     - testbench run ``merge``
 
 Cases that held
 ---------------

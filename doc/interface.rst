@@ -203,8 +203,9 @@ A report that is not appended increments ``RPT_DROPS``\ p at edge c+1.
 Watch table pipeline
 --------------------
 
-A register ``phase`` toggles every cycle and is 0 in the first cycle after
-the top leaves reset. Watch bank s (``w[8] = s``) issues reads only in
+A register ``phase`` toggles at every edge. It is 0 in the cycle that begins
+at the last edge at which the top's logic is still held in reset (edge k+2,
+or k+3, in the terms of `Resets`_). Watch bank s (``w[8] = s``) issues reads only in
 cycles with ``phase = s``.
 
 In each cycle c the arbiter looks at the head of every non-empty report
@@ -299,8 +300,8 @@ Resets
 ------
 
 Each reset pin goes through a two-flop synchronizer in its own domain. The
-synchronizer can take one more cycle to see a rising reset, which is the
-one-cycle uncertainty below.
+synchronizer can take one more cycle to see either edge of a reset, which is
+the one-cycle uncertainty below.
 
 Core reset
 ~~~~~~~~~~
@@ -316,12 +317,13 @@ If ``core_rst_n`` rises between edges k-1 and k:
   ignored; one sampled at edge k+6 is accepted or ignored according to the
   synchronizer; from edge k+7 on every descriptor is accepted, on all four
   ports alike;
-* the top's own logic leaves reset at edge k+3 (k+4): the core side of the
-  control port serves a pending request from then on, and ``alert_valid``
-  is 0 until then;
+* the top's own logic leaves reset at edge k+3 (k+4) and ``alert_valid``
+  is 0 until then; a control request pending through the reset is served at
+  an edge between k+3 and k+5, according to what the request synchronizer
+  held when the reset ended;
 * if ``core_rst_n`` fell between edges m-1 and m, every descriptor sampled
   at edge m-9 or earlier gets its verdict, descriptors sampled later and
-  before the reset ends may lose theirs, and from edge m+9 (m+10)
+  before the reset ends may lose theirs, and from edge m+8 (m+9)
   ``vrdp_valid`` is sampled 0 until the first accepted descriptor's
   verdict. The verdict output registers of the top follow the engines'
   ``vrd_valid`` and have no reset of their own.

@@ -1,0 +1,217 @@
+"""Unit tests of the reference model (python3 -m unittest discover -s model)."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ssd_model as m
+
+
+def h3_by_bits(seed, inputs, width, x):
+    acc = 0
+    s = seed
+    for i in range(inputs):
+        s = m.xorshift_step(s)
+        if x >> i & 1:
+            acc ^= s >> (64 - width)
+    return acc
+
+
+class Estimator(unittest.TestCase):
+
+    def test_examples(self):
+        self.assertEqual(m.estimate((0,) * 12), 0)
+        self.assertEqual(m.estimate((1,) + (0,) * 11), 1)
+        self.assertEqual(m.estimate((3,) * 12), 64)
+        self.assertEqual(m.estimate((10,) * 12), 8266)
+        self.assertEqual(m.estimate((31,) * 12), 65535)
+
+    def test_reciprocal_table(self):
+        self.assertEqual(m.RECIPROCAL[0], 6344600)
+        self.assertEqual(m.RECIPROCAL[128], 4232483)
+        self.assertEqual(m.RECIPROCAL[255], 3181603)
+        self.assertTrue(all(t < 1 << 23 for t in m.RECIPROCAL))
+
+    def test_linear_counting(self):
+        # with R at most 30 and zeros present, only the count of zeros matters
+        for zeros in range(1, 12):
+            regs = (0,) * zeros + (1,) * (12 - zeros)
+            self.assertEqual(m.estimate(regs), m.LINEAR_COUNT[zeros])
+
+    def test_switch_from_linear_counting(self):
+        # the estimate drops where the last zero register goes
+        self.assertEqual(m.estimate((0,) + (1,) * 11), 30)
+        self.assertEqual(m.estimate((1,) * 12), 16)
+
+    def test_monotonic_without_zeros(self):
+        regs = [1] * 12
+        last = m.estimate(regs)
+        for step in range(12 * 30):
+            regs[step % 12] = min(31, regs[step % 12] + 1)
+            value = m.estimate(regs)
+            self.assertGreaterEqual(value, last)
+            last = value
+
+
+class Hashes(unittest.TestCase):
+
+    def test_table_form_equals_bit_form(self):
+        samples = [1, 0x8000000000000000, 0x0123456789ABCDEF, m.MASK64]
+        for x in samples:
+            for r in range(m.ROWS):
+                self.assertEqual(m.row_hash(r, x),
+                                 h3_by_bits((m.ROW_SEED + r) & m.MASK64, 64, 8, x))
+            self.assertEqual(m.watch_hash(x), h3_by_bits(m.WATCH_SEED, 64, 9, x))
+            dst = x * 0x9E3779B97F4A7C15 & ((1 << 128) - 1)
+            self.assertEqual(m.element_hash(x, dst),
+                             h3_by_bits(m.ELEMENT_SEED, 192, 40, (dst << 64) | x))
+
+    def test_fixed_values(self):
+        # first xorshift state from the row 0 seed, and hashes of single bits
+        self.assertEqual(m.xorshift_step(1), 0x0000000040822041)
+        self.assertEqual(m.row_hash(0, 1), m.ROW_MATRIX[0][0])
+        self.assertEqual(m.row_hash(0, 1), 0xDC)
+        self.assertEqual(m.element_hash(1, 0), 0x9443EC755D)
+        self.assertEqual(m.watch_hash(1), 0x5B)
+        self.assertEqual(m.row_hash(3, 0), 0)
+
+    def test_index_and_rank(self):
+        self.assertEqual(m.register_index(0xFF << 32), 11)
+        self.assertEqual(m.register_index(0), 0)
+        self.assertEqual(m.rank(0), 31)
+        self.assertEqual(m.rank(0x80000000), 1)
+        self.assertEqual(m.rank(1), 31)
+        self.assertEqual(m.rank(0x00010000), 16)
+
+
+class EngineSemantics(unittest.TestCase):
+
+    def test_first_descriptor_is_candidate_and_change(self):
+        engine = m.Engine()
+        result = engine.slot(0, 0, (5, 7, 1))
+        self.assertTrue(result.changed)
+        self.assertEqual(result.candidate, 1)
+        self.assertEqual(result.estimate, 1)
+
+    def test_repeat_changes_nothing(self):
+        engine = m.Engine()
+        first = engine.slot(0, 0, (5, 7, 1))
+        again = engine.slot(1, 0, (5, 7, 2))
+        self.assertFalse(again.changed)
+        self.assertEqual(again.estimate, first.estimate)
+
+    def test_epoch_change_clears(self):
+        engine = m.Engine()
+        for n in range(20):
+            engine.slot(n, 3, (5, n, n))
+        fresh = m.Engine().slot(0, 4, (5, 99, 0))
+        self.assertEqual(engine.slot(20, 4, (5, 99, 0)).estimate, fresh.estimate)
+
+    def test_sixteen_epoch_changes_clear(self):
+        engine = m.Engine()
+        for n in range(20):
+            engine.slot(n, 0, (5, n, n))
+        n = 20
+        for epoch in list(range(1, 16)) + [0]:
+            engine.slot(n, epoch, None)
+            n += 1
+        self.assertEqual(engine.slot(n, 0, (5, 99, 0)).estimate, 1)
+        broken = m.Engine(fault=[("tagonly",)])
+        for k in range(20):
+            broken.slot(k, 0, (5, k, k))
+        for k, epoch in enumerate(list(range(1, 16)) + [0]):
+            broken.slot(20 + k, epoch, None)
+        self.assertGreater(broken.slot(40, 0, (5, 99, 0)).estimate, 1)
+
+    def test_idle_slots_carry_epoch(self):
+        engine = m.Engine()
+        engine.slot(0, 1, (5, 1, 0))
+        engine.slot(1, 2, None)
+        engine.slot(2, 1, None)
+        self.assertEqual(engine.slot(3, 1, (5, 2, 0)).estimate, 1)
+
+    def test_spread_out_equals_back_to_back(self):
+        descs = [(11, d, d) for d in range(40)]
+        dense = m.engine_reference([(0, d) for d in descs])
+        sparse_slots = []
+        for d in descs:
+            sparse_slots += [(0, d), (0, None), (0, None), (0, None), (0, None)]
+        sparse = [r for r in m.engine_reference(sparse_slots) if r is not None]
+        self.assertEqual([r.estimate for r in dense], [r.estimate for r in sparse])
+
+    def test_report_candidate_bit(self):
+        # a high-rank element of another source holds the candidate, so a
+        # later change by our source reports with candidate 0
+        engine = m.Engine(rows=1)
+        src = 77
+        other = next(k for k in range(1, 1 << 16) if k != src and m.row_hash(0, k) == m.row_hash(0, src))
+        high = next(d for d in range(1 << 22) if m.rank(m.element_hash(other, d)) >= 16)
+        k_high = m.register_index(m.element_hash(other, high))
+        low = next(d for d in range(1 << 16)
+                   if m.register_index(m.element_hash(src, d)) != k_high
+                   and m.rank(m.element_hash(src, d)) < 16)
+        self.assertEqual(engine.slot(0, 0, (other, high, 0)).candidate, 1)
+        result = engine.slot(1, 0, (src, low, 1))
+        self.assertTrue(result.changed)
+        self.assertEqual(result.candidate, 0)
+
+
+class TopTiming(unittest.TestCase):
+
+    def power_up(self, cycles):
+        stim = m.Stimulus(cycles)
+        stim.core_reset = [(1, 0), (20, 1)]
+        stim.cfg_reset = [(0, 0), (4, 1)]
+        return stim
+
+    def test_verdict_latency(self):
+        stim = self.power_up(200)
+        stim.add_desc(26, 2, 5, 7, 0x1234)
+        stim.add_desc(25, 1, 5, 7, 0x4321)
+        top = m.run(stim)
+        self.assertEqual([(v[0], v[1], v[4]) for v in top.verdicts], [(42, 2, 0x1234)])
+        self.assertEqual(top.accepted[(25, 1)], False)
+
+    def test_register_write_timing(self):
+        stim = self.power_up(400)
+        stim.add_transfer(6, 1, m.VRD_THRESHOLD, 0)
+        top = m.run(stim)
+        landing = top.landings[0]
+        taken = top.master_log[0]["taken"][0]
+        first_core_edge = next(e for e in range(1, 400) if 714 * e - 357 > stim.cfg_phase_ps + 10000 * taken)
+        self.assertEqual(landing["W"], first_core_edge + 2)
+        log = top.master_log[0]
+        self.assertEqual(log["ack_seen"] - log["raised"], 4)
+        self.assertEqual(log["low_seen"] - log["ack_seen"], 4)
+
+    def test_threshold_boundary(self):
+        stim = self.power_up(400)
+        stim.add_transfer(6, 1, m.VRD_THRESHOLD, 0)
+        w = m.run(stim).landings[0]["W"]
+        stim.add_desc(w - 10, 0, 5, 7, 1)
+        stim.add_desc(w - 9, 1, 5, 7, 2)
+        over = {v[1]: v[3] for v in m.run(stim).verdicts}
+        self.assertEqual(over, {0: 0, 1: 1})
+
+    def test_single_report_alert_timing(self):
+        stim = self.power_up(500)
+        stim.add_transfer(6, 1, m.VRD_THRESHOLD, 0)
+        stim.add_transfer(14, 1, m.ALERT_THRESHOLD, 1)
+        top = m.run(stim)
+        w = top.landings[-1]["W"]
+        slot = w + 10
+        stim.add_desc(slot, 3, 5, 7, 9)
+        top = m.run(stim)
+        # report offered at slot+15, granted at slot+15 or slot+16 by phase,
+        # alert appended 8 edges after the grant
+        cycle, port, entry = top.grant_log[0]
+        self.assertIn(cycle, (slot + 15, slot + 16))
+        self.assertEqual(top.alerts[0]["append_edge"], cycle + 8)
+        self.assertEqual(top.alerts[0]["ports"], 1 << 3)
+        self.assertEqual(top.final_registers[m.ALERT_COUNT], 1)
+
+
+if __name__ == "__main__":
+    unittest.main()
