@@ -1,0 +1,69 @@
+# Simulation: lint and the testbench in Verilator (as sign-off runs it), and the
+# testbench in Poppy. Included by the project's Makefile; paths are from its root.
+
+VERILATOR ?= verilator
+POPPY     ?= poppy
+
+SIM_DIR      ?= build/sim
+SIM_FILELIST ?= tb/files.f
+SIM_TOP      ?= ssd_tb
+SIM_DUT      ?= ssd_top
+SIM_PERIOD   ?= 0.714
+SIM_SEED     ?= 1
+SIM_THREADS  ?= 3
+SIM_RUNS     ?= workload bursts epoch_wrap merge threshold overflow core_reset cfg_reset both_resets
+RUN          ?= workload
+
+SIM_FILES  := $(shell grep -v '^//' $(SIM_FILELIST))
+SIM_RTL    := $(filter rtl/%,$(SIM_FILES))
+SIM_BENCH  := $(filter tb/%,$(SIM_FILES))
+SIM_CASES  := $(wildcard tests/cases/*/*.hex)
+SIM_BINARY := $(SIM_DIR)/verilator/V$(SIM_TOP)
+
+# A run passes only when its last line is BENCH PASS. Verilator's own
+# trailer lines, which begin with "- ", are not the bench's.
+define sim_verdict
+	@grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' || { grep -m 20 -E 'ERROR|FAIL|Error' $(1); echo "$(2): FAIL"; exit 1; }
+	@echo "$(2): PASS"
+endef
+
+.PHONY: sim-lint sim-build sim-verilator sim-poppy sim-poppy-random sim-all
+
+sim-lint:
+	@mkdir -p $(SIM_DIR)
+	$(VERILATOR) --lint-only --top-module $(SIM_DUT) $(SIM_RTL) > $(SIM_DIR)/lint.log 2>&1 \
+	  || { cat $(SIM_DIR)/lint.log; exit 1; }
+
+sim-build: $(SIM_BINARY)
+
+$(SIM_BINARY): $(SIM_FILES) $(SIM_FILELIST)
+	@mkdir -p $(SIM_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(SIM_TOP) \
+	  -Mdir $(SIM_DIR)/verilator -j $(SIM_THREADS) -f $(SIM_FILELIST) > $(SIM_DIR)/verilator_build.log 2>&1 \
+	  || { tail -40 $(SIM_DIR)/verilator_build.log; exit 1; }
+
+sim-verilator: $(SIM_BINARY) $(SIM_CASES)
+	$(SIM_BINARY) +verilator+quiet +test=$(RUN) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/verilator_$(RUN).log 2>&1 || true
+	$(call sim_verdict,$(SIM_DIR)/verilator_$(RUN).log,verilator $(RUN))
+
+sim-poppy: $(SIM_FILES) $(SIM_CASES)
+	@mkdir -p $(SIM_DIR)
+	$(POPPY) sim -f $(SIM_FILELIST) --top $(SIM_TOP) --seed $(SIM_SEED) \
+	  +test=$(RUN) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy_$(RUN).log 2>&1 || true
+	$(call sim_verdict,$(SIM_DIR)/poppy_$(RUN).log,poppy $(RUN))
+
+# The design starts from a random state instead of X; resets must clear it.
+sim-poppy-random: $(SIM_FILES) $(SIM_CASES)
+	@mkdir -p $(SIM_DIR)
+	$(POPPY) sim -f $(SIM_FILELIST) --top $(SIM_TOP) --seed $(SIM_SEED) \
+	  --two-state=random:$(SIM_SEED) --two-state-module $(SIM_DUT) \
+	  +test=$(RUN) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy_random_$(RUN).log 2>&1 || true
+	$(call sim_verdict,$(SIM_DIR)/poppy_random_$(RUN).log,poppy random start $(RUN))
+
+sim-all: $(SIM_BINARY)
+	@status=0; \
+	for run in $(SIM_RUNS); do \
+	  $(MAKE) --no-print-directory sim-verilator RUN=$$run || status=1; \
+	  $(MAKE) --no-print-directory sim-poppy RUN=$$run || status=1; \
+	done; \
+	exit $$status
