@@ -44,3 +44,31 @@ if {$plain_left ne {}} {
   utl::error FLW 9122 "[llength $plain_left] flops have no scan twin, first [lindex $plain_left 0]"
 }
 utl::info FLW 9123 "swapped $swapped flops for scan flops"
+
+# Test enables of the clock gates
+# Synthesis ties the test enable of the gates it infers from register enables low. Every gate
+# must open in shift mode, or the flops behind it hold instead of shifting, so each gate's SE
+# goes to scan_en. A tie cell left with no load is removed.
+set retied 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set test_pin [$inst findITerm SE]
+  set old_net [$test_pin getNet]
+  if {$old_net eq $scan_en_net} { continue }
+  if {$old_net ne "NULL"} { $test_pin disconnect }
+  $test_pin connect $scan_en_net
+  incr retied
+  if {$old_net eq "NULL"} { continue }
+  set loads 0
+  set drivers {}
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+  }
+  if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+    foreach driver $drivers {
+      if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
+utl::info FLW 9124 "connected the test enable of $retied clock gates to scan_en"
