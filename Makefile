@@ -1,0 +1,45 @@
+# Queanbeyan-SSD: build, test and sign-off of the engine partition and the top level
+SHELL       := /bin/bash
+THREADS     ?= 8
+BUILD_DIR   ?= build
+PYTHON      ?= python3
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+-include flow/top.mk
+-include tools/sim.mk
+-include tools/equiv.mk
+-include flow/checks.mk
+
+LEVELS = ssd_engine ssd_top
+
+.PHONY: help ci model-test cases signoff signoff-function-% signoff-early-% signoff-full-%
+
+help:
+	@echo "make ci                 what CI runs (see the README)"
+	@echo "make signoff            every level from a clean build to GDS, then the sign-off command"
+	@echo "make model-test         unit tests of the reference model"
+	@echo "make cases              regenerate the testbench cases from the model"
+	@echo "make engine-route       engine layout up to a stage (synth floorplan place cts route)"
+	@echo "make top-route          top layout up to a stage"
+
+# reference model
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -v
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# sign-off command, by group
+signoff-function-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$*.function
+
+signoff-early-%:
+	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/$*.early
+
+signoff-full-%:
+	signoff run signoff/$*.toml -j $(THREADS)
+
+# continuous integration
+ci:
+	bash scripts/ci_steps.sh
