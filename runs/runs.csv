@@ -5,3 +5,18 @@ engine-place-01,2026-12-25,ssd_engine,placement,-139.66,-4557.14,15.73,n/a,n/a,1
 engine-place-02,2026-12-25,ssd_engine,placement,-64.48,-1952.80,17.44,n/a,n/a,13045
 engine-place-03,2026-12-25,ssd_engine,placement,-8.97,-17.00,15.56,n/a,n/a,12855
 engine-cts-01,2026-12-25,ssd_engine,clock tree,14.42,0.00,6.33,n/a,n/a,13039
+top-synth-01,2026-12-25,ssd_top,synthesis,-8,n/a,n/a,n/a,n/a,8231
+top-place-01,2026-12-25,ssd_top,placement,-386.09,-179260.72,n/a,n/a,n/a,n/a
+top-place-02,2026-12-25,ssd_top,placement,23.56,0.00,n/a,n/a,n/a,n/a
+top-place-03,2026-12-25,ssd_top,placement,-811.06,-33220.81,n/a,n/a,n/a,n/a
+top-place-04,2026-12-25,ssd_top,placement,18.56,0.00,27.41,n/a,n/a,9544
+top-place-05,2026-12-25,ssd_top,placement,-699.83,-27232.63,24.80,n/a,n/a,n/a
+top-place-06,2026-12-25,ssd_top,placement,20.57,0.00,17.85,n/a,n/a,9553
+top-place-07,2026-12-25,ssd_top,placement,-152.34,-1167.82,25.63,n/a,n/a,n/a
+top-place-08,2026-12-25,ssd_top,placement,22.22,0.00,17.02,n/a,n/a,9542
+top-place-09,2026-12-25,ssd_top,placement,20.27,0.00,18.90,n/a,n/a,9549
+engine-synth-03,2026-12-25,ssd_engine,synthesis,2,n/a,n/a,n/a,n/a,11810
+engine-place-04,2026-12-25,ssd_engine,placement,-0.18,-0.18,18.11,n/a,n/a,n/a
+engine-cts-02,2026-12-25,ssd_engine,clock tree,15.79,0.00,10.00,n/a,n/a,13046
+engine-grt-01,2026-12-25,ssd_engine,global route,8.06,0.00,10.31,12,n/a,13301
+engine-route-01,2026-12-25,ssd_engine,detailed route,27.39,0.00,7.57,0,0,13301

@@ -1,0 +1,144 @@
+# Flow targets of the top (ssd_top): the engine's views, synthesis and layout, under build/ssd_top.
+# Stages use the content keys of flow/flow.mk, which is read here unless the caller has read it.
+
+FLOW_DIR ?= flow
+ifeq ($(origin content_key),undefined)
+include $(FLOW_DIR)/flow.mk
+endif
+
+# The top runs beside other jobs, so its thread count is pinned.
+TOP_THREADS := 4
+
+TOP_BUILD   = $(BUILD_DIR)/ssd_top
+TOP_KEYS    = $(TOP_BUILD)/keys
+TOP_SYNTH   = $(TOP_BUILD)/synth
+TOP_NETLIST = $(TOP_SYNTH)/ssd_top.v
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/ssd_top/base
+TOP_SDC    ?= $(FLOW_DIR)/constraints/ssd_top.func.sdc
+
+include $(TOOLS_DIR)/top.mk
+
+.PHONY: top-early-views top-synth top-floorplan top-place top-paths top-cts top-route top-utilization
+
+# engine views
+# The engine flow writes the engine's hand-off views from its final database (engine-views), and
+# the top reads those once they exist. Until then the top makes early views of its own, by the
+# layout flow's abstract step from the engine's latest database. Each corner is written in a
+# session of its own, because a session with several corners gives the fast view the slow
+# clock-to-output, and from constraints without their driving cells, which the view writer
+# would otherwise count into every arc.
+EARLY_VIEW_STAGE ?= $(basename $(notdir $(lastword $(wildcard \
+  $(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/6_final.odb))))
+EARLY_VIEWS_DIR    = $(TOP_BUILD)/engine_views
+EARLY_VIEW_RESULTS = results/asap7/ssd_engine/base
+EARLY_VIEW_FILES   = $(EARLY_VIEWS_DIR)/ssd_engine.lef \
+  $(foreach corner,slow typical fast,$(EARLY_VIEWS_DIR)/ssd_engine_$(corner).lib)
+
+ifneq ($(wildcard $(ENGINE_VIEWS_OUT)/ssd_engine.lef),)
+ENGINE_VIEWS_DIR  = $(ENGINE_VIEWS_OUT)
+ENGINE_VIEW_BUILD =
+else
+ENGINE_VIEWS_DIR  = $(EARLY_VIEWS_DIR)
+ENGINE_VIEW_BUILD = $(EARLY_VIEW_FILES)
+endif
+ENGINE_LEF  = $(ENGINE_VIEWS_DIR)/ssd_engine.lef
+ENGINE_LIBS = $(foreach corner,slow typical fast,$(ENGINE_VIEWS_DIR)/ssd_engine_$(corner).lib)
+
+$(TOP_KEYS)/early_views.key: FORCE
+	@test -n "$(EARLY_VIEW_STAGE)" || { echo "top-early-views: the engine has no placed database yet"; exit 1; }
+	$(call content_key,$(ENGINE_RESULTS)/$(EARLY_VIEW_STAGE).odb $(ENGINE_RESULTS)/$(EARLY_VIEW_STAGE).sdc \
+	  $(FLOW_DIR)/ssd_engine/config.mk $(TOP_TOOL_FILES),$(EARLY_VIEW_STAGE))
+# The engine's build may move on meanwhile, so all corners come from one snapshot, and the
+# views' source is recorded by its hash.
+$(EARLY_VIEW_FILES) &: $(TOP_KEYS)/early_views.key | kit
+	rm -rf $(EARLY_VIEWS_DIR)/source && mkdir -p $(EARLY_VIEWS_DIR)/source
+	cp $(ENGINE_RESULTS)/$(EARLY_VIEW_STAGE).odb $(EARLY_VIEWS_DIR)/source/
+	sed -e '/^set_driving_cell/d' $(ENGINE_RESULTS)/$(EARLY_VIEW_STAGE).sdc \
+	  > $(EARLY_VIEWS_DIR)/source/$(EARLY_VIEW_STAGE).sdc
+	cd $(EARLY_VIEWS_DIR)/source && sha256sum $(EARLY_VIEW_STAGE).odb > ../source.sha256
+	$(call run_engine_view,slow,WC)
+	$(call run_engine_view,typical,TC)
+	$(call run_engine_view,fast,BC)
+	cp $(EARLY_VIEWS_DIR)/slow/$(EARLY_VIEW_RESULTS)/ssd_engine.lef $(EARLY_VIEWS_DIR)/ssd_engine.lef
+top-early-views: $(EARLY_VIEW_FILES)
+
+# synthesis settings
+WATCH_MACROS = fakeram_256x128 fakeram7_256x32
+SYNTH_LIBS_ssd_top = $(SS_LIBS) $(foreach macro,$(WATCH_MACROS),$(LIB_NLDM)/$(macro).lib) \
+  $(ENGINE_VIEWS_DIR)/ssd_engine_slow.lib
+SYNTH_LEFS_ssd_top = $(CELL_LEFS) $(foreach macro,$(WATCH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(ENGINE_LEF)
+
+# synthesis
+# The netlist is also copied to where the sign-off configuration reads it.
+top-synth: $(TOP_NETLIST)
+$(TOP_KEYS)/synth.key: FORCE | kit $(ENGINE_VIEW_BUILD)
+	$(call content_key,$(RTL_FILES) $(TOP_SDC) $(SYNTH_LIBS_ssd_top) $(SYNTH_LEFS_ssd_top) $(TOP_TOOL_FILES), \
+	  $(TOP_THREADS) '$(SYNTH_DONT_USE)' $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS) \
+	  $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT))
+$(TOP_NETLIST): $(TOP_KEYS)/synth.key
+	$(call run_top_synthesis,$(TOP_SYNTH))
+	$(FLOW_DIR)/cell_mix.sh $(TOP_NETLIST) | tee $(TOP_SYNTH)/cell_mix.txt
+	cp $(TOP_NETLIST) $(TOP_BUILD)/synth.v
+
+# layout stages
+# As in the engine's flow, each stage's key holds the key of the stage before and the content of
+# its own scripts; the engine's views count from the floorplan on. Every stage saves its
+# database, and the placed and later stages also a DEF and a netlist.
+TOP_DIR = $(FLOW_DIR)/ssd_top
+TOP_FLOORPLAN_FILES = $(addprefix $(TOP_DIR)/,config.mk floorplan.tcl macro_place.tcl pins.tcl \
+  tapcell.tcl pdn.tcl) $(FLOW_DIR)/ssd_engine/scan_swap.tcl
+TOP_PLACE_FILES = $(addprefix $(TOP_DIR)/,config.mk regions.tcl pins.tcl scan_stitch.tcl \
+  place_release.tcl place_repair.tcl)
+TOP_CTS_FILES   = $(addprefix $(TOP_DIR)/,config.mk cts.tcl)
+TOP_ROUTE_FILES = $(TOP_DIR)/config.mk
+
+$(TOP_KEYS)/floorplan.key: $(TOP_NETLIST) FORCE
+	$(call content_key,$(TOP_NETLIST) $(TOP_SDC) $(ENGINE_LEF) $(ENGINE_LIBS) $(TOP_FLOORPLAN_FILES) \
+	  $(TOP_TOOL_FILES),$(TOP_THREADS) '$(PNR_VARS)')
+$(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key FORCE
+	$(call content_key,$(TOP_KEYS)/floorplan.key $(TOP_PLACE_FILES))
+$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key FORCE
+	$(call content_key,$(TOP_KEYS)/place.key $(TOP_CTS_FILES))
+$(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key FORCE
+	$(call content_key,$(TOP_KEYS)/cts.key $(TOP_ROUTE_FILES))
+
+# $(1) stage name, $(2) the flow's steps, $(3) database to write out as DEF and netlist
+define top_layout_stage
+	$(call run_top_layout,$(2)) > $(TOP_BUILD)/$(1).log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }
+	$(call run_top_layout,$(3).def $(3).v) >> $(TOP_BUILD)/$(1).log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }
+endef
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan.key
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call top_layout_stage,floorplan,do-1_synth do-floorplan,2_floorplan.odb)
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_KEYS)/place.key
+	$(call top_layout_stage,place,do-place,3_place.odb)
+top-place: $(TOP_RESULTS)/3_place.odb
+
+# what the early sign-off run reads: the placed design
+EARLY_INPUT_ssd_top = $(TOP_RESULTS)/3_place.odb.def
+
+# worst paths at the slow corner: make top-paths STAGE=3_place
+STAGE ?= 3_place
+top-paths: THREADS = $(TOP_THREADS)
+top-paths: $(TOP_RESULTS)/$(STAGE).odb
+	$(call report_paths,ssd_top,$(STAGE),$(TOP_BUILD)/$(STAGE)_paths.rpt)
+	sed -n '/^stage/,/^Startpoint/p' $(TOP_BUILD)/$(STAGE)_paths.rpt | grep -v '^Startpoint'
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_KEYS)/cts.key
+	$(call top_layout_stage,cts,do-cts,4_cts.odb)
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_KEYS)/route.key
+	$(call top_layout_stage,route,do-route,5_route.odb)
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# outline and the top's own utilization: make top-utilization STAGE=2_floorplan
+top-utilization: $(TOP_RESULTS)/$(STAGE).odb
+	$(call report_utilization,$(TOP_RESULTS)/$(STAGE).odb,$(TOP_BUILD)/$(STAGE)_utilization.txt)
