@@ -366,8 +366,40 @@ between them, because M5 is vertical.
 
 The starting utilization is 62% in the engine and 64% in the top. The top's
 utilization counts its own cells and macros over its own placeable area: the
-east strip, the west port column and the pin margins. The outline numbers
-are derived from the first synthesis and recorded in ``runs/``.
+east strip, the west port column and the pin margins.
+
+Main sizes
+~~~~~~~~~~
+
+The first synthesis gave about half the cells that the plan had estimated
+(29,000 to 34,000 an engine against 62,000, with ``ROWS`` already at its
+largest value), so the outlines are smaller than the plan's 375 x 72 um
+engine. They are derived in the run records engine-outline and top-outline:
+
+==============================  ===========================================
+Item                            Size and reason
+==============================  ===========================================
+engine core height 64.26 um     two tiers of 28 um banks and an 8.26 um band
+                                between them for the row's buses
+engine core width 316.9 um      cells, scan flops and banks (12,625 um2) at
+                                62%, over that height
+row slice 65.97 um              four bank widths and two 16.2 um logic
+                                columns, each leaving rows of 14 um or more
+                                beside the 1 um halos so that they get taps
+intake zone 30 um, gather 23 um the rest of the width, west and east
+engine die 319.0 x 66.4 um      1.08 um margin to the die edge
+channels 5.44 um                the M4 track step above the scan links'
+                                needs, under the 10 um limit
+top die 370.1 x 288.6 um        four engines and three channels in height;
+                                a 5.3 um port column, the engines and a
+                                42.55 um east strip in width (1.28:1)
+==============================  ===========================================
+
+The east strip was first narrowed to 39 um to start at 64% on the floorplan
+check's measure (the core less the engines and channels); placement then
+failed by 700 ps, because the watch table's logic was pushed into the port
+column (run top-place-05). At 42.55 um the top starts at 64.2% over its rows
+and macros and 59.9% on the check's measure.
 
 Clocks
 ------
