@@ -57,7 +57,9 @@
       "+test=overflow",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=epoch_bits",
+      "+test=watch_sweep"
     ]
   },
   "spec": "doc/plan.rst",

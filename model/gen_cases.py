@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ssd_model import (ALERT_COUNT, ALERT_DROPS, ALERT_THRESHOLD, CFG_PERIOD_PS,
-                       CORE_PERIOD_PS, ELEMENT_MATRIX, EPOCH, PORTS, ROWS, RPT_DROPS,
+                       CORE_PERIOD_PS, ELEMENT_MATRIX, EPOCH, WATCH_MATRIX, PORTS, ROWS, RPT_DROPS,
                        STALE_REPORTS, VRD_THRESHOLD, Stimulus, Timing, element_hash,
                        register_index, rank, row_hash, run, watch_hash)
 
@@ -234,6 +234,41 @@ def hash_for(rng, index, q):
     e = top << 32 | low
     assert register_index(e) == index and rank(e) == q
     return e
+
+
+def src_basis():
+    # row echelon form of the source's 64 columns of element hash bits 2 to
+    # 16 and the watch hash
+    basis = {}
+    for i in range(64):
+        column = (ELEMENT_MATRIX[i] >> 2 & 0x7FFF) | WATCH_MATRIX[i] << 15
+        mask = 1 << i
+        while column:
+            top = column.bit_length() - 1
+            if top not in basis:
+                basis[top] = (column, mask)
+                break
+            column ^= basis[top][0]
+            mask ^= basis[top][1]
+    return basis
+
+
+SRC_BASIS = src_basis()
+
+
+def solve_src(rng, entry, share):
+    """A source with watch entry `entry` whose own share of element hash
+    bits 2 to 16 is `share`."""
+    src = rng.getrandbits(64)
+    residual = ((element_hash(src, 0) >> 2 & 0x7FFF) | watch_hash(src) << 15) ^ \
+        (share | entry << 15)
+    for top in sorted(SRC_BASIS, reverse=True):
+        if residual >> top & 1:
+            column, mask = SRC_BASIS[top]
+            residual ^= column
+            src ^= mask
+    assert residual == 0 and watch_hash(src) == entry
+    return src
 
 
 def crafted(case, src, index, q):
@@ -601,17 +636,52 @@ def case_epoch_wrap():
             edge += len(sweep) + 30
         return edge
 
+    # The last descriptor of every port before the writes leaves a word
+    # whose tag comes back after 16 writes. Afterwards, for each row r, a
+    # source that shares that bucket in row r alone reads it with its
+    # other rows filled by one descriptor each, so only row r's liveness
+    # decides its verdict.
+    def last_words(at):
+        lasts = []
+        for port in range(PORTS):
+            src = case.fresh_source(port)
+            for j in range(3):
+                case.desc(at + j, port, src, crafted(case, src, j, 3))
+            lasts.append(src)
+        return lasts, at + 3 + 30
+
+    def read_last_words(at, lasts):
+        case.used = [[set() for _ in range(ROWS)] for _ in range(PORTS)]
+        end = at
+        for port in range(PORTS):
+            case.claim(port, lasts[port])
+            edge = at
+            for r in range(ROWS):
+                probe = case.colliding_source(port, lasts[port], {r})
+                for j in range(ROWS):
+                    if j != r:
+                        filler = case.colliding_source(port, probe, {j})
+                        case.desc(edge, port, filler, crafted(case, filler, 4, 2))
+                        edge += 1
+                case.desc(edge, port, probe, crafted(case, probe, 5, 2))
+                edge += 1
+            end = max(end, edge)
+        return end + 30
+
     end = visit(first_visit, True)
+    lasts, end = last_words(end)
     case.next_start = cfg_edge_after(end)
     for i in range(16):
         transfer = case.write(EPOCH, (i + 1) % 16)
-    end = visit(case.landing_of(transfer) + 20, True)
+    end = read_last_words(case.landing_of(transfer) + 20, lasts)
+    end = visit(end, True)
     case.next_start = cfg_edge_after(end)
     for i in range(17):
         transfer = case.write(EPOCH, (i + 1) % 16)
     end = visit(case.landing_of(transfer) + 20, False)
     case.read_all(cfg_edge_after(end))
-    case.faults = [("tagonly",), ("watch_tagonly",)]
+    case.faults = ([("tagonly",), ("watch_tagonly",)] +
+                   [("port", p, ("upvalid", r)) for p in range(PORTS) for r in range(ROWS)])
     return case
 
 
@@ -945,8 +1015,142 @@ def case_both_resets():
     return case
 
 
+def case_epoch_bits():
+    case = Case("epoch_bits", 2600, 1010, "single-bit epoch changes and ranks 17 to 31")
+    case.power_up()
+    case.write(VRD_THRESHOLD, 0)
+    last = case.write(ALERT_THRESHOLD, 1)
+    edge = case.landing_of(last) + 10
+    rng = case.rng
+
+    # Every change flips one epoch bit, each bit once up and once down.
+    # Before a change, source T of port p and row r writes two registers;
+    # after it, three sources fill T's buckets in the other rows, so row r
+    # is T's min row and any old word that survives there shows.
+    def stale_sources():
+        sources = [[None] * ROWS for _ in range(PORTS)]
+        for port in range(PORTS):
+            at = edge
+            for r in range(ROWS):
+                src = case.fresh_source(port)
+                sources[port][r] = src
+                for j in range(2):
+                    case.desc(at, port, src, crafted(case, src, j, 3))
+                    at += 1
+        return sources
+
+    def revisit(sources):
+        case.used = [[set() for _ in range(ROWS)] for _ in range(PORTS)]
+        for port in range(PORTS):
+            for src in sources[port]:
+                case.claim(port, src)
+        for port in range(PORTS):
+            at = edge
+            for r in range(ROWS):
+                src = sources[port][r]
+                for j in range(ROWS):
+                    if j != r:
+                        other = case.colliding_source(port, src, {j})
+                        case.desc(at, port, other, crafted(case, other, 4, 2))
+                        at += 1
+                case.desc(at, port, src, crafted(case, src, 5, 2))
+                at += 1
+        return at
+
+    def rank_steps(at):
+        # Each port's reports all go to one watch entry, so its queue stays
+        # full and RPT_DROPS counts every report offered. Two sources per
+        # port with opposite shares of element hash bits 2 to 16 step one
+        # register through ranks 17 to 31, each rank twice: the first raises
+        # the register and reports, the second changes nothing.
+        end = at
+        for port in range(PORTS):
+            entry = (port % 2) << 8 | rng.randrange(256)
+            share = rng.getrandbits(15)
+            probes = []
+            for value in (share, share ^ 0x7FFF):
+                while True:
+                    src = solve_src(rng, entry, value)
+                    if case.bucket_free(port, src):
+                        case.claim(port, src)
+                        probes.append(src)
+                        break
+            steps = []
+            for src in probes:
+                index = rng.randrange(12)
+                for q in range(17, 32):
+                    steps.append(crafted(case, src, index, q))
+                    steps.append(crafted(case, src, index, q))
+            plan = [(probes[i // 30], dst) for i, dst in enumerate(steps)]
+            cycle = at
+            for _ in range(10):
+                case.desc(cycle, port, case.watch_source(port, entry))
+                cycle += 1
+            for i, (src, dst) in enumerate(plan):
+                if i % 2 == 0:
+                    case.desc(cycle, port, case.watch_source(port, entry))
+                    cycle += 1
+                case.desc(cycle, port, src, dst)
+                cycle += 1
+            end = max(end, cycle)
+        return end
+
+    epochs = [1, 3, 7, 15, 14, 12, 8, 0]
+    sources = stale_sources()
+    for number, value in enumerate(epochs):
+        transfer = case.write(EPOCH, value, start=cfg_edge_after(edge + 120))
+        edge = case.landing_of(transfer) + 30
+        edge = revisit(sources) + 10
+        if value == 15:
+            edge = rank_steps(edge) + 60
+        if number + 1 < len(epochs):
+            sources = stale_sources()
+            edge += 12
+    case.read_all(cfg_edge_after(edge + 80))
+    case.faults = ([("port", p, ("epochbit", b, v)) for p in range(PORTS) for b in range(4)
+                    for v in range(2)] +
+                   [("port", p, ("rowepoch", r, b, v)) for p in range(PORTS) for r in range(ROWS)
+                    for b in range(4) for v in range(2) if (p + r + b + v) % 4 == 0] +
+                   [("port", p, ("srcpart", b)) for p in range(PORTS) for b in range(2, 17)] +
+                   [("port", p, ("ebit", b)) for p in range(PORTS) for b in range(2, 16)])
+    return case
+
+
+def case_watch_sweep():
+    case = Case("watch_sweep", 3000, 1111, "every watch entry installed, merged and reinstalled")
+    case.power_up()
+    case.write(VRD_THRESHOLD, 0)
+    last = case.write(ALERT_THRESHOLD, 0)
+    edge = case.landing_of(last) + 10
+    rng = case.rng
+    # one source for every watch entry, banks alternating
+    sweep = [key_with_watch(rng, (i >> 1) | (i & 1) << 8) for i in range(512)]
+    first = [rng.randrange(12) for _ in sweep]
+
+    def sweep_pass(at, shift, index_of):
+        for i, src in enumerate(sweep):
+            dst = crafted(case, src, index_of(i), rng.randint(1, 4))
+            case.desc(at + i, (i + shift) % PORTS, src, dst)
+        return at + len(sweep) + 40
+
+    # install, then a merge from the next port with another register
+    edge = sweep_pass(edge, 0, lambda i: first[i])
+    edge = sweep_pass(edge, 1, lambda i: (first[i] + 1 + i % 11) % 12)
+    # Two epoch writes bring the tag back, and the same sources install
+    # again from a third port.
+    case.next_start = cfg_edge_after(edge)
+    case.write(EPOCH, 1)
+    transfer = case.write(EPOCH, 0)
+    edge = case.landing_of(transfer) + 20
+    edge = sweep_pass(edge, 2, lambda i: (first[i] + 6) % 12)
+    case.read_all(cfg_edge_after(edge + 40))
+    case.faults = [("watch_written", w) for w in (0, 18, 255, 256, 300, 511)]
+    return case
+
+
 CASES = [case_workload, case_bursts, case_epoch_wrap, case_merge, case_threshold,
-         case_overflow, case_core_reset, case_cfg_reset, case_both_resets]
+         case_overflow, case_core_reset, case_cfg_reset, case_both_resets, case_epoch_bits,
+         case_watch_sweep]
 
 
 def main():

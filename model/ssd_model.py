@@ -170,6 +170,11 @@ class Engine:
       ("tagonly",)        liveness from the tag alone, no written bits
       ("nokey", r)        row r never writes its key word
       ("ebit", b)         bit b of the element hash stuck at 1
+      ("srcpart", b)      the source's share of element hash bit b stuck at 1
+      ("epochbit", b, v)  bit b of the engine's epoch stuck at v
+      ("rowepoch", r, b, v)  bit b of row r's epoch stuck at v
+      ("upvalid", r)      row r sets the written bit of the bucket it wrote
+                          last again after every epoch change
     """
 
     def __init__(self, rows=ROWS, fault=()):
@@ -178,17 +183,27 @@ class Engine:
         self.words = [dict() for _ in range(rows)]
         self.generation = 0
         self.epoch = None
+        self.row_generation = [0] * rows
+        self.row_epoch = [None] * rows
+        self.last_bucket = [None] * rows
+        self.sticky_bucket = [None] * rows
 
     def reset(self):
         # Memory contents stay; the written bits go.
         self.generation += 1
         self.epoch = None
+        self.row_generation = [g + 1 for g in self.row_generation]
+        self.row_epoch = [None] * self.rows
 
     def _read(self, r, bucket, n, epoch):
         word = self.words[r].get(bucket)
         if word is None:
             return EMPTY_REGS, 0
-        live = word.generation == self.generation
+        generation = self.row_generation[r]
+        live = word.generation == generation
+        if (("upvalid", r) in self.fault and bucket == self.sticky_bucket[r]
+                and word.tag == self.row_epoch[r]):
+            live = True
         for fault in self.fault:
             if fault[0] == "tagonly":
                 live = word.tag == epoch
@@ -197,16 +212,29 @@ class Engine:
             if fault[0] == "fwd" and fault[1] == r and live and word.slot == n - fault[2]:
                 value = word.before
             if (fault[0] == "epochfwd" and fault[1] == r and not live
-                    and word.generation == self.generation - 1
+                    and word.generation == generation - 1
                     and word.slot == n - fault[2]):
                 value = (word.regs, word.cand)
         return value
 
     def slot(self, n, epoch, desc):
+        for fault in self.fault:
+            if fault[0] == "epochbit":
+                epoch = epoch & ~(1 << fault[1]) | fault[2] << fault[1]
         if epoch != self.epoch:
             if self.epoch is not None:
                 self.generation += 1
             self.epoch = epoch
+        for r in range(self.rows):
+            row_epoch = epoch
+            for fault in self.fault:
+                if fault[0] == "rowepoch" and fault[1] == r:
+                    row_epoch = row_epoch & ~(1 << fault[2]) | fault[3] << fault[2]
+            if row_epoch != self.row_epoch[r]:
+                if self.row_epoch[r] is not None:
+                    self.row_generation[r] += 1
+                    self.sticky_bucket[r] = self.last_bucket[r]
+                self.row_epoch[r] = row_epoch
         if desc is None:
             return None
         src, dst, tag = desc
@@ -214,6 +242,8 @@ class Engine:
         for fault in self.fault:
             if fault[0] == "ebit":
                 e |= 1 << fault[1]
+            if fault[0] == "srcpart":
+                e |= (1 ^ (element_hash(src, 0) >> fault[1] & 1)) << fault[1]
         k = register_index(e)
         q = rank(e)
         changed_any = False
@@ -230,8 +260,9 @@ class Engine:
             new_cand = src if q > max(regs) else cand
             if ("nokey", r) in self.fault:
                 new_cand = 0
-            self.words[r][bucket] = Word(new_regs, new_cand, epoch, self.generation,
-                                         n, (regs, cand))
+            self.words[r][bucket] = Word(new_regs, new_cand, self.row_epoch[r],
+                                         self.row_generation[r], n, (regs, cand))
+            self.last_bucket[r] = bucket
             est = estimate(new_regs)
             row_estimates.append(est)
             if best is None or est < best[0]:
@@ -337,6 +368,10 @@ class Entry:
         self.ports = 0
 
 
+ENGINE_FAULTS = ("fwd", "epochfwd", "tagonly", "nokey", "ebit", "srcpart", "epochbit",
+                 "rowepoch", "upvalid")
+
+
 class Top:
     """ssd_top cycle by cycle, with the control port's clock crossing.
 
@@ -344,6 +379,7 @@ class Top:
       ("no_inflight",)      the arbiter ignores reports in flight
       ("watch_tagonly",)    watch liveness from the tag alone
       ("no_candidate",)     the report queue ignores the candidate bit
+      ("watch_written", w)  watch entry w's written bit is set in every cycle
       ("port", p, fault)    an engine fault in port p's engine alone
     """
 
@@ -353,7 +389,7 @@ class Top:
         self.fault = tuple(fault)
         self.engines = []
         for p in range(PORTS):
-            engine_fault = [f for f in fault if f[0] in ("fwd", "epochfwd", "tagonly", "nokey", "ebit")]
+            engine_fault = [f for f in fault if f[0] in ENGINE_FAULTS]
             engine_fault += [f[2] for f in fault if f[0] == "port" and f[1] == p]
             self.engines.append(Engine(rows, engine_fault))
 
@@ -718,6 +754,8 @@ class Top:
                 port, report = grant
                 entry = self.watch[report.entry]
                 live = entry.written and entry.tag == self.epoch
+                if ("watch_written", report.entry) in self.fault:
+                    live = True
                 if ("watch_tagonly",) in self.fault:
                     live = entry.tag == self.epoch and entry.ports != 0
                 if not live:
