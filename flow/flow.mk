@@ -43,8 +43,9 @@ ENGINE_LOGS    = $(ENGINE_BUILD)/logs/asap7/ssd_engine/base
 
 include $(TOOLS_DIR)/flow.mk
 
-.PHONY: kit engine-synth engine-floorplan engine-place engine-paths engine-cts engine-route \
-        check-withdrawn check-withdrawn-bad FORCE
+.PHONY: kit engine-synth engine-floorplan engine-place engine-paths engine-cts engine-grt engine-route \
+        engine-final engine-views ci-engine-layout ci-engine-layout-signoff check-withdrawn \
+        check-withdrawn-bad FORCE
 FORCE:
 
 # A stage that fails half-way leaves no database behind to look finished.
@@ -82,9 +83,10 @@ $(ENGINE_NETLIST): $(ENGINE_KEYS)/synth.key
 ENGINE_DIR = $(FLOW_DIR)/ssd_engine
 ENGINE_FLOORPLAN_FILES = $(addprefix $(ENGINE_DIR)/,config.mk floorplan.tcl scan_swap.tcl \
   macro_place.tcl pins.tcl tapcell.tcl pdn.tcl)
-ENGINE_PLACE_FILES = $(addprefix $(ENGINE_DIR)/,config.mk pins.tcl scan_stitch.tcl)
-ENGINE_CTS_FILES   = $(addprefix $(ENGINE_DIR)/,config.mk cts.tcl)
-ENGINE_ROUTE_FILES = $(ENGINE_DIR)/config.mk
+ENGINE_PLACE_FILES = $(addprefix $(ENGINE_DIR)/,config.mk pins.tcl scan_stitch.tcl resize.tcl)
+ENGINE_CTS_FILES   = $(addprefix $(ENGINE_DIR)/,config.mk clock_trunk.tcl cts.tcl bank_clocks.tcl \
+  clock_report.tcl)
+ENGINE_ROUTE_FILES = $(addprefix $(ENGINE_DIR)/,config.mk global_route.tcl clock_report.tcl)
 
 $(ENGINE_KEYS)/floorplan.key: $(ENGINE_NETLIST) FORCE
 	$(call content_key,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_FLOORPLAN_FILES) $(TOOLS_DIR)/flow.mk, \
@@ -129,9 +131,76 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_KEYS)/cts.ke
 	$(call layout_stage,cts,do-cts,4_cts.odb)
 engine-cts: $(ENGINE_RESULTS)/4_cts.odb
 
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_KEYS)/route.key
-	$(call layout_stage,route,do-route,5_route.odb)
+# Global routing is a stage of its own, so that congestion and timing can be judged before
+# the detailed router's long run.
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_KEYS)/route.key
+	$(call layout_stage,grt,do-5_1_grt,5_1_grt.odb)
+engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+	$(call layout_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 engine-route: $(ENGINE_RESULTS)/5_route.odb
+
+# final database, DEF, netlist and GDS
+# The GDS is merged by KLayout from the final DEF. The banks have no layout of their own
+# (GDS_ALLOW_EMPTY), and the merged file must not hold the withdrawn shape.
+ENGINE_FINAL = $(addprefix $(ENGINE_BUILD)/final.,def v gds)
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb
+	$(call run_layout,ssd_engine,do-finish do-gds) > $(ENGINE_BUILD)/final.log 2>&1 \
+	  || { tail -30 $(ENGINE_BUILD)/final.log; exit 1; }
+$(ENGINE_FINAL) &: $(ENGINE_RESULTS)/6_final.gds
+	cp $(ENGINE_RESULTS)/6_final.def $(ENGINE_BUILD)/final.def
+	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_BUILD)/final.v
+	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_BUILD)/final.gds
+	$(FLOW_DIR)/check_withdrawn.sh $(ENGINE_BUILD)/final.gds
+
+# picture of the layout, by OpenROAD's viewer without a display
+OPENROAD ?= openroad
+$(ENGINE_BUILD)/final.png: $(ENGINE_BUILD)/final.def $(ENGINE_DIR)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef" \
+	IMAGE_DEF=$(ENGINE_BUILD)/final.def IMAGE_FILE=$@ \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(ENGINE_DIR)/layout_image.tcl \
+	  > $(ENGINE_BUILD)/final_image.log 2>&1 || { tail -20 $(ENGINE_BUILD)/final_image.log; exit 1; }
+engine-final: $(ENGINE_FINAL) $(ENGINE_BUILD)/final.png
+
+# hand-off views for the top
+# One session a corner, from a copy of the final constraints without the set_driving_cell
+# lines, which the view writer would count into every arc.
+corner_libs = $(foreach vt,$(ENGINE_VT), \
+  $(LIB_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(LIB_NLDM)/fakeregfile_64x64.lib
+VIEW_LIBS_slow    = $(call corner_libs,SS)
+VIEW_LIBS_typical = $(call corner_libs,TT)
+VIEW_LIBS_fast    = $(call corner_libs,FF)
+ENGINE_VIEWS_OUT  = $(ENGINE_BUILD)/views
+ENGINE_VIEW_FILES = $(ENGINE_VIEWS_OUT)/ssd_engine.lef \
+  $(foreach corner,slow typical fast,$(ENGINE_VIEWS_OUT)/ssd_engine_$(corner).lib) \
+  $(ENGINE_VIEWS_OUT)/ssd_engine_insertion.txt
+
+$(ENGINE_VIEW_FILES) &: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_DIR)/views.tcl
+	mkdir -p $(ENGINE_VIEWS_OUT)
+	sed -e '/^set_driving_cell/d' $(ENGINE_RESULTS)/6_final.sdc > $(ENGINE_VIEWS_OUT)/ssd_engine_views.sdc
+	$(call run_views,slow,1)
+	$(call run_views,typical,0)
+	$(call run_views,fast,0)
+	{ echo "# ssd_engine insertion delay, core_clk pin to register clock pins (ps, late arrival)"; \
+	  echo "# corner      mean      min      max  registers"; \
+	  cat $(foreach corner,slow typical fast,$(ENGINE_VIEWS_OUT)/insertion_$(corner).txt); } \
+	  > $(ENGINE_VIEWS_OUT)/ssd_engine_insertion.txt
+	rm -f $(foreach corner,slow typical fast,$(ENGINE_VIEWS_OUT)/insertion_$(corner).txt)
+engine-views: $(ENGINE_VIEW_FILES)
+
+# continuous integration
+# The flow at full size through the final files, then the sign-off command's own layout checks
+# on the final DEF.
+ci-engine-layout: engine-final
+
+ci-engine-layout-signoff: $(ENGINE_FINAL)
+	signoff run signoff/ssd_engine.toml --only placement,macros,grid,routing,slack -j $(THREADS) \
+	  --out $(BUILD_DIR)/signoff/ssd_engine.layout
 
 # withdrawn shape
 # The LEF list holds every LEF that the engine's layout reads. The engine's netlist must exist;

@@ -1,8 +1,8 @@
 // HyperLogLog estimate of twelve 5-bit registers in four stages.
-// EA counts the registers at each value, EB forms the 35-bit sum of
-// 2^(31-M[j]), EC normalises the sum, and ED looks up the reciprocal, scales
-// it back, saturates it and falls back to linear counting for low estimates
-// with empty registers.
+// EA counts the registers at each value and EB forms the 35-bit sum of
+// 2^(31-M[j]). EC normalises the sum and decodes from its leading one the
+// right shift and whether the result saturates or falls to linear counting,
+// so that ED only reads the reciprocal table and selects.
 module ssd_hll_estimator (
   input             core_clk,
   input             valid,
@@ -25,6 +25,25 @@ module ssd_hll_estimator (
   endfunction
 
   localparam [256*23-1:0] RECIPROCAL = reciprocal_table(0);
+
+  // Fractions at which R = T[f] >> (p - 15) saturates for p = 21, or is 30
+  // or less for p = 32. T[f] lies between 2^21 and 2^23, so every smaller p
+  // saturates, every larger one is low, and no other p is either.
+  function [255:0] fraction_mask;
+    input integer right_shift;
+    input         saturates;
+    reg [22:0] scaled;
+    integer f;
+    begin
+      for (f = 0; f < 256; f = f + 1) begin
+        scaled = RECIPROCAL[f*23 +: 23] >> right_shift;
+        fraction_mask[f] = saturates ? (scaled > 23'd65535) : (scaled <= 23'd30);
+      end
+    end
+  endfunction
+
+  localparam [255:0] SATURATES_AT_21 = fraction_mask(6, 1'b1);
+  localparam [255:0] LOW_AT_32       = fraction_mask(17, 1'b0);
 
   // LC[V] = round(12 ln(12 / V))
   function [4:0] linear_count;
@@ -136,33 +155,63 @@ module ssd_hll_estimator (
     normalised = lead_shift[0] ? {shift_2[33:0], 1'b0} : shift_2;
   end
 
-  reg [7:0] ec_fraction;
-  reg [4:0] ec_shift;
-  reg [3:0] ec_empty;
+  // leading one of the sum at p = 21 to 34, one-hot, found apart from the
+  // normaliser
+  wire [34:21] leading;
+
+  generate
+    for (g = 21; g < 35; g = g + 1) begin : lead
+      if (g == 34) begin : top
+        assign leading[g] = eb_sum[g];
+      end else begin : below
+        assign leading[g] = eb_sum[g] && (eb_sum[34:g+1] == {(34-g){1'b0}});
+      end
+    end
+  endgenerate
+
+  wire overflow  = (eb_sum[34:21] == 14'd0);
+  wire saturates = overflow || (leading[21] && SATURATES_AT_21[eb_sum[20:13]]);
+  wire low       = (eb_sum[34:33] != 2'd0) || (leading[32] && LOW_AT_32[eb_sum[31:24]]);
+
+  reg [7:0]  ec_fraction;
+  reg [13:0] ec_right_shift;
+  reg        ec_saturates;
+  reg        ec_linear;
+  reg [4:0]  ec_linear_count;
 
   always @(posedge core_clk) begin
     if (eb_valid) begin
-      ec_fraction <= normalised[33:26];
-      ec_shift    <= lead_shift;
-      ec_empty    <= eb_empty;
+      ec_fraction     <= normalised[33:26];
+      ec_right_shift  <= leading[34:21];
+      ec_saturates    <= saturates;
+      ec_linear       <= low && (eb_empty != 4'd0);
+      ec_linear_count <= linear_count(eb_empty);
     end
   end
 
-  // ED: R = T[f] * 2^(15-p) = T[f] >> (19 - shift). R exceeds 65535 for
-  // every p up to 20 (shift 14 or more), so only right shifts of 6 to 19
-  // bits need a datapath.
+  // ED: R = T[f] >> (p - 15), for p = 21 to 34 (bit p - 21 of the one-hot)
   wire [22:0] reciprocal = RECIPROCAL[ec_fraction*23 +: 23];
-  wire        overflow = (ec_shift >= 5'd14);
-  wire [22:0] scaled = reciprocal >> (5'd19 - ec_shift);
-  wire [15:0] saturated = (overflow || scaled[22:16] != 7'd0) ? 16'hFFFF : scaled[15:0];
-  wire        low = !overflow && (scaled <= 23'd30);
+  reg  [22:0] shifted;
+  reg  [15:0] scaled;
+  integer k;
+
+  always @(*) begin
+    scaled = 16'd0;
+    for (k = 0; k < 14; k = k + 1) begin
+      shifted = reciprocal >> (k + 6);
+      if (ec_right_shift[k])
+        scaled = scaled | shifted[15:0];
+    end
+  end
 
   always @(posedge core_clk) begin
     if (ec_valid) begin
-      if (low && ec_empty != 4'd0)
-        estimate <= {11'd0, linear_count(ec_empty)};
+      if (ec_linear)
+        estimate <= {11'd0, ec_linear_count};
+      else if (ec_saturates)
+        estimate <= 16'hFFFF;
       else
-        estimate <= saturated;
+        estimate <= scaled;
     end
   end
 

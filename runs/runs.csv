@@ -17,6 +17,6 @@ top-place-08,2026-12-25,ssd_top,placement,22.22,0.00,17.02,n/a,n/a,9542
 top-place-09,2026-12-25,ssd_top,placement,20.27,0.00,18.90,n/a,n/a,9549
 engine-synth-03,2026-12-25,ssd_engine,synthesis,2,n/a,n/a,n/a,n/a,11810
 engine-place-04,2026-12-25,ssd_engine,placement,-0.18,-0.18,18.11,n/a,n/a,n/a
-engine-cts-02,2026-12-25,ssd_engine,clock tree,15.79,0.00,10.00,n/a,n/a,13046
-engine-grt-01,2026-12-25,ssd_engine,global route,8.06,0.00,10.31,12,n/a,13301
-engine-route-01,2026-12-25,ssd_engine,detailed route,27.39,0.00,7.57,0,0,13301
+engine-cts-02,2026-12-25,ssd_engine,clock tree,13.44,0.00,10.01,n/a,n/a,13041
+engine-grt-01,2026-12-25,ssd_engine,global route,22.71,0.00,10.02,7,n/a,13286
+engine-route-01,2026-12-25,ssd_engine,detailed route,20.41,0.00,8.52,0,0,13370

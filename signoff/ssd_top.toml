@@ -73,9 +73,9 @@ load_ff = 4.0
 # hardened partition, four instances
 [[macro]]
 name = "ssd_engine"
-lef = "build/ssd_engine/ssd_engine.lef"
+lef = "build/ssd_engine/views/ssd_engine.lef"
 gds = "build/ssd_engine/final.gds"
-lib = { slow = "build/ssd_engine/ssd_engine_slow.lib", typical = "build/ssd_engine/ssd_engine_typical.lib", fast = "build/ssd_engine/ssd_engine_fast.lib" }
+lib = { slow = "build/ssd_engine/views/ssd_engine_slow.lib", typical = "build/ssd_engine/views/ssd_engine_typical.lib", fast = "build/ssd_engine/views/ssd_engine_fast.lib" }
 
 # The kit's model of the two-port 64x64 has the wrong ports.
 [[macro]]

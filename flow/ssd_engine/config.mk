@@ -14,6 +14,11 @@ export ASAP7_USE_VT     = LVT RVT SLVT
 export CORNER           = WC
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# Timing and repair at both corners; the banks have one Liberty view, read at each.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY  = fake.*
 
 # The platform sets this list itself, so ours overrides it. DFFHQx4 and the low-edge and
@@ -52,14 +57,34 @@ export ENGINE_PIN_LAYER_V   = $(IO_PLACER_V)
 export PLACE_DENSITY        = 0.62
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/scan_stitch.tcl
 export ENGINE_SCAN_CHAINS   = 8
+export POST_RESIZE_TCL      = $(ENGINE_FLOW_DIR)/resize.tcl
+export ENGINE_SCAN_EN_SLEW_MARGIN = 15
 
 # clock tree
+# A trunk runs from the pin to the middle of the strip and the builder grows the legs below
+# it, estimated on M5 and built of large buffers. The bank gates are tapped after the tree.
 # Timing repair moves after the tree hook, which reads the constraints again.
+export PRE_CTS_TCL           = $(ENGINE_FLOW_DIR)/clock_trunk.tcl
+export ENGINE_CLOCK_LAYER    = M5
+export ENGINE_TRUNK_CELL     = BUFx12f_ASAP7_75t_L
+export ENGINE_TRUNK_STEP_UM  = 80
+export CTS_ARGS              = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -max_skew 25
+export ENGINE_BANK_CLOCK_LEAD_PS = 50
+export ENGINE_BANK_GATE_CELL = ICGx5_ASAP7_75t_L
+export ENGINE_BANK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export ENGINE_BANK_CLOCK_TOLERANCE_PS = 8
+export ENGINE_BANK_ROOT_CELL = BUFx12f_ASAP7_75t_L
+export ENGINE_BANK_ROW_CELL  = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(ENGINE_FLOW_DIR)/cts.tcl
 export ENGINE_SDC_FILE       = $(RESULTS_DIR)/1_2_yosys.sdc
 
+# Hold is repaired at the fast corner with a margin for the top's flat timing.
+export HOLD_SLACK_MARGIN     = 10
+
 # routing
+export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6

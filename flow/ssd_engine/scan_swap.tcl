@@ -49,9 +49,14 @@ utl::info FLW 9123 "swapped $swapped flops for scan flops"
 # Synthesis ties the test enable of the gates it infers from register enables low. Every gate
 # must open in shift mode, or the flops behind it hold instead of shifting, so each gate's SE
 # goes to scan_en. A tie cell left with no load is removed.
-set retied 0
+# The gates are listed first, because the loop below removes tie cells that a walk over all
+# instances would still reach.
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set retied 0
+foreach inst $gates {
   set test_pin [$inst findITerm SE]
   set old_net [$test_pin getNet]
   if {$old_net eq $scan_en_net} { continue }
