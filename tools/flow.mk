@@ -43,3 +43,13 @@ define report_paths
 	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(FLOW_DIR)/$(1)/report_paths.tcl > $(3) 2>&1 \
 	  || { tail -20 $(3); exit 1; }
 endef
+
+# one corner of the engine's hand-off views, in a laypnr session of its own:
+# $(1) corner (slow, typical or fast), $(2) 1 to write the LEF too
+define run_views
+	VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_LEF=$(2) \
+	VIEW_ODB=$(abspath $(ENGINE_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(ENGINE_RESULTS)/6_final.spef) \
+	VIEW_SDC=$(abspath $(ENGINE_VIEWS_OUT)/ssd_engine_views.sdc) VIEW_DIR=$(abspath $(ENGINE_VIEWS_OUT)) \
+	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(FLOW_DIR)/ssd_engine/views.tcl \
+	  > $(ENGINE_VIEWS_OUT)/$(1).log 2>&1 || { tail -20 $(ENGINE_VIEWS_OUT)/$(1).log; exit 1; }
+endef
