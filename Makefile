@@ -43,3 +43,9 @@ signoff-full-%:
 # continuous integration
 ci:
 	bash scripts/ci_steps.sh
+
+# layout pictures for the documents (generated; committed with their generator)
+PICTURE_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+picture-engine:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd layout=$(BUILD_DIR)/ssd_engine/final.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd out=doc/engine_layout.png
