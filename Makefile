@@ -10,6 +10,7 @@ include flow/flow.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include flow/checks.mk
+-include tools/dft.mk
 
 LEVELS = ssd_engine ssd_top
 
