@@ -36,6 +36,8 @@ step kit make kit
 step model-test make model-test
 step withdrawn-selftest make check-withdrawn-bad
 step floorplan-selftest make check-floorplan-selftest
+step reset-x make reset-x
+step reset-x-selftest make reset-x-selftest
 
 # testbench through the sign-off command, both levels
 step function-engine make signoff-function-ssd_engine THREADS="$threads"
@@ -54,6 +56,12 @@ step top-early make signoff-early-ssd_top THREADS="$threads"
 step top-floorplan make check-floorplan-top
 step top-layout-signoff make ci-top-layout-signoff THREADS="$threads"
 step top-equiv make equiv-top THREADS="$threads"
+
+# scan chains of each level and of the whole die
+step scan-shift-engine make scan-shift-engine
+step scan-shift-top make scan-shift-top
+step scan-shift-die make scan-shift-die
+step scan-shift-selftest make scan-shift-selftest
 
 # withdrawn shape in every netlist, LEF list and GDS built
 step withdrawn make check-withdrawn
