@@ -70,7 +70,8 @@
       "+test=cfg_reset",
       "+test=both_resets",
       "+test=epoch_bits",
-      "+test=watch_sweep"
+      "+test=watch_sweep",
+      "+test=key_writes"
     ]
   },
   "spec": "doc/plan.rst",

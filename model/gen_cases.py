@@ -156,11 +156,12 @@ class Case:
                 self.claim(port, src)
                 return src
 
-    def colliding_source(self, port, target, rows):
-        """A source that shares target's bucket in `rows` and no other row."""
+    def colliding_source(self, port, target, rows, avoid=()):
+        """A source that shares target's bucket in `rows` and no other row,
+        and whose watch entry is not in `avoid`."""
         while True:
             src = self.key()
-            ok = True
+            ok = not avoid or watch_hash(src) not in avoid
             for r in range(ROWS):
                 same = row_hash(r, src) == row_hash(r, target)
                 if same != (r in rows):
@@ -1148,9 +1149,97 @@ def case_watch_sweep():
     return case
 
 
+def case_key_writes():
+    case = Case("key_writes", 2400, 1212, "every key bank written alone, then read at occupancy 7")
+    case.power_up()
+    case.write(VRD_THRESHOLD, 0)
+    last = case.write(ALERT_THRESHOLD, 1)
+    start = case.landing_of(last) + 10
+    rng = case.rng
+    tests = [(r, bank) for r in range(ROWS) for bank in range(4)]
+
+    # Each probe source has a watch entry of its own, so its report raises
+    # an alert exactly when the report queue keeps it.
+    entries = rng.sample(range(512), PORTS * len(tests) + PORTS)
+    flood_entries = entries[-PORTS:]
+    avoid = set(entries)
+
+    # Source T of port p, row r and bank b writes its key with an idle slot
+    # before and after it, so the write is the only one to that bank in
+    # that row for two cycles. Before it, other sources raise T's buckets in
+    # the other rows, so that row r stays T's min row.
+    probes = {}
+    end = start
+    for port in range(PORTS):
+        edge = start
+        for number, (r, bank) in enumerate(tests):
+            entry = entries[port * len(tests) + number]
+            while True:
+                src = solve_src(rng, entry, rng.getrandbits(15))
+                if row_hash(r, src) >> 6 == bank and case.bucket_free(port, src):
+                    break
+            case.claim(port, src)
+            probes[(port, r, bank)] = src
+            for j in range(ROWS):
+                if j == r:
+                    continue
+                filler = case.colliding_source(port, src, {j}, avoid)
+                for index in range(2, 6):
+                    case.desc(edge, port, filler, crafted(case, filler, index, 4))
+                    edge += 1
+            edge += 1
+            case.desc(edge, port, src, crafted(case, src, 0, 3))
+            edge += 2
+        end = max(end, edge)
+
+    # Every port's queue is kept near full by sources on one watch entry,
+    # which drains a report every 8 cycles. In each window, after a few of
+    # them, T sends a lower rank to a new register: row r changes and T
+    # stays its candidate only if the key word came back from the bank.
+    windows = {}
+    flood_start = end + 40
+    for port in range(PORTS):
+        edge = flood_start
+        for _ in range(8):
+            case.desc(edge, port, case.watch_source(port, flood_entries[port]))
+            edge += 1
+        for r, bank in tests:
+            for _ in range(4):
+                case.desc(edge, port, case.watch_source(port, flood_entries[port]))
+                edge += 1
+            windows[(port, r, bank)] = (edge, edge + 20)
+            edge += 20
+        end = max(end, edge)
+    case.read_all(cfg_edge_after(end + 60))
+    case.stim.cycles = core_edge_after_time(cfg_time(case.next_start + 4)) + 20
+
+    # Place each probe at the first slot of its window whose report meets a
+    # queue of exactly 7, in time order, since a probe kept moves the
+    # queues' later counts.
+    for key in sorted(windows, key=lambda item: (windows[item][0], item[0])):
+        port = key[0]
+        first, last = windows[key]
+        occupancy = run(case.stim).occupancy
+        slot = next((s for s in range(first, last)
+                     if occupancy.get(s + 15, (0,) * PORTS)[port] == 7), None)
+        if slot is None:
+            raise SystemExit("key_writes: no slot at occupancy 7 for %s" % (key,))
+        src = probes[key]
+        case.desc(slot, port, src, crafted(case, src, 1, 2))
+
+    offers = {(src, count, candidate, bool(kept)) for _, _, kept, candidate, count, src
+              in run(case.stim).offered}
+    for key, src in probes.items():
+        if (src, 7, 1, True) not in offers:
+            raise SystemExit("key_writes: probe %s not kept at occupancy 7" % (key,))
+    case.faults = [("port", p, ("keylost", r, bank)) for p in range(PORTS)
+                   for r, bank in tests]
+    return case
+
+
 CASES = [case_workload, case_bursts, case_epoch_wrap, case_merge, case_threshold,
          case_overflow, case_core_reset, case_cfg_reset, case_both_resets, case_epoch_bits,
-         case_watch_sweep]
+         case_watch_sweep, case_key_writes]
 
 
 def main():

@@ -175,6 +175,8 @@ class Engine:
       ("rowepoch", r, b, v)  bit b of row r's epoch stuck at v
       ("upvalid", r)      row r sets the written bit of the bucket it wrote
                           last again after every epoch change
+      ("keylost", r, g)   row r loses a key write to bank g unless the slot
+                          before also wrote that bank
     """
 
     def __init__(self, rows=ROWS, fault=()):
@@ -187,6 +189,10 @@ class Engine:
         self.row_epoch = [None] * rows
         self.last_bucket = [None] * rows
         self.sticky_bucket = [None] * rows
+        # what the key banks hold, and the slot and bank of each row's last
+        # write, for the lost key write
+        self.key_banks = [dict() for _ in range(rows)]
+        self.last_write = [None] * rows
 
     def reset(self):
         # Memory contents stay; the written bits go.
@@ -194,6 +200,10 @@ class Engine:
         self.epoch = None
         self.row_generation = [g + 1 for g in self.row_generation]
         self.row_epoch = [None] * self.rows
+        self.last_write = [None] * self.rows
+
+    def _key_lost(self, r, bucket):
+        return ("keylost", r, bucket >> 6) in self.fault
 
     def _read(self, r, bucket, n, epoch):
         word = self.words[r].get(bucket)
@@ -208,6 +218,10 @@ class Engine:
             if fault[0] == "tagonly":
                 live = word.tag == epoch
         value = (word.regs, word.cand) if live else (EMPTY_REGS, 0)
+        # Words written 4 or more slots back come from the banks, the
+        # younger ones by forwarding.
+        if live and word.slot <= n - 4 and self._key_lost(r, bucket):
+            value = (word.regs, self.key_banks[r].get(bucket, 0))
         for fault in self.fault:
             if fault[0] == "fwd" and fault[1] == r and live and word.slot == n - fault[2]:
                 value = word.before
@@ -262,6 +276,10 @@ class Engine:
                 new_cand = 0
             self.words[r][bucket] = Word(new_regs, new_cand, self.row_epoch[r],
                                          self.row_generation[r], n, (regs, cand))
+            if (not self._key_lost(r, bucket) or
+                    self.last_write[r] == (n - 1, bucket >> 6)):
+                self.key_banks[r][bucket] = new_cand
+            self.last_write[r] = (n, bucket >> 6)
             self.last_bucket[r] = bucket
             est = estimate(new_regs)
             row_estimates.append(est)
@@ -369,7 +387,7 @@ class Entry:
 
 
 ENGINE_FAULTS = ("fwd", "epochfwd", "tagonly", "nokey", "ebit", "srcpart", "epochbit",
-                 "rowepoch", "upvalid")
+                 "rowepoch", "upvalid", "keylost")
 
 
 class Top:
@@ -447,6 +465,7 @@ class Top:
         # outputs
         self.verdicts = []        # (sample edge, port, estimate, over, tag, slot edge)
         self.offered = []         # (edge, port, appended)
+        self.occupancy = {}       # edge -> queue counts that its offers meet
         self.alerts = []          # dicts in append order
         self.alert_valid = {}     # sample edge -> 0/1
         self.takes = []           # (edge, alert index)
@@ -654,6 +673,7 @@ class Top:
 
             # report queues: offers from engine outputs loaded at edge e - 1
             occupancy = [len(q) for q in self.queues]
+            self.occupancy[e] = tuple(occupancy)
             offers = engine_out.get(e - 1, [None] * PORTS)
             appended = [None] * PORTS
             for p in range(PORTS):

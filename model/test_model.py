@@ -157,6 +157,36 @@ class EngineSemantics(unittest.TestCase):
         self.assertTrue(result.changed)
         self.assertEqual(result.candidate, 0)
 
+    def test_lost_key_write(self):
+        # Under the fault a key write is lost when the slot before wrote
+        # nothing to its bank, and a later change that keeps the candidate
+        # shows it in the candidate bit.
+        src = 77
+        bank = m.row_hash(0, src) >> 6
+        first = next(d for d in range(1 << 16) if m.rank(m.element_hash(src, d)) >= 3)
+        k_first = m.register_index(m.element_hash(src, first))
+        second = next(d for d in range(1 << 16)
+                      if m.register_index(m.element_hash(src, d)) != k_first
+                      and m.rank(m.element_hash(src, d)) <= m.rank(m.element_hash(src, first)))
+        neighbour = next(k for k in range(1, 1 << 16) if m.row_hash(0, k) >> 6 == bank
+                         and m.row_hash(0, k) != m.row_hash(0, src))
+
+        def candidate(fault, lead, distance):
+            engine = m.Engine(rows=1, fault=fault)
+            if lead:
+                engine.slot(0, 0, (neighbour, 1, 0))
+            engine.slot(1, 0, (src, first, 1))
+            result = engine.slot(1 + distance, 0, (src, second, 2))
+            self.assertTrue(result.changed)
+            return result.candidate
+
+        lost = [("keylost", 0, bank)]
+        self.assertEqual(candidate((), False, 4), 1)
+        self.assertEqual(candidate(lost, False, 4), 0)
+        self.assertEqual(candidate(lost, False, 3), 1)
+        self.assertEqual(candidate(lost, True, 4), 1)
+        self.assertEqual(candidate([("keylost", 0, bank ^ 1)], False, 4), 1)
+
 
 class TopTiming(unittest.TestCase):
 
