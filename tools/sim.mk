@@ -11,7 +11,7 @@ SIM_DUT      ?= ssd_top
 SIM_PERIOD   ?= 0.714
 SIM_SEED     ?= 1
 SIM_THREADS  ?= 3
-SIM_RUNS     ?= workload bursts epoch_wrap epoch_bits merge watch_sweep threshold overflow core_reset cfg_reset both_resets
+SIM_RUNS     ?= workload bursts epoch_wrap epoch_bits merge watch_sweep threshold overflow core_reset cfg_reset both_resets key_writes
 RUN          ?= workload
 
 SIM_FILES  := $(shell grep -v '^//' $(SIM_FILELIST))
