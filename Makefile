@@ -33,7 +33,7 @@ cases:
 
 # sign-off command, by group
 signoff-function-%:
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$*.function
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/$*.function
 
 signoff-early-%:
 	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/$*.early

@@ -24,7 +24,7 @@ FLOORPLAN_RESULTS_top  = $(BUILD_DIR)/ssd_top/results/asap7/ssd_top/base
 FLOORPLAN_SOURCE_top  ?= --results $(FLOORPLAN_RESULTS_top)
 FLOORPLAN_SETTINGS_top = $(FLOW_DIR)/ssd_top/config.mk
 FLOORPLAN_LEFS_top     = $(FLOORPLAN_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(BUILD_DIR)/ssd_top/engine_views/ssd_engine.lef
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(BUILD_DIR)/ssd_engine/views/ssd_engine.lef
 
 .PHONY: check-floorplan-engine check-floorplan-top check-floorplan-selftest
 

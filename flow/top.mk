@@ -18,7 +18,8 @@ TOP_SDC    ?= $(FLOW_DIR)/constraints/ssd_top.func.sdc
 
 include $(TOOLS_DIR)/top.mk
 
-.PHONY: top-early-views top-synth top-floorplan top-place top-paths top-cts top-route top-utilization
+.PHONY: top-early-views top-synth top-floorplan top-place top-paths top-cts top-grt top-route top-final \
+        top-utilization ci-top-layout ci-top-layout-signoff
 
 # engine views
 # The engine flow writes the engine's hand-off views from its final database (engine-views), and
@@ -88,9 +89,11 @@ TOP_DIR = $(FLOW_DIR)/ssd_top
 TOP_FLOORPLAN_FILES = $(addprefix $(TOP_DIR)/,config.mk floorplan.tcl macro_place.tcl pins.tcl \
   tapcell.tcl pdn.tcl) $(FLOW_DIR)/ssd_engine/scan_swap.tcl
 TOP_PLACE_FILES = $(addprefix $(TOP_DIR)/,config.mk regions.tcl pins.tcl scan_stitch.tcl \
-  place_release.tcl place_repair.tcl)
-TOP_CTS_FILES   = $(addprefix $(TOP_DIR)/,config.mk cts.tcl)
-TOP_ROUTE_FILES = $(TOP_DIR)/config.mk
+  place_release.tcl place_repair.tcl port_buffers.tcl)
+TOP_CTS_FILES   = $(addprefix $(TOP_DIR)/,config.mk clock_prepare.tcl cts.tcl watch_clocks.tcl \
+  clock_report.tcl)
+TOP_ROUTE_FILES = $(addprefix $(TOP_DIR)/,config.mk global_route.tcl clock_report.tcl)
+TOP_FINAL_FILES = $(addprefix $(TOP_DIR)/,config.mk final_layers.tcl) $(ENGINE_GDS)
 
 $(TOP_KEYS)/floorplan.key: $(TOP_NETLIST) FORCE
 	$(call content_key,$(TOP_NETLIST) $(TOP_SDC) $(ENGINE_LEF) $(ENGINE_LIBS) $(TOP_FLOORPLAN_FILES) \
@@ -101,6 +104,8 @@ $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key FORCE
 	$(call content_key,$(TOP_KEYS)/place.key $(TOP_CTS_FILES))
 $(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key FORCE
 	$(call content_key,$(TOP_KEYS)/cts.key $(TOP_ROUTE_FILES))
+$(TOP_KEYS)/final.key: $(TOP_KEYS)/route.key FORCE
+	$(call content_key,$(TOP_KEYS)/route.key $(TOP_FINAL_FILES))
 
 # $(1) stage name, $(2) the flow's steps, $(3) database to write out as DEF and netlist
 define top_layout_stage
@@ -135,9 +140,50 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_KEYS)/cts.key
 	$(call top_layout_stage,cts,do-cts,4_cts.odb)
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_KEYS)/route.key
-	$(call top_layout_stage,route,do-route,5_route.odb)
+# Global routing is a stage of its own, so that congestion and timing can be judged before
+# detailed routing.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_KEYS)/route.key
+	$(call top_layout_stage,grt,do-5_1_grt,5_1_grt.odb)
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call top_layout_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 top-route: $(TOP_RESULTS)/5_route.odb
+
+# final database, DEF, netlist and GDS
+# The GDS is merged by KLayout from the final DEF, with the engines' own GDS. The watch macros
+# and the engines' banks have no layout of their own (GDS_ALLOW_EMPTY), and the merged file
+# must not hold the withdrawn shape.
+ENGINE_GDS = $(ENGINE_BUILD)/final.gds
+TOP_FINAL  = $(addprefix $(TOP_BUILD)/final.,def v gds)
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_KEYS)/final.key
+	$(call run_top_layout,do-finish do-gds) > $(TOP_BUILD)/final.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/final.log; exit 1; }
+$(TOP_FINAL) &: $(TOP_RESULTS)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	$(FLOW_DIR)/check_withdrawn.sh $(TOP_BUILD)/final.gds
+
+# picture of the layout, by OpenROAD's viewer without a display
+TOP_IMAGE_LEFS = $(CELL_LEFS) $(ENGINE_LEF) $(foreach macro,$(WATCH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_DIR)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_IMAGE_LEFS)" \
+	IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_FILE=$@ \
+	$(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_DIR)/layout_image.tcl \
+	  > $(TOP_BUILD)/final_image.log 2>&1 || { tail -20 $(TOP_BUILD)/final_image.log; exit 1; }
+top-final: $(TOP_FINAL) $(TOP_BUILD)/final.png
+
+# continuous integration
+# The flow at full size through the final files. Without the engine's hand-off views the engine
+# flow builds them first, in a make of its own, so that the top reads them and not early views.
+ci-top-layout:
+	test -s $(ENGINE_VIEWS_OUT)/ssd_engine.lef || $(MAKE) --no-print-directory engine-views
+	$(MAKE) --no-print-directory top-final
+
+ci-top-layout-signoff: $(TOP_FINAL)
+	signoff run signoff/ssd_top.toml --only placement,macros,grid,routing,slack -j $(THREADS) \
+	  --out $(BUILD_DIR)/signoff/ssd_top.layout
 
 # outline and the top's own utilization: make top-utilization STAGE=2_floorplan
 top-utilization: $(TOP_RESULTS)/$(STAGE).odb

@@ -20,3 +20,9 @@ engine-place-04,2026-12-25,ssd_engine,placement,-0.18,-0.18,18.11,n/a,n/a,n/a
 engine-cts-02,2026-12-25,ssd_engine,clock tree,13.44,0.00,10.01,n/a,n/a,13041
 engine-grt-01,2026-12-25,ssd_engine,global route,22.71,0.00,10.02,7,n/a,13286
 engine-route-01,2026-12-25,ssd_engine,detailed route,20.41,0.00,8.52,0,0,13370
+top-place-10,2026-12-25,ssd_top,placement,30.66,0.00,n/a,n/a,n/a,9520
+top-cts-01,2026-12-25,ssd_top,clock tree,11.17,0.00,9.94,n/a,n/a,9861
+top-grt-01,2026-12-25,ssd_top,global route,9.70,0.00,-7.06,345,n/a,10031
+top-route-01,2026-12-25,ssd_top,detailed route,n/a,n/a,n/a,239,6,n/a
+top-route-02,2026-12-25,ssd_top,detailed route,8.70,0.00,-3.52,0,0,10031
+top-route-03,2026-12-25,ssd_top,detailed route,14.62,0.00,4.71,0,0,10091

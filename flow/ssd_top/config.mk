@@ -19,6 +19,17 @@ export ADDITIONAL_LEFS  = $(ENGINE_VIEWS_DIR)/ssd_engine.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS  = $(ENGINE_VIEWS_DIR)/ssd_engine_slow.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Timing and repair at both corners, each with the engine's view of that corner; the watch
+# macros have one Liberty view, read at each.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ENGINE_VIEWS_DIR)/ssd_engine_slow.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ENGINE_VIEWS_DIR)/ssd_engine_fast.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# The engines' layout comes from their own final GDS; the watch macros have none.
+export ADDITIONAL_GDS   = $(ENGINE_GDS)
 export GDS_ALLOW_EMPTY  = fake.*
 
 # Same bars as the engine: only DFFHQNx* registers, swapped one for one onto SDFHx* for scan.
@@ -39,6 +50,7 @@ export TOP_SOUTH_MARGIN_UM = 1.62
 export TOP_NORTH_MARGIN_UM = 1.62
 export TOP_EAST_MARGIN_UM  = 2.7
 export TOP_WATCH_GAP_UM    = 10.8
+export TOP_WATCH_STACK_GAP_UM = 1.08
 export MACRO_ROWS_HALO_X   = 0.54
 export MACRO_ROWS_HALO_Y   = 0.54
 export MACRO_PLACE_HALO    = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
@@ -77,14 +89,37 @@ export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW_DIR)/place_release.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # clock tree
+# The tree builder grows one tree from the pin at mid-height on the east edge, estimated on M5
+# and built of large buffers. It reads the engines' insertion delay from their views, so their
+# clock pins come that much ahead of the top's registers. The watch macros' gates are taken off
+# the clock until the tree is built and then tapped early (watch_clocks.tcl).
+export PRE_CTS_TCL           = $(TOP_FLOW_DIR)/clock_prepare.tcl
+export TOP_CLOCK_LAYER       = M5
+export CTS_ARGS              = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -max_skew 25
+export TOP_WATCH_CLOCK_LEAD_PS      = 50
+export TOP_WATCH_CLOCK_TOLERANCE_PS = 8
+export TOP_WATCH_GATE_CELL   = ICGx5_ASAP7_75t_L
+export TOP_WATCH_BUFFER_CELL = BUFx4f_ASAP7_75t_L
+export TOP_WATCH_DELAY_CELL  = BUFx2_ASAP7_75t_L
+
 # The flow's own repair after the tree would time the ports against the plain clock; ours reads
 # the constraints again first.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(TOP_FLOW_DIR)/cts.tcl
 export TOP_SDC_FILE          = $(RESULTS_DIR)/1_2_yosys.sdc
 
+# Hold is repaired at both corners with a small margin. Routing took up to 14 ps of a 10 ps
+# margin (top-route-02), so it is 15.
+export HOLD_SLACK_MARGIN     = 15
+
 # routing
 # Signals stay on M2 to M7, which crosses the engines; M8 and M9 carry power only.
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+
+# final report
+# The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/final_layers.tcl

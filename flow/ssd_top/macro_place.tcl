@@ -106,18 +106,21 @@ create_blockage -region [list $core_llx $core_lly [expr {$engine_x - $halo_x}] $
 # One column against the east pin margin, pins (west edge) facing the watch logic. Bank 0 sits
 # north of mid-height and bank 1 south of it, each with its 256x128 word macro nearest the
 # middle and its 256x32 state macro beyond it. The gap at mid-height leaves the alert, clock and
-# reset pins a way in on every layer.
+# reset pins a way in on every layer. Within a bank the two macros stand apart: abutted, the
+# wire to a pin at the edge of one ran into the ground bar along the edge of the other.
 lassign [size_um [dict get $watch 0 word]] word_w word_h
 lassign [size_um [dict get $watch 0 state]] state_w state_h
 set watch_x [snap [expr {$core_urx - $::env(TOP_EAST_MARGIN_UM) - $halo_x - $word_w}] $grid_x floor]
 set middle [expr {($core_lly + $core_ury) / 2.0}]
 set gap [expr {$::env(TOP_WATCH_GAP_UM) / 2.0}]
 
+set stack_gap $::env(TOP_WATCH_STACK_GAP_UM)
+
 set word_y [snap [expr {$middle + $gap}] $grid_y ceil]
-set state_y [snap [expr {$word_y + $word_h}] $grid_y ceil]
+set state_y [snap [expr {$word_y + $word_h + $stack_gap}] $grid_y ceil]
 set north_places [list word $word_y state $state_y]
 set word_y [snap [expr {$middle - $gap - $word_h}] $grid_y floor]
-set state_y [snap [expr {$word_y - $state_h}] $grid_y floor]
+set state_y [snap [expr {$word_y - $stack_gap - $state_h}] $grid_y floor]
 set south_places [list word $word_y state $state_y]
 
 foreach bank {0 1} places [list $north_places $south_places] {

@@ -1,4 +1,7 @@
-# Setup repair after detailed placement
+# Port buffers back at their pins, then setup repair after detailed placement
+
+source $::env(TOP_FLOW_DIR)/port_buffers.tcl
+detailed_placement
 
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

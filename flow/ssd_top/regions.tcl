@@ -107,16 +107,26 @@ proc new_region {block name x1 y1 x2 y2} {
 set site [expr {round(0.054 * $dbu)}]
 set row [expr {round(0.27 * $dbu)}]
 set groups [dict create]
+
+# The control port spans the strip under the north pins. Engine 0's queue column stops below
+# it, because a cell of one region inside the box of another fails the placement check.
+set control_w [expr {[$core xMax] - $strip_x}]
+set control_h [expr {max(round($::env(TOP_CONTROL_DEPTH_UM) * $dbu), \
+  int(ceil([dict get $area control] / $density / $control_w / $row)) * $row)}]
+set control_y [expr {[$core yMax] - $control_h}]
+dict set groups control [new_region $block control_port $strip_x $control_y [$core xMax] [$core yMax]]
+
 set queue_east $strip_x
 foreach port {0 1 2 3} {
   set band [dict get $engines $port]
-  set need [expr {[dict get $area $port] / $::env(TOP_QUEUE_DENSITY) / [$band dy]}]
+  set band_top [expr {min([$band yMax], $control_y)}]
+  set need [expr {[dict get $area $port] / $::env(TOP_QUEUE_DENSITY) / ($band_top - [$band yMin])}]
   set width [expr {max(round($::env(TOP_QUEUE_WIDTH_UM) * $dbu), int(ceil($need / $site)) * $site)}]
   if {$strip_x + $width > $watch_x - $halo_x} {
     utl::error FLW 9232 "report queue $port needs [expr {$width / double($dbu)}] um, more than the strip has"
   }
   dict set groups $port [new_region $block "engine${port}_band" \
-    $strip_x [$band yMin] [expr {$strip_x + $width}] [$band yMax]]
+    $strip_x [$band yMin] [expr {$strip_x + $width}] $band_top]
   set queue_east [expr {max($queue_east, $strip_x + $width)}]
 }
 
@@ -127,12 +137,6 @@ set alert_h [expr {max(round($::env(TOP_ALERT_HEIGHT_UM) * $dbu), \
   int(ceil([dict get $area alert] / $density / $alert_w / $row)) * $row)}]
 dict set groups alert [new_region $block alert_queue \
   $queue_east [expr {$middle - $alert_h / 2}] [$core xMax] [expr {$middle + $alert_h / 2}]]
-
-set control_w [expr {[$core xMax] - $strip_x}]
-set control_h [expr {max(round($::env(TOP_CONTROL_DEPTH_UM) * $dbu), \
-  int(ceil([dict get $area control] / $density / $control_w / $row)) * $row)}]
-dict set groups control [new_region $block control_port \
-  $strip_x [expr {[$core yMax] - $control_h}] [$core xMax] [$core yMax]]
 
 set count [dict create]
 dict for {inst key} $member {
