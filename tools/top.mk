@@ -44,7 +44,7 @@ define run_top_layout
 	  DESIGN_CONFIG=$(abspath $(FLOW_DIR)/ssd_top/config.mk) \
 	  WORK_HOME=$(abspath $(TOP_BUILD)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS_DIR=$(abspath $(ENGINE_VIEWS_DIR)) ENGINE_VIEWS=corners \
-	  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) $(PNR_VARS) \
+	  ENGINE_GDS=$(abspath $(ENGINE_GDS)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) $(PNR_VARS) \
 	  FLOW_ROOT=$(abspath .) \
 	  $(1)
 endef
