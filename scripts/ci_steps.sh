@@ -35,7 +35,6 @@ built() {
 step kit make kit
 step model-test make model-test
 step withdrawn-selftest make check-withdrawn-bad
-step floorplan-selftest make check-floorplan-selftest
 step reset-x make reset-x
 step reset-x-selftest make reset-x-selftest
 
@@ -54,6 +53,7 @@ step engine-equiv make equiv-engine THREADS="$threads"
 step top-layout make ci-top-layout THREADS="$threads"
 step top-early make signoff-early-ssd_top THREADS="$threads"
 step top-floorplan make check-floorplan-top
+step floorplan-selftest make check-floorplan-selftest
 step top-layout-signoff make ci-top-layout-signoff THREADS="$threads"
 step top-equiv make equiv-top THREADS="$threads"
 
