@@ -11,6 +11,7 @@ include flow/flow.mk
 -include tools/equiv.mk
 -include flow/checks.mk
 -include tools/dft.mk
+-include flow/handoff.mk
 
 LEVELS = ssd_engine ssd_top
 

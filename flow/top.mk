@@ -17,9 +17,10 @@ TOP_RESULTS = $(TOP_BUILD)/results/asap7/ssd_top/base
 TOP_SDC    ?= $(FLOW_DIR)/constraints/ssd_top.func.sdc
 
 include $(TOOLS_DIR)/top.mk
+include $(TOOLS_DIR)/views.mk
 
 .PHONY: top-early-views top-synth top-floorplan top-place top-paths top-cts top-grt top-route top-final \
-        top-utilization ci-top-layout ci-top-layout-signoff
+        top-utilization top-views ci-top-layout ci-top-layout-signoff
 
 # engine views
 # The engine flow writes the engine's hand-off views from its final database (engine-views), and
@@ -173,6 +174,33 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_DIR)/layout_image.tcl
 	$(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_DIR)/layout_image.tcl \
 	  > $(TOP_BUILD)/final_image.log 2>&1 || { tail -20 $(TOP_BUILD)/final_image.log; exit 1; }
 top-final: $(TOP_FINAL) $(TOP_BUILD)/final.png
+
+# hand-off views for chip integration
+# As for the engine, one session a corner, from a copy of the final constraints without the
+# set_driving_cell lines. The engines are read by their own hand-off views at the same corner, so
+# the top's views are refused while only early views exist.
+TOP_VIEWS_OUT    = $(TOP_BUILD)/views
+TOP_VIEW_FILES   = $(TOP_VIEWS_OUT)/ssd_top.lef \
+  $(foreach corner,slow typical fast,$(TOP_VIEWS_OUT)/ssd_top_$(corner).lib) \
+  $(TOP_VIEWS_OUT)/ssd_top_insertion.txt
+TOP_VIEW_THREADS ?= $(TOP_THREADS)
+top_view_libs = $(filter-out %/fakeregfile_64x64.lib,$(VIEW_LIBS_$(1))) \
+  $(abspath $(ENGINE_VIEWS_OUT)/ssd_engine_$(1).lib) $(foreach macro,$(WATCH_MACROS),$(LIB_NLDM)/$(macro).lib)
+
+$(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/views.tcl $(TOOLS_DIR)/views.mk
+	@test "$(ENGINE_VIEWS_DIR)" = "$(ENGINE_VIEWS_OUT)" \
+	  || { echo "top-views: the engine has no hand-off views in $(ENGINE_VIEWS_OUT)"; exit 1; }
+	mkdir -p $(TOP_VIEWS_OUT)
+	sed -e '/^set_driving_cell/d' $(TOP_RESULTS)/6_final.sdc > $(TOP_VIEWS_OUT)/ssd_top_views.sdc
+	$(call run_top_views,slow,1)
+	$(call run_top_views,typical,0)
+	$(call run_top_views,fast,0)
+	{ echo "# ssd_top insertion delay, clock pin to the top's own register clock pins (ps, late arrival)"; \
+	  echo "# corner   clock         mean      min      max  registers"; \
+	  cat $(foreach corner,slow typical fast,$(TOP_VIEWS_OUT)/insertion_$(corner).txt); } \
+	  > $(TOP_VIEWS_OUT)/ssd_top_insertion.txt
+	rm -f $(foreach corner,slow typical fast,$(TOP_VIEWS_OUT)/insertion_$(corner).txt)
+top-views: $(TOP_VIEW_FILES)
 
 # continuous integration
 # The flow at full size through the final files. Without the engine's hand-off views the engine
