@@ -12,6 +12,7 @@ include flow/flow.mk
 -include flow/checks.mk
 -include tools/dft.mk
 -include flow/handoff.mk
+-include flow/signoff_checks.mk
 
 LEVELS = ssd_engine ssd_top
 

@@ -18,20 +18,20 @@ the clocking.
 Levels, clocks and modes
 ------------------------
 
-============  ================================================================
-Name          Meaning
-============  ================================================================
-``ssd_top``   top level: four engines, report queues, watch table, alert
-              queue, control port, reset synchronizers, verdict output
-              registers
-``ssd_engine`` hardened partition, instances ``u_engine0`` to ``u_engine3``,
-              all R0, one module with no parameter override
-``core_clk``  714 ps (1.4 GHz) in mode ``func``, 10 ns in mode ``shift``
-``cfg_clk``   10 ns in both modes, asynchronous to ``core_clk``, clocks only
-              the control port's own side
-``func``      functional mode, ``scan_en`` held at 0
-``shift``     scan shift, ``scan_en`` held at 1
-============  ================================================================
+==============  ================================================================
+Name            Meaning
+==============  ================================================================
+``ssd_top``     top level: four engines, report queues, watch table, alert
+                queue, control port, reset synchronizers, verdict output
+                registers
+``ssd_engine``  hardened partition, instances ``u_engine0`` to ``u_engine3``,
+                all R0, one module with no parameter override
+``core_clk``    714 ps (1.4 GHz) in mode ``func``, 10 ns in mode ``shift``
+``cfg_clk``     10 ns in both modes, asynchronous to ``core_clk``, clocks only
+                the control port's own side
+``func``        functional mode, ``scan_en`` held at 0
+``shift``       scan shift, ``scan_en`` held at 1
+==============  ================================================================
 
 Resets ``core_rst_n`` and ``cfg_rst_n`` are asynchronous active-low pins.
 Each goes through its own two-flop synchronizer and then resets its domain
@@ -376,24 +376,24 @@ The first synthesis gave about half the cells that the plan had estimated
 largest value), so the outlines are smaller than the plan's 375 x 72 um
 engine. They are derived in the run records engine-outline and top-outline:
 
-==============================  ===========================================
-Item                            Size and reason
-==============================  ===========================================
-engine core height 64.26 um     two tiers of 28 um banks and an 8.26 um band
-                                between them for the row's buses
-engine core width 316.9 um      cells, scan flops and banks (12,625 um2) at
-                                62%, over that height
-row slice 65.97 um              four bank widths and two 16.2 um logic
-                                columns, each leaving rows of 14 um or more
-                                beside the 1 um halos so that they get taps
-intake zone 30 um, gather 23 um the rest of the width, west and east
-engine die 319.0 x 66.4 um      1.08 um margin to the die edge
-channels 5.44 um                the M4 track step above the scan links'
-                                needs, under the 10 um limit
-top die 370.1 x 288.6 um        four engines and three channels in height;
-                                a 5.3 um port column, the engines and a
-                                42.55 um east strip in width (1.28:1)
-==============================  ===========================================
+=================================  ===========================================
+Item                               Size and reason
+=================================  ===========================================
+engine core height 64.26 um        two tiers of 28 um banks and an 8.26 um band
+                                   between them for the row's buses
+engine core width 316.9 um         cells, scan flops and banks (12,625 um2) at
+                                   62%, over that height
+row slice 65.97 um                 four bank widths and two 16.2 um logic
+                                   columns, each leaving rows of 14 um or more
+                                   beside the 1 um halos so that they get taps
+intake zone 30 um, gather 23 um    the rest of the width, west and east
+engine die 319.0 x 66.4 um         1.08 um margin to the die edge
+channels 5.44 um                   the M4 track step above the scan links'
+                                   needs, under the 10 um limit
+top die 370.1 x 288.6 um           four engines and three channels in height;
+                                   a 5.3 um port column, the engines and a
+                                   42.55 um east strip in width (1.28:1)
+=================================  ===========================================
 
 The east strip was first narrowed to 39 um to start at 64% on the floorplan
 check's measure (the core less the engines and channels); placement then
@@ -438,3 +438,46 @@ The static drop budget of 3% per rail is shared as 1% inside an engine and
 2% in the top. Both grids are sized for the power that sign-off counts: the
 macros' Liberty energy at their gated activity plus the stated figure for
 each macro.
+
+Feed points
+~~~~~~~~~~~
+
+The drop analysis feeds each level where the real supply enters it. A grid
+fed along all of its top straps shows almost no drop, so the points below
+stand for the chip's bumps at the top and for the top's straps at the
+engine. They are listed in each level's sign-off configuration.
+
+The top is fed by the chip's bump array on its M9 straps. Each rail has its
+bumps on a square pitch of 43.2 um, which is twice the M9 pitch of one net
+(21.6 um), so every bump lands on a strap of its own net. The VSS array is
+shifted by 10.8 um east-west and 21.6 um north-south against the VDD array,
+which puts the nearest bumps of the two rails 24.1 um apart. This is a
+fine-pitch micro-bump array. A conventional flip-chip pitch of 130 um or more
+would leave only two or three bumps of each rail over a die of 370 x 289 um,
+and M9 in ASAP7 is too thin to spread that current.
+
+M9 is thin enough that the width of a bump's pad matters. We take a 12 um
+pad and give each bump as five points along the centre line of its strap, at
+-6, -3, 0, 3 and 6 um from the bump's centre.
+
+===========  ==============================  ==============================  =====
+Rail         x of the bump columns, um        y of the bump rows, um          Bumps
+===========  ==============================  ==============================  =====
+VDD          17.28 + 43.2 i, i = 0 to 8       14.4 + 43.2 j, j = 0 to 6       63
+VSS          6.48 + 43.2 i, i = 0 to 8        36.0 + 43.2 j, j = 0 to 5       54
+===========  ==============================  ==============================  =====
+
+The engine is fed where the top's M7 straps land on its M6 supply pins. In
+the top the engines sit at x = 6.912 um, so the M7 straps (10.8 um pitch)
+cross an engine at the x positions below, and a via array joins them to
+every M6 pin of the same net. The final top layout has exactly these 360 VDD
+and 348 VSS arrays over each engine. The engine's analysis takes them as
+ideal, and the top's own drop at the same places comes on top of it, which
+is why the budget is shared between the levels.
+
+===========  ==============================  ==============================  ======
+Rail         x in the engine, um              y of the M6 pins, um            Points
+===========  ==============================  ==============================  ======
+VDD          2.268 + 10.8 k, k = 0 to 29      1.977 + 5.4 m, m = 0 to 11      360
+VSS          7.668 + 10.8 k, k = 0 to 28      1.593 + 5.4 m, m = 0 to 11      348
+===========  ==============================  ==============================  ======
