@@ -111,6 +111,32 @@ def estimate(regs):
         total += 1 << (31 - m)
         if m == 0:
             zeros += 1
+    return estimate_from_sum(total, zeros)
+
+
+def counted_estimate(regs, faults):
+    """estimate() with the count of registers at each value taken as the
+    estimator counts them, so that a broken compare can be modelled."""
+    counts = [0] * 32
+    for j, m in enumerate(regs):
+        for v in range(32):
+            seen = m
+            equal = None
+            for fault in faults:
+                if fault[0] == "eqbit" and fault[2] == j and fault[3] == v:
+                    seen |= 1 << fault[4]
+                if fault[0] == "eqnot" and fault[2] == j and fault[3] == v:
+                    equal = m != v
+            if equal is None:
+                equal = seen == v
+            counts[v] += int(equal)
+    total = sum(count << (31 - v) for v, count in enumerate(counts))
+    return estimate_from_sum(total, counts[0])
+
+
+def estimate_from_sum(total, zeros):
+    if total == 0:
+        return 65535
     p = total.bit_length() - 1
     f = ((total << (34 - p)) >> 26) & 0xFF
     t = RECIPROCAL[f]
@@ -177,6 +203,13 @@ class Engine:
                           last again after every epoch change
       ("keylost", r, g)   row r loses a key write to bank g unless the slot
                           before also wrote that bank
+      ("keyfwd", r, d, b) bit b of row r's key word forwarded at distance d
+                          reads as 1
+      ("eqbit", r, j, v, b)  row r's estimator counts register j at value v
+                          with bit b of the register stuck at 1
+      ("eqnot", r, j, v)  row r's estimator counts register j at value v
+                          exactly when it is not v
+      ("rptbit", b)       bit b of the report's estimate stuck at 1
     """
 
     def __init__(self, rows=ROWS, fault=()):
@@ -193,6 +226,8 @@ class Engine:
         # write, for the lost key write
         self.key_banks = [dict() for _ in range(rows)]
         self.last_write = [None] * rows
+        self.count_faults = [[f for f in self.fault if f[0] in ("eqbit", "eqnot") and f[1] == r]
+                             for r in range(rows)]
 
     def reset(self):
         # Memory contents stay; the written bits go.
@@ -225,6 +260,9 @@ class Engine:
         for fault in self.fault:
             if fault[0] == "fwd" and fault[1] == r and live and word.slot == n - fault[2]:
                 value = word.before
+            if (fault[0] == "keyfwd" and fault[1] == r and live
+                    and word.slot == n - fault[2]):
+                value = (value[0], value[1] | 1 << fault[3])
             if (fault[0] == "epochfwd" and fault[1] == r and not live
                     and word.generation == generation - 1
                     and word.slot == n - fault[2]):
@@ -281,7 +319,10 @@ class Engine:
                 self.key_banks[r][bucket] = new_cand
             self.last_write[r] = (n, bucket >> 6)
             self.last_bucket[r] = bucket
-            est = estimate(new_regs)
+            if self.count_faults[r]:
+                est = counted_estimate(new_regs, self.count_faults[r])
+            else:
+                est = estimate(new_regs)
             row_estimates.append(est)
             if best is None or est < best[0]:
                 best = (est, new_regs, new_cand)
@@ -387,7 +428,7 @@ class Entry:
 
 
 ENGINE_FAULTS = ("fwd", "epochfwd", "tagonly", "nokey", "ebit", "srcpart", "epochbit",
-                 "rowepoch", "upvalid", "keylost")
+                 "rowepoch", "upvalid", "keylost", "keyfwd", "eqbit", "eqnot", "rptbit")
 
 
 class Top:
@@ -620,7 +661,11 @@ class Top:
                     self.verdicts.append((slot_edge + 16, p, result.estimate, over,
                                           result.tag, slot_edge))
                     if over and result.changed:
-                        out.append(Report(p, result))
+                        report = Report(p, result)
+                        for fault in self.engines[p].fault:
+                            if fault[0] == "rptbit":
+                                report.estimate |= 1 << fault[1]
+                        out.append(report)
                     else:
                         out.append(None)
                 engine_out[e] = out

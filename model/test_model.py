@@ -54,6 +54,17 @@ class Estimator(unittest.TestCase):
             self.assertGreaterEqual(value, last)
             last = value
 
+    def test_counted_estimate(self):
+        regs = (2,) * 12
+        self.assertEqual(m.counted_estimate(regs, []), m.estimate(regs))
+        # register 9 at 2 no longer counted
+        self.assertEqual(m.counted_estimate(regs, [("eqbit", 0, 9, 2, 4)]),
+                         m.estimate_from_sum(11 << 29, 0))
+        # a register wrongly counted at 23 carries into the fraction
+        carry = (9, 18, 19, 20, 21, 22, 24, 24, 31, 31, 31, 31)
+        self.assertEqual(m.estimate(carry), 49567)
+        self.assertEqual(m.counted_estimate(carry, [("eqnot", 0, 6, 23)]), 49374)
+
 
 class Hashes(unittest.TestCase):
 
@@ -186,6 +197,26 @@ class EngineSemantics(unittest.TestCase):
         self.assertEqual(candidate(lost, False, 3), 1)
         self.assertEqual(candidate(lost, True, 4), 1)
         self.assertEqual(candidate([("keylost", 0, bank ^ 1)], False, 4), 1)
+
+    def test_forwarded_key_bit(self):
+        # The fault hits only the key taken from the word in flight at its
+        # own distance.
+        src = 77 & ~(1 << 62)
+        first = next(d for d in range(1 << 16) if m.rank(m.element_hash(src, d)) >= 3)
+        k_first = m.register_index(m.element_hash(src, first))
+        second = next(d for d in range(1 << 16)
+                      if m.register_index(m.element_hash(src, d)) != k_first
+                      and m.rank(m.element_hash(src, d)) <= m.rank(m.element_hash(src, first)))
+
+        def candidate(fault, distance):
+            engine = m.Engine(rows=1, fault=fault)
+            engine.slot(0, 0, (src, first, 0))
+            return engine.slot(distance, 0, (src, second, 1)).candidate
+
+        self.assertEqual(candidate((), 2), 1)
+        self.assertEqual(candidate([("keyfwd", 0, 2, 62)], 2), 0)
+        self.assertEqual(candidate([("keyfwd", 0, 2, 62)], 3), 1)
+        self.assertEqual(candidate([("keyfwd", 0, 3, 62)], 3), 0)
 
 
 class TopTiming(unittest.TestCase):
