@@ -481,3 +481,12 @@ Rail         x in the engine, um              y of the M6 pins, um            Po
 VDD          2.268 + 10.8 k, k = 0 to 29      1.977 + 5.4 m, m = 0 to 11      360
 VSS          7.668 + 10.8 k, k = 0 to 28      1.593 + 5.4 m, m = 0 to 11      348
 ===========  ==============================  ==============================  ======
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b851744 (the estimator's stage balance, the last
+change that the layouts called for). Both levels are routed from it, the
+testbench covers all its lines and branches, and its mutants are caught at
+the bars at both levels. From here on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
