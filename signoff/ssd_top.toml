@@ -118,12 +118,6 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops take the chain and the reset pins reach no flop"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -254,3 +248,9 @@ sources.VSS = [
   ["M9", 352.080, 202.800], ["M9", 352.080, 205.800], ["M9", 352.080, 208.800], ["M9", 352.080, 211.800], ["M9", 352.080, 214.800],
   ["M9", 352.080, 246.000], ["M9", 352.080, 249.000], ["M9", 352.080, 252.000], ["M9", 352.080, 255.000], ["M9", 352.080, 258.000],
 ]
+
+# No control register is wider than 16 bits.
+[[allow]]
+what = "unread_input"
+names = ["ctl_wdata[16]", "ctl_wdata[17]", "ctl_wdata[18]", "ctl_wdata[19]", "ctl_wdata[20]", "ctl_wdata[21]", "ctl_wdata[22]", "ctl_wdata[23]", "ctl_wdata[24]", "ctl_wdata[25]", "ctl_wdata[26]", "ctl_wdata[27]", "ctl_wdata[28]", "ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]"]
+reason = "the control port is 32 bits wide, and every register of the map holds 16 bits or fewer, so the upper half of the write data is read by nothing"

@@ -13,7 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# As in the engine, the M2 rails need M5 straps at half the M6 pitch to keep the clock
+# buffers of the east strip within the drop budget.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
@@ -35,4 +37,6 @@ add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 # Their supply pins are M4 bars across the macro, taken down by the M5 straps that pass over.
 define_pdn_grid -name watch -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
   -orient R0 -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_stripe -grid watch -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid watch -layers {M4 M5}
+add_pdn_connect -grid watch -layers {M5 M6}
