@@ -58,7 +58,7 @@ export PLACE_DENSITY        = 0.62
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/scan_stitch.tcl
 export ENGINE_SCAN_CHAINS   = 8
 export POST_RESIZE_TCL      = $(ENGINE_FLOW_DIR)/resize.tcl
-export ENGINE_SCAN_EN_SLEW_MARGIN = 15
+export ENGINE_SCAN_EN_SLEW_MARGIN = 35
 
 # clock tree
 # A trunk runs from the pin to the middle of the strip and the builder grows the legs below
