@@ -9,38 +9,45 @@ over-threshold flag) exactly 16 cycles later. Flagged sources go to a
 512-entry watch table in the top level (`ssd_top`), which merges them across
 ports and issues alerts. The design is built on ASAP7 with two-port 64x64
 SRAMs for every sketch bank (128 in the four engines) and four single-port
-SRAMs in the watch table.
+SRAMs in the watch table, 132 in all.
 
-![Engine layout, routed (run engine-route-01): banks in black, cells and M1 to M4](doc/engine_layout.png)
+![Engine layout, routed: banks in black, cells and M1 to M4](doc/engine_layout.png)
 
-The engine, 319 x 66 um: intake and hashes at the west end, four row slices of eight banks, gather and verdict at the east end. The picture is made by `make picture-engine`.
+The engine, 319 x 66 um: intake and hashes at the west end, four row slices
+of eight banks, gather and verdict at the east end (`make picture-engine`).
 
-**The design is not signed off.** Both levels are synthesized and placed at
-1.4 GHz; the engine is also routed with no router violation, and passes the
-sign-off command's placement, grid, routing, slack, clocks and electrical
-checks. The sign-off
-command has not yet passed at either level; every open item is listed in
-`signoff/pending`.
+**The design is not signed off.** Both levels are synthesized, placed,
+clock-tree built and routed at 1.4 GHz with no router violation, and GDS is
+written for both. Whole runs of the sign-off command have been made at both
+levels. The engine fails only the slew check (23 pins over the limit after
+routing); the top is open only because the engine has not passed and no
+whole run is recorded on the final layouts. The open items are listed in
+`signoff/pending`. The RTL is frozen (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Setup, `core_clk` | 714 ps at SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | engine routed +38.4 ps (sign-off's slack check, extracted); top placed +20.3 ps (flow's estimate) | engine-route-01, top-place-09 |
-| Hold | SS and FF, 8 ps uncertainty | engine routed +9.1 ps at FF (sign-off's slack check) | engine-route-01 |
-| Clock skew | sign-off's port window | engine 23.7 ps, port skew 6.2 ps | engine-route-01 |
+| Setup, `core_clk` | 714 ps at SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | engine +29.0 ps, top +10.2 ps (sign-off's slack check on extracted parasitics) | engine-route-03, top-route-04 |
+| Hold | SS and FF, 8 ps uncertainty | engine +8.6 ps, top +12.2 ps | engine-route-03, top-route-04 |
+| Flat timing of the die | no negative slack | func SS setup +33.3 ps, FF hold +7.1 ps | flat-01 (on top-route-03) |
 | Descriptor to verdict | at most 16 cycles, same at every port | 16 at every port | testbench run `workload` |
 | Throughput | one descriptor a cycle at every port | 1000 verdicts per 1000 cycles at the slowest port | testbench run `workload` |
-| Forwarding, same bucket | one cycle | distances 1 to 4 match the model on every row | testbench run `bursts` |
-| Vt mix | SLVT at most 32% of cells | engine 11.2% after placement | engine-place-03 |
-| Utilization | engine 62%, top 64% at the start | engine 63% placed; top 64.2% over its rows at the start | engine-place-03, top-outline |
+| Same-bucket forwarding | one cycle | distances 1 to 4 match the model on every row | testbench run `bursts` |
+| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.54%, top 1.99% (top's own power only) | engine-route-02, top-route-04 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | engine: 23 pins over the 320 ps slew limit (worst 379 ps); top passes | engine-route-03, top-route-03 |
+| Vt mix | SLVT at most 32% of cells | engine 11 to 14% | engine-place-03, engine-cts-01 |
+| Utilization | engine 62%, top 64% at the start | engine 63% placed; top 64.2% over its rows | engine-place-03, top-outline |
 | Channels | at most 10 um | 5.44 um | top-outline |
-| Die | about 1.3:1 | 370.1 x 288.6 um (1.28:1) | top-place-09 |
-| Static IR drop | 3% per rail (1% engine, 2% top) | not measured yet | |
-| Cells | 62,000 an engine, 27,000 top | 28,975 an engine (ROWS = 4, the largest allowed), about 30,000 in the top's own logic | engine-synth, top-synth-01 |
+| Die | about 1.3:1 | 370.1 x 288.6 um (1.28:1) | top-outline |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off, both levels |
+| Mutants | 26 of 30, 14 of 20 in control | engine 28 and 19, top 26 and 19 | sign-off, both levels |
+| Cells | 62,000 an engine, 27,000 top | 29,731 an engine (ROWS = 4, the largest allowed), 27,513 in the top's own logic | sign-off size check |
 
 Figures come from the runs named, recorded in `runs/`. The SRAMs' Liberty is
-typical-only, so every figure that rests on it is an estimate.
+typical-only, so every figure that rests on it is an estimate. The engine
+came out at about half the planned cell count with every row built, so the
+die holds about 150,000 placed cells rather than the planned 275,000.
 
 ## Layout of the repository
 
@@ -48,6 +55,7 @@ typical-only, so every figure that rests on it is an estimate.
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/models/` simulation models of the SRAMs and the clock gate cell |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases |
+| `tests/scan/`, `tests/reset/` | scan shift simulation of every chain, four-state reset simulation |
 | `model/` | the bit-exact reference model and the case generator |
 | `flow/` | kit set-up, constraints, floorplan, grid, clock and scan scripts of each level, the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
@@ -61,20 +69,43 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It sets up the kit, runs the model's unit tests and the self-tests of the
-project's checks, runs the sign-off command's lock, design and bench checks
-at both levels, lays out both levels at full size as far as the flow goes,
-runs the sign-off command's early checks and layout checks on them, proves
-each level's last netlist equal to the RTL, and checks every netlist, LEF
-list and GDS for the withdrawn 128x64 shape. It ends with a line
-`N passed, N failed`.
+It sets up the kit, runs the model's unit tests, the reset simulation and
+the self-tests of the project's checks, runs the sign-off command's lock,
+design, bench, coverage and mutant checks at both levels, lays out both
+levels at full size through detailed routing, runs the sign-off command's
+early checks and layout checks (placement, macros, grid, routing, slack) on
+them, holds them to the floorplan and scan targets, proves each level's last
+netlist equal to the RTL, shifts a pattern through every scan chain of each
+level and of the whole die, and checks every netlist, LEF list and GDS for
+the withdrawn 128x64 shape. It ends with a line `N passed, N failed`, in
+about 25 minutes on 8 cores.
 
-`make help` lists the other targets. `make signoff` rebuilds every level and
-runs the whole sign-off.
+Other targets: `make engine-final top-final` (layouts), `make handoff` (GDS,
+LEF, Liberty per corner, netlist, SPEF and SDC of both levels in
+`build/handoff/`), `make flat-timing`, `make signoff-full-ssd_engine` and
+`make signoff-full-ssd_top` (whole sign-off runs), `make help`.
 
 Required tools, all on the project's machine image: the `signoff` command
 (the project's sign-off), the synthesis, layout, simulation and equivalence
 tools named in `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7
-platform (`$FLOW_HOME`), Verilator, Yosys, OpenROAD and KLayout. The kit
-set-up script copies the ASAP7 platform to `/tmp/queanbeyan-ssd-kit` without
-the withdrawn `fakeregfile_128x64`, and every flow step uses that copy.
+platform (`$FLOW_HOME`), Verilator, Yosys, OpenROAD (`sta`) and KLayout. The
+kit set-up script copies the ASAP7 platform to `/tmp/queanbeyan-ssd-kit`
+without the withdrawn `fakeregfile_128x64`, and every flow step uses that
+copy.
+
+## Known weaknesses
+
+* The engine's registers are clocked about 36 ps ahead of the top's after
+  routing (top-route-03), more than the 30 ps allowed for in the engine's
+  port budgets; flat timing still passes.
+* The top's drop figure counts the top's own power. Once the engine has a
+  whole run of its own, the command takes each engine's power as one point
+  at its centre, which a real grid does not see.
+* `scan_en` is held constant in both modes, so its own transition into the
+  scan flops and clock gates is timed nowhere (no capture mode is specified).
+* The top's Liberty view carries ordinary setup and hold arcs on the two
+  reset pins, because the timing model drops the SDC's maximum-delay
+  exceptions; integration must treat them as asynchronous.
+* Mutant survivors: a reset that the 4-cycle reset flushes anyway, bit 26 of
+  the alert counter, a clock gate's test enable stuck open, and data
+  registers that load while their valid bit is 0; no output can show them.
