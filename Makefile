@@ -16,7 +16,7 @@ include flow/flow.mk
 
 LEVELS = ssd_engine ssd_top
 
-.PHONY: help ci model-test cases signoff signoff-function-% signoff-early-% signoff-full-%
+.PHONY: help ci model-test cases signoff vt-mix picture-engine signoff-function-% signoff-early-% signoff-full-%
 
 help:
 	@echo "make ci                 what CI runs (see the README)"
@@ -52,3 +52,19 @@ PICTURE_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 picture-engine:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd layout=$(BUILD_DIR)/ssd_engine/final.def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd out=doc/engine_layout.png
+
+# whole sign-off: every level rebuilt to GDS, the sign-off command at each level, then the
+# project's own checks; each step runs even when one before it failed, and any failure fails
+signoff:
+	$(MAKE) --no-print-directory engine-final engine-views top-final top-views THREADS=$(THREADS)
+	status=0; \
+	for target in signoff-full-ssd_engine signoff-full-ssd_top flat-timing scan-shift-engine \
+	  scan-shift-top scan-shift-die reset-x check-floorplan-engine check-floorplan-top \
+	  vt-mix check-withdrawn handoff; do \
+	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || { echo "signoff: $$target failed"; status=1; }; \
+	done; exit $$status
+
+# Vt mix of both final netlists
+vt-mix:
+	flow/cell_mix.sh $(BUILD_DIR)/ssd_engine/final.v
+	flow/cell_mix.sh $(BUILD_DIR)/ssd_top/final.v
