@@ -26,3 +26,9 @@ hold, ps (FF)       +7.4             +8.6
 drop                0.54%            passes
 routing             clean            clean
 ==================  ===============  ===============
+
+engine-route-04 then gave every design repair a 20% slew margin
+(``SLEW_MARGIN``), since the nets over the limit were repair buffers whose
+wires routing had stretched. The sign-off command's electrical, slack,
+routing, ir and clocks checks all pass on it: setup +27.0 ps at SS, hold
++5.7 ps at FF, no pin over the slew limit.

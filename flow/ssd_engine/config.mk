@@ -59,6 +59,9 @@ export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/scan_stitch.tcl
 export ENGINE_SCAN_CHAINS   = 8
 export POST_RESIZE_TCL      = $(ENGINE_FLOW_DIR)/resize.tcl
 export ENGINE_SCAN_EN_SLEW_MARGIN = 35
+# Routing detours stretched 23 nets past the 320 ps slew limit (engine-route-03), so every
+# design repair keeps 20% of the limit in hand.
+export SLEW_MARGIN          = 20
 
 # clock tree
 # A trunk runs from the pin to the middle of the strip and the builder grows the legs below
