@@ -19,10 +19,11 @@ of eight banks, gather and verdict at the east end (`make picture-engine`).
 **The design is not signed off.** Both levels are synthesized, placed,
 clock-tree built and routed at 1.4 GHz with no router violation, and GDS is
 written for both. Whole runs of the sign-off command have been made at both
-levels. Every check that failed in them has since been mended and passes
-when run alone on the final layouts; what stays open is a whole run of each
-level on its final layout, recorded, with the top judged against an engine
-that has passed its own. The open items are listed in
+levels, and what failed in them was mended: the engine now passes every
+check when run alone on its final layout. The top, rebuilt on the final
+engine, misses hold by 13.9 ps at FF inside the watch table and the VSS drop
+by 0.03 points (top-route-05). Whole runs on the final layouts, recorded,
+are still to be made. The open items are listed in
 `signoff/pending`. The RTL is frozen (doc/plan.rst, RTL freeze).
 
 ## Targets and results
@@ -30,12 +31,12 @@ that has passed its own. The open items are listed in
 | Item | Target | Result | Run |
 |---|---|---|---|
 | Setup, `core_clk` | 714 ps at SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | engine +27.0 ps, top +10.2 ps (sign-off's slack check on extracted parasitics) | engine-route-04, top-route-04 |
-| Hold | SS and FF, 8 ps uncertainty | engine +5.7 ps, top +12.2 ps | engine-route-04, top-route-04 |
+| Hold | SS and FF, 8 ps uncertainty | engine +5.7 ps; top +12.2 ps on the earlier engine, -13.9 ps at FF on the final one (66 watch-table endpoints, open) | engine-route-04, top-route-04, top-route-05 |
 | Flat timing of the die | no negative slack | func SS setup +33.3 ps, FF hold +7.1 ps | flat-01 (on top-route-03) |
 | Descriptor to verdict | at most 16 cycles, same at every port | 16 at every port | testbench run `workload` |
 | Throughput | one descriptor a cycle at every port | 1000 verdicts per 1000 cycles at the slowest port | testbench run `workload` |
 | Same-bucket forwarding | one cycle | distances 1 to 4 match the model on every row | testbench run `bursts` |
-| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.54%, top 1.99% (top's own power only) | engine-route-02, top-route-04 |
+| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.54%; top 1.99% on top-route-04, 2.03% VSS on top-route-05 (open); the top's own power only | engine-route-02, top-route-04, top-route-05 |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass | engine-route-04, top-route-03 |
 | Vt mix | SLVT at most 32% of cells | engine 11.7%, top 6.9% of the final netlists | `make vt-mix` on engine-route-04, top-route-04 |
 | Utilization | engine 62%, top 64% at the start | engine 63% placed; top 64.2% over its rows | engine-place-03, top-outline |
