@@ -31,4 +31,4 @@ engine-route-02,2026-12-25,ssd_engine,detailed route,21.41,0.00,7.43,0,0,n/a
 top-route-04,2026-12-25,ssd_top,detailed route,10.18,0.00,12.25,0,0,n/a
 engine-route-03,2026-12-25,ssd_engine,detailed route,29.03,0.00,8.64,0,0,n/a
 engine-route-04,2026-12-25,ssd_engine,detailed route,26.98,0.00,5.68,0,0,n/a
-top-route-05,2026-12-25,ssd_top,detailed route,n/a,n/a,-13.89,0,0,n/a
+top-route-05,2026-12-25,ssd_top,detailed route,-27.65,-43.59,-13.89,0,0,n/a

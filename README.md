@@ -21,8 +21,8 @@ clock-tree built and routed at 1.4 GHz with no router violation, and GDS is
 written for both. Whole runs of the sign-off command have been made at both
 levels, and what failed in them was mended: the engine now passes every
 check when run alone on its final layout. The top, rebuilt on the final
-engine, misses hold by 13.9 ps at FF inside the watch table and the VSS drop
-by 0.03 points (top-route-05). Whole runs on the final layouts, recorded,
+engine, misses setup by 27.7 ps at SS and hold by 13.9 ps at FF inside the
+watch table, and the VSS drop by 0.03 points (top-route-05). Whole runs on the final layouts, recorded,
 are still to be made. The open items are listed in
 `signoff/pending`. The RTL is frozen (doc/plan.rst, RTL freeze).
 
@@ -30,7 +30,7 @@ are still to be made. The open items are listed in
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Setup, `core_clk` | 714 ps at SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | engine +27.0 ps, top +10.2 ps (sign-off's slack check on extracted parasitics) | engine-route-04, top-route-04 |
+| Setup, `core_clk` | 714 ps at SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | engine +27.0 ps; top +10.2 ps on the earlier engine, -27.7 ps on the final one (3 watch-table endpoints, open); sign-off's slack check on extracted parasitics | engine-route-04, top-route-04, top-route-05 |
 | Hold | SS and FF, 8 ps uncertainty | engine +5.7 ps; top +12.2 ps on the earlier engine, -13.9 ps at FF on the final one (66 watch-table endpoints, open) | engine-route-04, top-route-04, top-route-05 |
 | Flat timing of the die | no negative slack | func SS setup +33.3 ps, FF hold +7.1 ps | flat-01 (on top-route-03) |
 | Descriptor to verdict | at most 16 cycles, same at every port | 16 at every port | testbench run `workload` |
