@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 62,000 cells; ceiling at twice that
-cells = 124000
+# planned size corrected at the first synthesis to 30,000 cells (every row built, ROWS at 4);
+# ceiling at twice that
+cells = 60000
 
 [limits]
 # 3% per rail in all, shared as 1% in the engine and 2% in the top
@@ -37,3 +38,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 319.032 x 66.42 um, which starts the engine at 62%
+[[goal]]
+figure = "die_area_um2"
+max = 21200

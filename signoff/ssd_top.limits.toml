@@ -89,3 +89,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 370.116 x 288.63 um (1.28:1), which starts the top at 64%
+[[goal]]
+figure = "die_area_um2"
+max = 106900
