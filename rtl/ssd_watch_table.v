@@ -75,7 +75,7 @@ module ssd_watch_table (
   reg [2047:0] ports;
 
   // read stage, edge c+2
-  // The written bit and port set are picked a cycle early from the flops. No
+  // The written bit and port set are picked from the flops in cycle c+1. No
   // other report to the same entry commits in between, and a report that
   // meets an epoch change before its decision is stale, so the early pick
   // needs no correction.
@@ -86,8 +86,15 @@ module ssd_watch_table (
   reg [59:0]  s2_regs;
   reg [15:0]  s2_estimate;
   reg [3:0]   s2_epoch;
-  reg         s2_written;
-  reg [3:0]   s2_ports;
+  // The pick is made in two steps (design plan, Watch table): in cycle c+1
+  // each group of 64 entries (entry bits 8 to 6) picks its entry by entry
+  // bits 5 to 0 and registers it at edge c+2; in cycle c+2 the group is
+  // picked by s2_entry. The values are those of the flops in cycle c+1, as
+  // with a one-step pick.
+  reg [7:0]   s2_group_written;
+  reg [31:0]  s2_group_ports;
+  wire        s2_written = s2_group_written[s2_entry[8:6]];
+  wire [3:0]  s2_ports   = s2_group_ports[4*s2_entry[8:6] +: 4];
 
   always @(posedge core_clk) begin
     if (!rst_n)
@@ -104,10 +111,19 @@ module ssd_watch_table (
       s2_regs <= s1_regs;
       s2_estimate <= s1_estimate;
       s2_epoch <= s1_epoch;
-      s2_written <= written[s1_entry];
-      s2_ports <= ports[4*s1_entry +: 4];
     end
   end
+
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_group
+      always @(posedge core_clk) begin
+        if (s1_valid) begin
+          s2_group_written[s] <= written[64*s + s1_entry[5:0]];
+          s2_group_ports[4*s +: 4] <= ports[256*s + 4*s1_entry[5:0] +: 4];
+        end
+      end
+    end
+  endgenerate
 
   // banks
   reg         s8_write;
