@@ -82,9 +82,8 @@ level and of the whole die, and checks every netlist, LEF list and GDS for
 the withdrawn 128x64 shape. It ends with a line `N passed, N failed`, in
 about 25 minutes on 8 cores.
 
-Other targets: `make engine-final top-final` (layouts), `make handoff` (GDS,
-LEF, Liberty per corner, netlist, SPEF and SDC of both levels in
-`build/handoff/`), `make flat-timing`, `make signoff-full-ssd_engine` and
+Other targets: `make engine-final top-final` (layouts), `make handoff` (the
+hand-off set, below), `make flat-timing`, `make signoff-full-ssd_engine` and
 `make signoff-full-ssd_top` (whole sign-off runs), `make help`.
 
 Required tools, all on the project's machine image: the `signoff` command
@@ -94,6 +93,44 @@ platform (`$FLOW_HOME`), Verilator, Yosys, OpenROAD (`sta`) and KLayout. The
 kit set-up script copies the ASAP7 platform to `/tmp/queanbeyan-ssd-kit`
 without the withdrawn `fakeregfile_128x64`, and every flow step uses that
 copy.
+
+## Hand-off
+
+`make handoff` builds both levels as far as needed and writes the set for
+chip integration to `build/handoff/`. Each level has a folder of its own
+(`ssd_engine/`, `ssd_top/`) holding these files, shown for the engine:
+
+| File | Contents |
+|---|---|
+| `ssd_engine.odb` | routed database, as the flow saves it |
+| `ssd_engine.gds` | layout (the top's has the engines' GDS merged in) |
+| `ssd_engine.v` | final netlist |
+| `ssd_engine.lef` | abstract view |
+| `ssd_engine_slow.lib`, `ssd_engine_typical.lib`, `ssd_engine_fast.lib` | timing model at each corner |
+| `ssd_engine_insertion.txt` | clock insertion delay at each corner |
+| `ssd_engine_slow.spef`, `ssd_engine_typical.spef`, `ssd_engine_fast.spef` | parasitics, one extraction named for each corner |
+| `ssd_engine_func.sdc`, `ssd_engine_shift.sdc` | constraints of each mode, resolved |
+
+ASAP7 has a single set of extraction rules, so the three SPEF files of a
+level are the same extraction. The constraint files in `flow/constraints/`
+source a helper of the sign-off machine and place the port budgets at the
+mean clock arrival of the built tree, so another team cannot read them as
+they are. For the hand-off, each mode is read on the final database and its
+extraction at the slow corner and written back out with every port budget
+tied to the register clock pin nearest that mean (`-reference_pin`). OpenROAD
+refuses the databases' newer schema, so they open only in the layout tool
+named in `tools/README.rst`, and other tools take the GDS, the netlist and
+the views.
+
+Beside the two folders are the kit set-up script, the runs table
+(`runs.csv`), the sign-off figures (`signoff.csv`) once a sign-off run has
+recorded them, and `manifest.txt`. The manifest gives the size and SHA-256 of
+every file and the commit that the set was built from, marked `-dirty` when
+the working tree held uncommitted changes. Every source must exist before
+anything is copied, and the manifest is written last, only after the
+netlists, LEFs and GDS of the set have passed the withdrawn-shape check. A
+folder without a manifest is therefore not a hand-off. Nothing in the set is
+committed.
 
 ## Known weaknesses
 
