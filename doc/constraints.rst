@@ -31,13 +31,22 @@ Clock         ``func``    ``shift``   Reaches
 ============  ==========  ==========  ========================================
 
 Both clocks carry 21 ps of setup and 8 ps of hold uncertainty in both modes.
-``scan_en`` is held at 0 by case analysis in ``func`` and at 1 in
-``shift``. No mode leaves it free, because the specification names no
-capture mode, so the transition of ``scan_en`` itself is not timed (see
-`Open points`_). The scan flops' ``SI`` checks do not depend on ``SE`` in
-ASAP7's Liberty, so the chains are timed in ``func`` as well (seen in a
-session on the engine's placed database), and the layout flow can repair
-their hold from the ``func`` file alone.
+``scan_en`` is held at 0 by case analysis in ``func``. In ``shift`` it is
+left free and timed as an input of the shift clocks with the scan ports'
+budget (3 ns at the top's pin, both clocks, since it reaches flops of both),
+so its own transition is checked into every scan flop's ``SE`` pin and
+every clock gate's test enable, for setup and hold. With ``scan_en`` free,
+``shift`` also times the functional paths at 10 ns, which the 714 ps checks
+of ``func`` already cover. The scan flops' ``SI`` checks do not depend on
+``SE`` in ASAP7's Liberty, so the chains are timed in ``func`` as well. The
+layout flow times ``func`` only, so the hold stage after routing repairs
+both modes, ``shift`` last (see the flow's hold ECO stage): ``scan_en``
+reaches its enables with almost no delay and its tree needed a few
+buffers for hold at both levels.
+
+What is not timed: a capture cycle, in which ``scan_en`` falls and the next
+edge captures functional data, because the specification names no capture
+mode. The fall of ``scan_en`` is checked against the shift clock only.
 
 On-chip variation is a derate of 5% early and late on every cell and net.
 The macros whose Liberty is typical only get 10% on their cell delays:
@@ -117,9 +126,14 @@ Engine port budgets
 Every port of the engine faces either a top buffer or a top register placed
 beside the engine, so its budget is the top's budget, or the top register's
 timing, plus what the top puts between that point and the engine's pin.
-We allow 30 ps for the clock balance between the levels, because the top's
-registers are balanced to the engine's published insertion delay and
-sign-off holds registers on port paths within 30 ps of the mean. Cell
+We allow 30 ps for the clock balance between the levels. After the tree is
+built, the top's flow compares each engine's clock pin plus the engine's
+published insertion delay (slow corner) with the mean arrival at the top's
+registers that trade data with that engine, and puts delay cells ahead of
+the engine's clock pin while each one brings the two nearer (8 ps is left
+as it is). Flat timing of the die measures the difference between the
+engine's port flops and those top flops on the final layouts at both
+corners and fails above 30 ps. Cell
 figures are OpenSTA's for single cells from ASAP7's LVT Liberty at the slow
 corner: a ``BUFx2`` driving one flop takes about 20 ps (32 ps into 4 fF), and
 a ``DFFHQNx1`` about 47 ps from clock to output, with about 16 ps of setup.
@@ -133,13 +147,16 @@ Ports                         Max        Min     Derivation of the maximum
 ``threshold``, ``epoch``,     120 ps     0       top register clock to output
 ``rst_n`` (in, east)                             47, buffer and wire 40,
                                                  balance 30
-``vrd_*``, ``rpt_*``          100 ps     0       top register setup 16, wire
+``vrd_*``, ``rpt_*``          100 ps     -40 ps  top register setup 16, wire
 (out, east)                                      and buffer 40, balance 30,
                                                  rounded up
 ``scan_in`` (in, north)       357 ps     0       half of a 714 ps cycle
                               (5 ns)             (``shift``: half of 10 ns)
 ``scan_out`` (out, south)     357 ps     -30 ps  as ``scan_in``
                               (5 ns)
+``scan_en`` (in, north)       3.5 ns     0       ``shift`` only: the top's 3 ns
+                                                 and up to 500 ps of its
+                                                 ``scan_en`` tree
 ============================  =========  ======  ==============================
 
 For example, a descriptor bit that the parser launches 320 ps after the
@@ -148,11 +165,16 @@ top's mean clock arrival reaches the engine's ``desc_src`` pin by about
 that is 380 ps on the engine's own clock, which leaves 313 ps of the 693 ps
 setup window for the wire to the input register at the west end.
 
-The minimums are the top's own (0 ps). Hold across the boundary is repaired
-on the top's side, where the top's sign-off sees the engine's Liberty: the
-descriptor ports have their hold cells in the west port column, and the
-east strip holds the registers that exchange data with the engine. The
-scan chains are the exception. A chain runs from ``scan_out`` of one
+The input minimums are the top's own (0 ps). Hold into the engine is
+repaired on the top's side, where the top's sign-off sees the engine's
+Liberty, and the descriptor ports have their hold cells in the west port
+column. The verdict and report outputs are held by the engine instead:
+each of their bits feeds eight registers of a report queue in the top (its
+head and seven body entries), so a hold cell at the engine's output
+register does the work of eight in the crowded east strip. The engine holds
+them 40 ps past its own clock (minimum output delay -40 ps), which covers
+the 30 ps balance allowance and the top registers' hold time. The scan
+chains are the other exception. A chain runs from ``scan_out`` of one
 engine straight into ``scan_in`` of the next, across a channel that holds
 no cells, so each engine holds ``scan_out`` 30 ps past its own clock to
 cover the skew between two engines. A chain shares one cycle between two
@@ -214,9 +236,9 @@ Exceptions
 ----------
 
 Each exception carries its reason in a comment right above it. The full
-list, identical in both modes of a level:
+list:
 
-* ``set_case_analysis`` on ``scan_en`` (both levels), which selects the mode;
+* ``set_case_analysis`` on ``scan_en`` in ``func`` (both levels);
 * the twelve crossing exceptions above (top only).
 
 There is no false or multicycle path inside one clock.
@@ -224,9 +246,8 @@ There is no false or multicycle path inside one clock.
 Open points
 -----------
 
-* ``scan_en`` is held constant in both modes, so its own timing into the
-  scan flops and clock gates is not checked anywhere. A capture mode would
-  need a third SDC.
+* ``scan_en`` is timed in ``shift`` only; a capture mode, in which its fall
+  is followed by a functional capture, would need a third SDC.
 * The crossing exceptions name cells of the flat netlist (``u_ctl_bridge.``
   and so on). A netlist that keeps the control port's modules apart would
   need ``/`` in those names.

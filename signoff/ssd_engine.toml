@@ -45,13 +45,13 @@ load_ff = 4.0
 # verdicts and reports to the top's registers beside the east edge
 [[timing.port]]
 name = "vrd_*"
-output_ns = [0.0, 0.100]
+output_ns = [-0.040, 0.100]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "rpt_*"
-output_ns = [0.0, 0.100]
+output_ns = [-0.040, 0.100]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -84,9 +84,18 @@ output_ns = [-0.030, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# held by case analysis in both modes
+# held low by case analysis in func; timed in shift: the top's 3 ns scan budget plus up to
+# 500 ps of the top's scan_en tree
 [[timing.port]]
 name = "scan_en"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

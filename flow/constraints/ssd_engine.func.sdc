@@ -36,8 +36,10 @@ set_input_delay {*}$core -max 120 [get_ports {threshold* epoch* rst_n}]
 set_input_delay {*}$core -min 0 [get_ports {threshold* epoch* rst_n}]
 
 # Verdicts and reports to the top's registers, east edge
+# Each output bit feeds eight queue registers in the top, so the engine holds its outputs 40 ps
+# past its own clock with one delay per bit, and the top needs no hold cells on them.
 set_output_delay {*}$core -max 100 [get_ports {vrd_* rpt_*}]
-set_output_delay {*}$core -min 0 [get_ports {vrd_* rpt_*}]
+set_output_delay {*}$core -min -40 [get_ports {vrd_* rpt_*}]
 
 # Scan chains, half a cycle on each side of an engine boundary
 set_input_delay {*}$core -max 357 [get_ports scan_in*]

@@ -8,8 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan_en is held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here: its own transition is timed into every scan flop's SE pin and every
+# clock gate's test enable, on the shift clock, with the budget below.
 
 # On-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -36,8 +36,15 @@ set_input_delay {*}$core -max 120 [get_ports {threshold* epoch* rst_n}]
 set_input_delay {*}$core -min 0 [get_ports {threshold* epoch* rst_n}]
 
 # Verdicts and reports to the top's registers, east edge
+# Each output bit feeds eight queue registers in the top, so the engine holds its outputs 40 ps
+# past its own clock with one delay per bit, and the top needs no hold cells on them.
 set_output_delay {*}$core -max 100 [get_ports {vrd_* rpt_*}]
-set_output_delay {*}$core -min 0 [get_ports {vrd_* rpt_*}]
+set_output_delay {*}$core -min -40 [get_ports {vrd_* rpt_*}]
+
+# Scan enable from the top: the top's 3 ns scan budget at its pin plus up to 500 ps of the top's
+# scan_en tree to the engine's pin
+set_input_delay {*}$core -max 3500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Scan chains, half a cycle on each side of an engine boundary
 set_input_delay {*}$core -max 5000 [get_ports scan_in*]

@@ -9,8 +9,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan_en is held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here: its own transition is timed into every scan flop's SE pin and every
+# clock gate's test enable, with the scan ports' budget below.
 
 # On-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -73,6 +73,13 @@ set_input_delay {*}$core -max 3000 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 3000 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+
+# Scan enable, north edge: the scan ports' 3 ns on both shift clocks, since it reaches the
+# flops of both
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$cfg -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
 
 # Chain 8 holds the cfg_clk flops.
 set_input_delay {*}$cfg -max 3000 [get_ports {scan_in[8]}]
