@@ -9,6 +9,10 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 export PLATFORM_DIR
 
 RTL_FILES  ?= $(sort $(wildcard rtl/*.v))
+# The engine is synthesized from its own modules only, so that a change in the top's RTL leaves
+# the engine's key as it was.
+ENGINE_RTL_FILES = $(addprefix rtl/,ssd_engine.v ssd_intake.v ssd_bucket_hash.v ssd_element_hash.v \
+  ssd_row.v ssd_rf_64x64.v ssd_clock_gate.v ssd_hll_estimator.v ssd_delay.v ssd_gather.v)
 ENGINE_SDC ?= $(FLOW_DIR)/constraints/ssd_engine.func.sdc
 
 LIB_NLDM   = $(PLATFORM_DIR)/lib/NLDM
@@ -43,7 +47,7 @@ ENGINE_LOGS    = $(ENGINE_BUILD)/logs/asap7/ssd_engine/base
 
 include $(TOOLS_DIR)/flow.mk
 
-.PHONY: kit engine-synth engine-floorplan engine-place engine-paths engine-cts engine-grt engine-route \
+.PHONY: kit engine-synth engine-floorplan engine-place engine-paths engine-cts engine-grt engine-route engine-eco \
         engine-final engine-views ci-engine-layout ci-engine-layout-signoff check-withdrawn \
         check-withdrawn-bad FORCE
 FORCE:
@@ -69,8 +73,9 @@ kit:
 # synthesis
 engine-synth: $(ENGINE_NETLIST)
 $(ENGINE_KEYS)/synth.key: FORCE | kit
-	$(call content_key,$(RTL_FILES) $(ENGINE_SDC) $(SYNTH_LIBS_ssd_engine) $(SYNTH_LEFS_ssd_engine) $(TOOL_FILES), \
+	$(call content_key,$(ENGINE_RTL_FILES) $(ENGINE_SDC) $(SYNTH_LIBS_ssd_engine) $(SYNTH_LEFS_ssd_engine) $(TOOL_FILES), \
 	  $(THREADS) '$(SYNTH_DONT_USE)' $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT))
+$(ENGINE_NETLIST): RTL_FILES = $(ENGINE_RTL_FILES)
 $(ENGINE_NETLIST): $(ENGINE_KEYS)/synth.key
 	$(call run_synthesis,ssd_engine,$(ENGINE_SYNTH))
 	$(FLOW_DIR)/cell_mix.sh $(ENGINE_NETLIST) | tee $(ENGINE_SYNTH)/cell_mix.txt
@@ -137,15 +142,56 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_KEYS)/route.
 	$(call layout_stage,grt,do-5_1_grt,5_1_grt.odb)
 engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb
 
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
-	$(call layout_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
-engine-route: $(ENGINE_RESULTS)/5_route.odb
+$(ENGINE_RESULTS)/5_3_fillcell.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+	$(call layout_stage,route,do-5_2_route do-5_3_fillcell,5_3_fillcell.odb)
+engine-route: $(ENGINE_RESULTS)/5_3_fillcell.odb
+
+# hold ECO on the routed database, in both modes (eco_stage below); report build/ssd_engine/eco.rpt
+ENGINE_ECO_HOLD_MARGIN_PS  = 10
+ENGINE_ECO_SETUP_MARGIN_PS = 0
+ENGINE_ECO_ROUNDS          = 3
+$(ENGINE_KEYS)/eco.key: $(ENGINE_KEYS)/route.key FORCE
+	$(call content_key,$(ENGINE_KEYS)/route.key $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/constraints/ssd_engine.shift.sdc, \
+	  $(ENGINE_ECO_HOLD_MARGIN_PS) $(ENGINE_ECO_SETUP_MARGIN_PS) $(ENGINE_ECO_ROUNDS))
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_3_fillcell.odb $(ENGINE_KEYS)/eco.key
+	$(call eco_stage,$(ENGINE_BUILD),$(ENGINE_RESULTS),$(ENGINE_ECO_HOLD_MARGIN_PS),$(ENGINE_ECO_SETUP_MARGIN_PS), \
+	  $(ENGINE_ECO_ROUNDS),run_engine_layout,$(FLOW_DIR)/constraints/ssd_engine.shift.sdc)
+engine-eco: $(ENGINE_RESULTS)/5_route.odb
+run_engine_layout = $(call run_layout,ssd_engine,$(1))
+
+# hold ECO stage on a routed database, for either level: $(1) build folder, $(2) results folder,
+# $(3) hold margin (ps), $(4) setup margin (ps), $(5) most rounds, $(6) the call that runs the
+# layout flow, $(7) the level's shift-mode constraints. The first pass times the functional
+# constraints that the flow reads; the second the shift mode's, where scan_en is timed into
+# every scan enable. The router's count of violations after the full route (its last figure in
+# the route stage's log) is the most that either pass may leave.
+define eco_stage
+	base=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(1)/route.log | tail -1); \
+	test -n "$$base" || { echo "eco: no violation count in $(1)/route.log"; exit 1; }; \
+	echo $$base > $(1)/eco.base
+	{ echo 'set ::clock_tree_built 1'; cat $(7); } > $(2)/eco_shift.sdc
+	rm -f $(2)/5_4_eco_func.odb $(2)/5_route.odb $(1)/eco_func.rpt $(1)/eco_shift.rpt
+	$(call $(6),run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_func \
+	  ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt ECO_OUTPUT=5_4_eco_func ECO_HOLD_MARGIN_PS=$(strip $(3)) \
+	  ECO_SETUP_MARGIN_PS=$(strip $(4)) ECO_ROUNDS=$(strip $(5)) ECO_ROUTE_BASE=$$(cat $(1)/eco.base) \
+	  ECO_REPORT=$(abspath $(1))/eco_func.rpt) > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
+	test -s $(2)/5_4_eco_func.odb || { tail -30 $(1)/eco.log; exit 1; }
+	$(call $(6),run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift \
+	  ECO_INPUT=5_4_eco_func ECO_INPUT_SDC=eco_shift ECO_OUTPUT=5_route ECO_HOLD_MARGIN_PS=$(strip $(3)) \
+	  ECO_SETUP_MARGIN_PS=$(strip $(4)) ECO_ROUNDS=$(strip $(5)) ECO_ROUTE_BASE=$$(cat $(1)/eco.base) \
+	  ECO_REPORT=$(abspath $(1))/eco_shift.rpt) >> $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
+	test -s $(2)/5_route.odb || { tail -30 $(1)/eco.log; exit 1; }
+	$(call $(6),do-5_route.sdc 5_route.odb.def 5_route.odb.v) >> $(1)/eco.log 2>&1 \
+	  || { tail -30 $(1)/eco.log; exit 1; }
+	{ echo "func"; cat $(1)/eco_func.rpt; echo "shift"; cat $(1)/eco_shift.rpt; } > $(1)/eco.rpt
+	cat $(1)/eco.rpt
+endef
 
 # final database, DEF, netlist and GDS
 # The GDS is merged by KLayout from the final DEF. The banks have no layout of their own
 # (GDS_ALLOW_EMPTY), and the merged file must not hold the withdrawn shape.
 ENGINE_FINAL = $(addprefix $(ENGINE_BUILD)/final.,def v gds)
-$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_KEYS)/eco.key
 	$(call run_layout,ssd_engine,do-finish do-gds) > $(ENGINE_BUILD)/final.log 2>&1 \
 	  || { tail -30 $(ENGINE_BUILD)/final.log; exit 1; }
 $(ENGINE_FINAL) &: $(ENGINE_RESULTS)/6_final.gds

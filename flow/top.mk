@@ -19,7 +19,7 @@ TOP_SDC    ?= $(FLOW_DIR)/constraints/ssd_top.func.sdc
 include $(TOOLS_DIR)/top.mk
 include $(TOOLS_DIR)/views.mk
 
-.PHONY: top-early-views top-synth top-floorplan top-place top-paths top-cts top-grt top-route top-final \
+.PHONY: top-early-views top-synth top-floorplan top-place top-paths top-cts top-grt top-route top-eco top-final \
         top-utilization top-views ci-top-layout ci-top-layout-signoff
 
 # engine views
@@ -92,7 +92,7 @@ TOP_FLOORPLAN_FILES = $(addprefix $(TOP_DIR)/,config.mk floorplan.tcl macro_plac
 TOP_PLACE_FILES = $(addprefix $(TOP_DIR)/,config.mk regions.tcl pins.tcl scan_stitch.tcl \
   place_release.tcl place_repair.tcl port_buffers.tcl)
 TOP_CTS_FILES   = $(addprefix $(TOP_DIR)/,config.mk clock_prepare.tcl cts.tcl watch_clocks.tcl \
-  clock_report.tcl)
+  engine_clocks.tcl clock_report.tcl)
 TOP_ROUTE_FILES = $(addprefix $(TOP_DIR)/,config.mk global_route.tcl clock_report.tcl)
 TOP_FINAL_FILES = $(addprefix $(TOP_DIR)/,config.mk final_layers.tcl) $(ENGINE_GDS)
 
@@ -105,8 +105,8 @@ $(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key FORCE
 	$(call content_key,$(TOP_KEYS)/place.key $(TOP_CTS_FILES))
 $(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key FORCE
 	$(call content_key,$(TOP_KEYS)/cts.key $(TOP_ROUTE_FILES))
-$(TOP_KEYS)/final.key: $(TOP_KEYS)/route.key FORCE
-	$(call content_key,$(TOP_KEYS)/route.key $(TOP_FINAL_FILES))
+$(TOP_KEYS)/final.key: $(TOP_KEYS)/eco.key FORCE
+	$(call content_key,$(TOP_KEYS)/eco.key $(TOP_FINAL_FILES))
 
 # $(1) stage name, $(2) the flow's steps, $(3) database to write out as DEF and netlist
 define top_layout_stage
@@ -147,9 +147,23 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_KEYS)/route.key
 	$(call top_layout_stage,grt,do-5_1_grt,5_1_grt.odb)
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(call top_layout_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
-top-route: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call top_layout_stage,route,do-5_2_route do-5_3_fillcell,5_3_fillcell.odb)
+top-route: $(TOP_RESULTS)/5_3_fillcell.odb
+
+# Hold ECO on the routed database (flow/eco_hold.tcl), a stage of its own: the routed wires are
+# extracted and read at each corner as sign-off reads them, and hold left under the margin in
+# either mode is repaired by buffers and routed again. Its report is build/ssd_top/eco.rpt.
+TOP_ECO_HOLD_MARGIN_PS  = 10
+TOP_ECO_SETUP_MARGIN_PS = 0
+TOP_ECO_ROUNDS          = 3
+$(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key FORCE
+	$(call content_key,$(TOP_KEYS)/route.key $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/constraints/ssd_top.shift.sdc, \
+	  $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_ROUNDS))
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_KEYS)/eco.key
+	$(call eco_stage,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_SETUP_MARGIN_PS), \
+	  $(TOP_ECO_ROUNDS),run_top_layout,$(FLOW_DIR)/constraints/ssd_top.shift.sdc)
+top-eco: $(TOP_RESULTS)/5_route.odb
 
 # final database, DEF, netlist and GDS
 # The GDS is merged by KLayout from the final DEF, with the engines' own GDS. The watch macros

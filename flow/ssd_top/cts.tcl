@@ -1,8 +1,10 @@
-# After the tree: watch clocks tapped early, constraints read again, repair
+# After the tree: watch clocks tapped early, engines' clocks balanced, constraints read again, repair
 # The constraints are read again so that port budgets count from the mean clock arrival at
 # the registers (the SDC's at_mean_arrival gives a plain -clock before the tree).
 
 source $::env(TOP_FLOW_DIR)/watch_clocks.tcl
+detailed_placement
+source $::env(TOP_FLOW_DIR)/engine_clocks.tcl
 detailed_placement
 
 set ::clock_tree_built 1
