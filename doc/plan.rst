@@ -327,8 +327,11 @@ Sizing
 
 ``ROWS`` is a localparam of ``ssd_engine`` (planned 4, accepted 2 to 4).
 Throughput and latency are the same for every value. The first synthesis
-sets it to the value whose engine comes nearest 62,000 cells; the count and
-the choice are recorded in ``runs/``.
+set it to the value whose engine came nearest the 62,000 cells first
+estimated; the count and the choice are recorded in ``runs/``. The first
+synthesis gave about 30,000 cells an engine with every row built and
+``ROWS`` at 4, and the planned size was corrected to 30,000 cells (ceiling
+60,000) at the RTL freeze.
 
 Floorplan
 ---------
@@ -447,24 +450,30 @@ fed along all of its top straps shows almost no drop, so the points below
 stand for the chip's bumps at the top and for the top's straps at the
 engine. They are listed in each level's sign-off configuration.
 
-The top is fed by the chip's bump array on its M9 straps. Each rail has its
-bumps on a square pitch of 43.2 um, which is twice the M9 pitch of one net
-(21.6 um), so every bump lands on a strap of its own net. The VSS array is
-shifted by 10.8 um east-west and 21.6 um north-south against the VDD array,
-which puts the nearest bumps of the two rails 24.1 um apart. This is a
-fine-pitch micro-bump array. A conventional flip-chip pitch of 130 um or more
-would leave only two or three bumps of each rail over a die of 370 x 289 um,
-and M9 in ASAP7 is too thin to spread that current.
+The top is fed by the chip's bump array on its M9 straps. Each rail has nine
+columns of bumps 43.2 um apart, which is twice the M9 pitch of one net
+(21.6 um), so every bump lands on a strap of its own net, and the VSS columns
+stand 10.8 um west of the VDD columns. Each rail has seven rows 41.0 um apart,
+and the rows of the two rails alternate 20.5 um apart, which puts the nearest
+bumps of the two rails 23.2 um apart and gives both rails the same 63 bumps.
+An array of 43.2 um rows would fit seven rows of one rail and only six of the
+other into the die's height of 288.6 um; an earlier array of that kind left
+VSS with 54 bumps against 63 for VDD, and VSS, the weaker rail, missed its
+drop by 0.03 points (run top-route-05). This is a fine-pitch micro-bump
+array. A conventional flip-chip pitch of 130 um or more would leave only two
+or three bumps of each rail over a die of 370 x 289 um, and M9 in ASAP7 is too
+thin to spread that current.
 
 M9 is thin enough that the width of a bump's pad matters. We take a 12 um
 pad and give each bump as five points along the centre line of its strap, at
--6, -3, 0, 3 and 6 um from the bump's centre.
+-6, -3, 0, 3 and 6 um from the bump's centre. ``scripts/feed_points.py``
+writes these points into the top's sign-off configuration and checks them.
 
 ===========  ==============================  ==============================  =====
 Rail         x of the bump columns, um        y of the bump rows, um          Bumps
 ===========  ==============================  ==============================  =====
-VDD          17.28 + 43.2 i, i = 0 to 8       14.4 + 43.2 j, j = 0 to 6       63
-VSS          6.48 + 43.2 i, i = 0 to 8        36.0 + 43.2 j, j = 0 to 5       54
+VDD          17.28 + 43.2 i, i = 0 to 8       11.0 + 41.0 j, j = 0 to 6       63
+VSS          6.48 + 43.2 i, i = 0 to 8        31.5 + 41.0 j, j = 0 to 6       63
 ===========  ==============================  ==============================  =====
 
 The engine is fed where the top's M7 straps land on its M6 supply pins. In
