@@ -41,7 +41,7 @@ signoff-early-%:
 	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/$*.early
 
 signoff-full-%:
-	signoff run signoff/$*.toml -j $(THREADS)
+	signoff run signoff/$*.toml -j $(THREADS) --record
 
 # continuous integration
 ci:

@@ -142,6 +142,20 @@ proc path_cells {pins} {
     return [dict keys $cells]
 }
 
+# The engine's port budgets allow its port flops to be clocked up to 30 ps either side of the
+# top's flops that trade data with them (constraints document, Engine port budgets).
+set balance_allowance 30.0
+
+# The bad-input run delays each engine's clock pin by FLAT_ENGINE_CLOCK_DELAY_PS on its net, so
+# that the balance check is seen to fail.
+if {[info exists ::env(FLAT_ENGINE_CLOCK_DELAY_PS)]} {
+    foreach engine $engine_instances {
+        set pin [get_pins $engine/core_clk]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set_annotated_delay -net -from $driver -to $pin $::env(FLAT_ENGINE_CLOCK_DELAY_PS)
+    }
+}
+
 # Flops only: the banks are clocked early on purpose and the clock gates sit ahead of their flops.
 set flops {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -180,7 +194,12 @@ foreach engine $engine_instances {
     }
     set offset [expr {[tcl::mathop::+ {*}$edge_times] / [llength $edge_times] \
       - [tcl::mathop::+ {*}$outer_times] / [llength $outer_times]}]
-    puts $summary [format "%-5s %-6s %s port flops minus top flops, mean   %.1f ps" $mode $corner $engine $offset]
+    set verdict [expr {abs($offset) > $balance_allowance ? "FAIL" : "pass"}]
+    if {$verdict eq "FAIL"} {
+        set failed 1
+    }
+    puts $summary [format "%-5s %-6s %s port flops minus top flops, mean   %.1f ps  (allowance %.0f)  %s" \
+      $mode $corner $engine $offset $balance_allowance $verdict]
 }
 puts $summary "$mode $corner complete"
 

@@ -52,7 +52,7 @@ FLAT_SPEF_CANDIDATES_engine = $(wildcard $(BUILD_DIR)/signoff/ssd_engine*/parasi
 FLAT_SPEF_CANDIDATES_top = $(wildcard $(BUILD_DIR)/signoff/ssd_top*/parasitics/SS.spef \
   $(FLAT_TOP_BUILD)/results/asap7/ssd_top/base/6_final.spef)
 
-.PHONY: flat-timing flat-timing-bad flat-spef FLAT_FORCE
+.PHONY: flat-timing flat-timing-bad flat-timing-balance-bad flat-spef FLAT_FORCE
 FLAT_FORCE:
 
 # sequential libraries without the clock gates' when condition (see flow/flat_timing.tcl)
@@ -113,6 +113,17 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/status)
 	  [ "$$(cat $(FLAT_DIR)/$$run/status)" = 0 ] || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; exit $$status
+
+# The same design with each engine's clock pin 60 ps late must fail the clock balance.
+flat-timing-balance-bad: $(FLAT_INPUTS)
+	$(call flat_session,func,slow,$(FLAT_DIR)/balance_bad,FLAT_ENGINE_CLOCK_DELAY_PS=60)
+	@grep 'port flops minus top flops' $(FLAT_DIR)/balance_bad/summary.txt | head -4
+	@if [ "$$(cat $(FLAT_DIR)/balance_bad/status)" != 0 ] && grep -q ' complete$$' $(FLAT_DIR)/balance_bad/summary.txt \
+	  && grep -q 'port flops minus top flops.*FAIL$$' $(FLAT_DIR)/balance_bad/summary.txt; then \
+	  echo "flat-timing-balance-bad: the late engine clocks were caught"; \
+	else \
+	  echo "flat-timing-balance-bad: the late engine clocks were NOT caught"; exit 1; \
+	fi
 
 # The same design with every clock 10% faster must fail on setup.
 flat-timing-bad: $(FLAT_INPUTS)
