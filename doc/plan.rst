@@ -227,7 +227,11 @@ set after the update, and the epoch.
 
 The ports set answers which ports contributed to the entry in this epoch. The
 256x128 and 256x32 words are full, so the set sits in 2,048 flops beside the
-written bits.
+written bits. Both are read in two steps: each group of 64 entries registers
+its own entry's bits at edge c+2, and the group is chosen in cycle c+2. A
+single 512-way select over flops spread along the east strip missed the
+clock at the top's layout (run top-route-05). An epoch change in cycle c+1
+clears the picked written bit as it clears the flops at edge c+2.
 
 Pipeline
 --------

@@ -76,9 +76,11 @@ module ssd_watch_table (
 
   // read stage, edge c+2
   // The written bit and port set are picked from the flops in cycle c+1. No
-  // other report to the same entry commits in between, and a report that
-  // meets an epoch change before its decision is stale, so the early pick
-  // needs no correction.
+  // other report to the same entry commits in between. An epoch change in
+  // cycle c+1 clears the written bits at edge c+2, which the pick must see
+  // too: were the epoch to return to the report's own, the stale check in
+  // cycle c+2 would pass and the report would merge with the other epoch's
+  // contents. A later epoch change makes the report stale.
   reg         s2_valid;
   reg [1:0]   s2_port;
   reg [8:0]   s2_entry;
@@ -86,7 +88,7 @@ module ssd_watch_table (
   reg [59:0]  s2_regs;
   reg [15:0]  s2_estimate;
   reg [3:0]   s2_epoch;
-  // The pick is made in two steps (design plan, Watch table): in cycle c+1
+  // The pick is made in two steps: in cycle c+1
   // each group of 64 entries (entry bits 8 to 6) picks its entry by entry
   // bits 5 to 0 and registers it at edge c+2; in cycle c+2 the group is
   // picked by s2_entry. The values are those of the flops in cycle c+1, as
@@ -118,7 +120,7 @@ module ssd_watch_table (
     for (s = 0; s < 8; s = s + 1) begin : g_group
       always @(posedge core_clk) begin
         if (s1_valid) begin
-          s2_group_written[s] <= written[64*s + s1_entry[5:0]];
+          s2_group_written[s] <= written[64*s + s1_entry[5:0]] && !epoch_change;
           s2_group_ports[4*s +: 4] <= ports[256*s + 4*s1_entry[5:0] +: 4];
         end
       end
