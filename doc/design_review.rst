@@ -164,3 +164,133 @@ R3 was fixed); the SRAM read cycle with the early tap (about 100 ps of slack
 estimated); the forwarding loop (about 150 ps); fan-out to four rows; hold at
 the bank inputs at FF; pin counts on the engine edges; engine area at 62%;
 and cell counts against the sign-off capacity of about 110,000 a level.
+
+Entry select of the watch table in two steps
+--------------------------------------------
+
+The watch table used to pick an entry's written bit and port set at edge c+2
+in one step, a 512-way select over 2,560 flops that missed setup at the top's
+layout. Now each group of 64 entries (``w[8:6]``) registers its own pick by
+``s1_entry[5:0]`` at edge c+2 (``s2_group_written``, ``s2_group_ports``), and
+the group is picked by ``s2_entry[8:6]`` in cycle c+2. The change was
+reviewed against the one-step select, with the watch table, the arbiter and
+their connection in the top read in full. Cases WS1 to WS8 hold. WS9 is a
+fault that the one-step select had as well and that is now fixed, and WS10
+is a documentation point.
+
+All twelve testbench runs pass in Verilator and in Poppy on the changed RTL,
+as does the four-state reset run, and ``merge``, ``watch_sweep`` and
+``core_reset`` pass from a random start. An induction proof on
+``ssd_watch_table`` alone, with its macros and estimator left free, shows
+that whenever ``s2_valid`` is 1 the two-step values equal the registers of the
+one-step select, from any start state. It fails on a copy that picks the
+group by ``s1_entry``. A random run of 200,000 cycles with both versions side
+by side (grants in any order, epoch changes, core resets and ``scan_en``)
+found no difference at any output. No synthesis, layout, scan shift,
+equivalence or sign-off run of the changed top is recorded yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 38 22
+
+   * - Case
+     - What could go wrong
+     - Outcome
+     - Covered by
+   * - WS1
+     - The two-step pick gives another entry's bit or port set than
+       ``written[s1_entry]`` and ``ports[4*s1_entry +: 4]`` of cycle c+1.
+     - Holds. The group registers and ``s2_entry`` load at the same edge
+       under the same enable, so the group chosen by ``s2_entry[8:6]`` holds
+       exactly the one-step values. A select by the wrong cycle's entry, and
+       a port set picked by entry bits 7 to 5, each fail four runs.
+     - ``merge``, ``watch_sweep``, ``workload``, ``epoch_wrap``
+   * - WS2
+     - Back-to-back grants to different groups or banks leave a group
+       register from an earlier grant in use.
+     - Holds. Every grant reloads all eight groups with the new low bits.
+       The groups not named by ``s2_entry`` hold picks for other entries and
+       are never selected.
+     - ``watch_sweep`` (a grant every cycle, banks alternating, all 512
+       entries), ``workload``
+   * - WS3
+     - A commit at edge c+8 of an earlier report lands at edge c+2, the
+       edge at which the group registers load, and the pick misses it.
+     - Holds. A commit at edge c+2 comes from a grant in cycle c-6, which the
+       in-flight check keeps off the same entry. The last same-entry commit
+       that can precede the pick lands at edge c and is seen in cycle c+1. A
+       commit to another entry at edge c+2 changes a bit at another low index
+       or in a group that is not selected.
+     - ``merge`` (one entry from four ports), ``overflow``
+   * - WS4
+     - With ``s1_valid`` low the registers hold, and ``s2_entry`` could
+       change while the group registers do not.
+     - Holds. Both load only under ``s1_valid`` at the same edge. The picked
+       values reach the merge only when ``s2_valid`` is 1, which needs
+       ``s1_valid`` in the cycle before, so after a scan shift or from a
+       random start the pair is always loaded together before it is used.
+       The enable only saves clock power, and the proof also holds with it
+       tied to 1.
+     - ``core_reset``, runs from a random start
+   * - WS5
+     - An epoch change between the pick in cycle c+1 and the decision in
+       cycle c+7 is not seen.
+     - Holds except at edge c+2 (WS9). A change at edge c+1 or earlier
+       clears the bits before the pick. A change at edges c+3 to c+7 makes
+       the report stale in cycle c+7. At edge c+8 the clear wins over the
+       commit's set. The change does not alter any of this.
+     - ``epoch_wrap``, ``epoch_bits``, ``watch_sweep`` (two epoch writes
+       back to the same tag)
+   * - WS6
+     - A core reset in mid-flight leaves the group registers in a state
+       that a later report uses, or unknown values reach a control output.
+     - Holds. The reset clears every valid bit and all written bits. The
+       group registers have no reset, as the two registers they replace had
+       none, and they reload with ``s2_entry`` before any use.
+     - ``core_reset``, ``both_resets``, four-state reset run
+   * - WS7
+     - The in-flight check or the busy outputs to the arbiter change.
+     - Holds. ``busy_valid`` and ``busy_address`` still come from
+       ``s2_valid``, ``s2_entry`` and the carry stages, and the arbiter is
+       unchanged.
+     - ``merge``
+   * - WS8
+     - Scan, X state or timing of the new registers.
+     - Holds by reading, not yet measured. Forty flops replace five and join
+       the top's chains, which are stitched by placement and traced from the
+       netlist. An unknown ``s2_entry`` gives an unknown pick as before, and
+       only before the first grant. The group select enters the merge beside
+       the bank data and ahead of the 64-bit key compare. No top run on the
+       changed RTL is recorded, and the pending list still carries the setup
+       miss of run top-route-05.
+     - scan shift run and sign-off timing at the top, once rebuilt
+   * - WS9
+     - ``EPOCH`` goes from 5 to 6, and report R of port 0 (epoch 5) waits in
+       its queue while ports 1 to 3 install and merge the same source into
+       its entry in epoch 6. The write back to 5 lands at edge c+2, where c
+       is R's grant. The written bit and the words are taken in cycle c+1
+       (epoch 6, bit set), while the stale check in cycle c+2 sees epoch 5,
+       which is R's own.
+     - Fixed, serious. R merged the epoch-6 registers, port set and level
+       into the entry of the new epoch, where the interface specification
+       (Watch table pipeline) and the reference model install R alone. The
+       one-step select failed in the same way, so the fault predates the
+       change. The reason given for the early pick (a report that meets an
+       epoch change before its decision is stale) does not hold for a change
+       back to the report's own epoch. The trigger is rare but reachable,
+       because two epoch writes can land 112 core cycles apart and a report
+       can wait about 256 cycles when four ports report one entry. Each
+       group's written bit is now loaded as ``written[...] &&
+       !epoch_change``, so that a clear at edge c+2 reads as empty. In
+       ``watch_sweep`` the writes take effect at edges 2135 and 2261 and
+       the report of port 0 is granted in cycle 2259 in bank 1. Without the
+       fix its alert at edge 2268 names ports 1111 with estimate 60, where
+       0001 and 49 are expected.
+     - ``watch_sweep`` (epoch 0 to 1 and back, the second write landing at
+       edge c+2 of a waiting epoch-0 report's grant)
+   * - WS10
+     - The comment above the new registers cites the design plan (Watch
+       table) for the two-step pick.
+     - Open, minor. That section of the design plan does not describe the
+       pick. The citation can be dropped, or the pick added to the plan.
+     - none needed

@@ -2,6 +2,7 @@
 """Writes the stimulus and expected results of every testbench run."""
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -59,6 +60,8 @@ class Case:
         self.load_window = None
         self.used = [[set() for _ in range(ROWS)] for _ in range(PORTS)]
         self.next_start = 0
+        # first edge of a part that needs one write at an exact edge
+        self.exact_from = None
 
     # stimulus building
 
@@ -115,6 +118,13 @@ class Case:
         self.core_reset(1, core_rise)
         self.cfg_reset(0, cfg_rise)
         self.next_start = cfg_rise + 2
+
+    def without_exact_part(self):
+        rest = copy.copy(self)
+        rest.stim = copy.copy(self.stim)
+        rest.stim.desc = {e: d for e, d in self.stim.desc.items() if e < self.exact_from}
+        rest.stim.transfers = [t for t in self.stim.transfers if not t.get("exact")]
+        return rest
 
     def landings(self):
         saved = self.stim.desc, self.stim.cycles
@@ -312,10 +322,20 @@ def build(case):
         if "low_seen" not in nominal.master_log.get(index, {}):
             raise SystemExit("%s: transfer %d does not complete" % (case.name, index))
     base = observables(nominal, case)
+    # A part whose point is a write at one exact edge would give other
+    # alerts with the write a cycle late, and the testbench takes a single
+    # alert list. Its alerts and counters are therefore checked for the
+    # nominal write cycle only, and the rest of the case for both.
+    settled = case
+    settled_base = base
+    if case.exact_from is not None:
+        settled = case.without_exact_part()
+        settled_base = observables(run(settled.stim), settled)
     variants = [verdict_map(nominal)]
     for timing in case.timings:
         other = run(case.stim, timing)
-        diff = describe_difference(base, observables(other, case))
+        seen = other if settled is case else run(settled.stim, timing)
+        diff = describe_difference(settled_base, observables(seen, settled))
         if diff:
             raise SystemExit("%s: %s depends on the register-write cycle" % (case.name, diff))
         variants.append(verdict_map(other))
@@ -1217,7 +1237,8 @@ def case_epoch_bits():
 
 
 def case_watch_sweep():
-    case = Case("watch_sweep", 3000, 1111, "every watch entry installed, merged and reinstalled")
+    case = Case("watch_sweep", 3000, 1111, "every watch entry installed, merged and reinstalled, "
+                "then an epoch return at a waiting report's read")
     case.power_up()
     case.write(VRD_THRESHOLD, 0)
     last = case.write(ALERT_THRESHOLD, 0)
@@ -1243,9 +1264,73 @@ def case_watch_sweep():
     transfer = case.write(EPOCH, 0)
     edge = case.landing_of(transfer) + 20
     edge = sweep_pass(edge, 2, lambda i: (first[i] + 6) % 12)
-    case.read_all(cfg_edge_after(edge + 40))
+    edge = epoch_return(case, edge)
+    case.read_all(cfg_edge_after(edge))
     case.faults = [("watch_written", w) for w in (0, 18, 255, 256, 300, 511)]
     return case
+
+
+def epoch_return(case, edge):
+    """The epoch goes from 0 to 1 and back to 0, and the second write lands
+    at edge c+2 of the grant in cycle c of an epoch-0 report, which must
+    then read its watch entry as empty and install alone.
+
+    Port 0 fills its queue with epoch-0 reports of source T before the
+    first write. Ports 1 to 3 then install and merge T into the same entry
+    in epoch 1, so port 0's reports wait at its queue head for one grant in
+    four. T's entry is placed in the bank that reads in cycle c, and the
+    start of ports 1 to 3, which moves the grants in steps of two cycles,
+    is searched with the model until a grant of port 0 meets the second
+    write. The generator stops if none does.
+    """
+    rng = case.rng
+    case.exact_from = edge
+    first = case.write(EPOCH, 1, start=cfg_edge_after(edge + 80))
+    first["exact"] = True
+    first_landing = case.landing_of(first)
+    second = case.write(EPOCH, 0)
+    second["exact"] = True
+    fill = [case.dst() for _ in range(edge, first_landing + 5)]
+    saved = ({e: list(d) for e, d in case.stim.desc.items()}, list(case.tags), dict(case.group))
+
+    def attempt(target, second_landing, delay, dsts):
+        case.stim.desc = {e: list(d) for e, d in saved[0].items()}
+        case.tags = list(saved[1])
+        case.group = dict(saved[2])
+        # epoch 0 on port 0 ends at the last slot before the first write
+        # takes effect, and epoch 1 on ports 1 to 3 begins one slot after
+        for i, at in enumerate(range(edge, first_landing + 5)):
+            case.desc(at, 0, target, fill[i])
+        # The slot at which the second write takes effect stays idle, so a
+        # write landing a cycle late gives the same verdicts.
+        for i, at in enumerate(range(first_landing + 6 + delay, second_landing + 150)):
+            if at != second_landing + 5:
+                for port in (1, 2, 3):
+                    case.desc(at, port, target, dsts[port][i])
+        return run(case.stim)
+
+    # bank phase from any earlier grant
+    known_cycle, _, known_entry = run(case.stim).grant_log[0]
+    for extra in range(4):
+        second["start"] = first["start"] + 8 + extra
+        second_landing = case.landing_of(second)
+        case.stim.cycles = max(case.stim.cycles, second_landing + 600)
+        bank = (known_entry >> 8) ^ ((second_landing - 2 - known_cycle) & 1)
+        entry = bank << 8 | rng.randrange(256)
+        target = key_with_watch(rng, entry)
+        dsts = [[case.dst() for _ in range(second_landing + 150 - first_landing)]
+                for _ in range(PORTS)]
+        for delay in range(0, 32, 2):
+            model = attempt(target, second_landing, delay, dsts)
+            grant = (second_landing - 2, 0, entry)
+            returned = (second_landing, 1, 0) in model.epoch_changes
+            earlier = [a for a in model.alerts if a["src"] == target and a["epoch"] == 1
+                       and a["append_edge"] < second_landing]
+            alone = [a for a in model.alerts if a["grant"] == second_landing - 2]
+            if (grant in model.grant_log and returned and earlier and
+                    len(alone) == 1 and alone[0]["ports"] == 1 and alone[0]["epoch"] == 0):
+                return max(g[0] for g in model.grant_log) + 20
+    raise SystemExit("watch_sweep: no grant of port 0 meets the epoch return")
 
 
 def case_key_writes():
