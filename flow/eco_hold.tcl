@@ -1,19 +1,20 @@
-# Hold ECO on the routed database, a stage of its own for either level
+# Timing ECO on the routed database, a stage of its own for either level
 #
 # The layout flow repairs hold at the clock tree and at global routing, on estimated wires.
 # Here the routed wires are extracted, and the extraction is annotated to each timing corner
 # separately, as sign-off reads them: the slow corner with the slow Liberty and the fast corner
 # with the fast Liberty. ASAP7 has one set of extraction rules, so both corners get the same
-# resistance and capacitance. Hold left below the margin at any corner is then repaired:
-# buffers are inserted on the short paths and placed among the other cells, which stay where
-# they are, as does the clock tree, and only the nets that the new cells touch are routed
-# again. Rounds repeat until no endpoint misses the margin or ECO_ROUNDS rounds have run.
+# resistance and capacitance. Pins over their slew limit, setup below its margin and hold
+# below its margin at any corner are then repaired: cells are inserted or resized and placed
+# among the others, which stay where they are, as does the clock tree, and only the nets that
+# the new cells touch are routed again. Rounds repeat until nothing is left or ECO_ROUNDS
+# rounds have run.
 #
 # Settings (environment): ECO_INPUT and ECO_INPUT_SDC (database and constraints in the results
 # folder, without their extensions), ECO_OUTPUT (database to write), ECO_HOLD_MARGIN_PS,
-# ECO_SETUP_MARGIN_PS, ECO_ROUNDS, ECO_REPORT (report file) and ECO_ROUTE_BASE (violations that
-# the full route left). The flow's own settings give the libraries, the extraction rules and
-# the filler cells.
+# ECO_SETUP_MARGIN_PS, ECO_SLEW_MARGIN_PCT, ECO_ROUNDS, ECO_REPORT (report file) and
+# ECO_ROUTE_BASE (violations that the full route left). The flow's own settings give the
+# libraries, the extraction rules and the filler cells.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT_SDC).sdc
@@ -23,6 +24,7 @@ set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS) / 1.0}]
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN_PS) / 1.0}]
+set slew_margin $::env(ECO_SLEW_MARGIN_PCT)
 
 proc note {text} {
   puts $::report $text
@@ -59,6 +61,12 @@ proc slack_table {tag} {
   return $total
 }
 
+# pins over their slew limit at any corner, as the timer reports them
+proc slew_misses {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  return [regexp -all -line {VIOLATED} $text]
+}
+
 proc masters {} {
   set result [dict create]
   foreach inst [$::block getInsts] {
@@ -67,18 +75,31 @@ proc masters {} {
   return $result
 }
 
-note "hold margin $hold_margin ps, setup margin $setup_margin ps"
+note "hold margin $hold_margin ps, setup margin $setup_margin ps, slew margin $slew_margin %"
 extract_per_corner routed
 set misses [slack_table routed]
+set slews [slew_misses]
+set late [expr {[worst_slack -max] < $setup_margin}]
+note "routed   $slews pins over their slew limit"
 
 set round 0
-while {$misses > 0 && $round < $::env(ECO_ROUNDS)} {
+while {($misses > 0 || $slews > 0 || $late) && $round < $::env(ECO_ROUNDS)} {
   incr round
   set before [masters]
 
+  # Slew first, then setup, so that hold is repaired last on drivers that stay.
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves -hold_missed_only -verbose
+  if {$slews > 0} {
+    repair_design -slew_margin $slew_margin -verbose
+  }
+  if {$late} {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -verbose
+  }
+  if {$misses > 0 || $late} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves \
+      -hold_missed_only -verbose
+  }
 
   # New and resized cells are legalised among the others, which stay where they are.
   set changed {}
@@ -124,6 +145,9 @@ while {$misses > 0 && $round < $::env(ECO_ROUNDS)} {
 
   extract_per_corner round$round
   set misses [slack_table round$round]
+  set slews [slew_misses]
+  set late [expr {[worst_slack -max] < $setup_margin}]
+  note "round$round $slews pins over their slew limit"
 }
 
 # The router counts a few places at the banks' edges as violations in the full route as well

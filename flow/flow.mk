@@ -152,7 +152,7 @@ ENGINE_ECO_SETUP_MARGIN_PS = 0
 ENGINE_ECO_ROUNDS          = 3
 $(ENGINE_KEYS)/eco.key: $(ENGINE_KEYS)/route.key FORCE
 	$(call content_key,$(ENGINE_KEYS)/route.key $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/constraints/ssd_engine.shift.sdc, \
-	  $(ENGINE_ECO_HOLD_MARGIN_PS) $(ENGINE_ECO_SETUP_MARGIN_PS) $(ENGINE_ECO_ROUNDS))
+	  $(ENGINE_ECO_HOLD_MARGIN_PS) $(ENGINE_ECO_SETUP_MARGIN_PS) $(ENGINE_ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT))
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_3_fillcell.odb $(ENGINE_KEYS)/eco.key
 	$(call eco_stage,$(ENGINE_BUILD),$(ENGINE_RESULTS),$(ENGINE_ECO_HOLD_MARGIN_PS),$(ENGINE_ECO_SETUP_MARGIN_PS), \
 	  $(ENGINE_ECO_ROUNDS),run_engine_layout,$(FLOW_DIR)/constraints/ssd_engine.shift.sdc)
@@ -165,6 +165,8 @@ run_engine_layout = $(call run_layout,ssd_engine,$(1))
 # constraints that the flow reads; the second the shift mode's, where scan_en is timed into
 # every scan enable. The router's count of violations after the full route (its last figure in
 # the route stage's log) is the most that either pass may leave.
+# The ECO keeps the same share of each slew limit in hand as the engine's layout does.
+ECO_SLEW_MARGIN_PCT = 20
 define eco_stage
 	base=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(1)/route.log | tail -1); \
 	test -n "$$base" || { echo "eco: no violation count in $(1)/route.log"; exit 1; }; \
@@ -174,12 +176,12 @@ define eco_stage
 	$(call $(6),run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_func \
 	  ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt ECO_OUTPUT=5_4_eco_func ECO_HOLD_MARGIN_PS=$(strip $(3)) \
 	  ECO_SETUP_MARGIN_PS=$(strip $(4)) ECO_ROUNDS=$(strip $(5)) ECO_ROUTE_BASE=$$(cat $(1)/eco.base) \
-	  ECO_REPORT=$(abspath $(1))/eco_func.rpt) > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
+	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) ECO_REPORT=$(abspath $(1))/eco_func.rpt) > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
 	test -s $(2)/5_4_eco_func.odb || { tail -30 $(1)/eco.log; exit 1; }
 	$(call $(6),run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift \
 	  ECO_INPUT=5_4_eco_func ECO_INPUT_SDC=eco_shift ECO_OUTPUT=5_route ECO_HOLD_MARGIN_PS=$(strip $(3)) \
 	  ECO_SETUP_MARGIN_PS=$(strip $(4)) ECO_ROUNDS=$(strip $(5)) ECO_ROUTE_BASE=$$(cat $(1)/eco.base) \
-	  ECO_REPORT=$(abspath $(1))/eco_shift.rpt) >> $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
+	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) ECO_REPORT=$(abspath $(1))/eco_shift.rpt) >> $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
 	test -s $(2)/5_route.odb || { tail -30 $(1)/eco.log; exit 1; }
 	$(call $(6),do-5_route.sdc 5_route.odb.def 5_route.odb.v) >> $(1)/eco.log 2>&1 \
 	  || { tail -30 $(1)/eco.log; exit 1; }
