@@ -32,17 +32,20 @@ Clock         ``func``    ``shift``   Reaches
 
 Both clocks carry 21 ps of setup and 8 ps of hold uncertainty in both modes.
 ``scan_en`` is held at 0 by case analysis in ``func``. In ``shift`` it is
-left free and timed as an input of the shift clocks with the scan ports'
-budget (3 ns at the top's pin, both clocks, since it reaches flops of both),
-so its own transition is checked into every scan flop's ``SE`` pin and
-every clock gate's test enable, for setup and hold. With ``scan_en`` free,
-``shift`` also times the functional paths at 10 ns, which the 714 ps checks
-of ``func`` already cover. The scan flops' ``SI`` checks do not depend on
-``SE`` in ASAP7's Liberty, so the chains are timed in ``func`` as well. The
-layout flow times ``func`` only, so the hold stage after routing repairs
-both modes, ``shift`` last (see the flow's hold ECO stage): ``scan_en``
-reaches its enables with almost no delay and its tree needed a few
-buffers for hold at both levels.
+left free and timed as an input on ``core_clk`` with the scan ports' budget
+(3 ns at the top's pin). The 72 ``cfg_clk`` flops take it as a path from
+``core_clk``, because the tester drives both shift clocks from one clock; an
+input delay on ``cfg_clk`` as well would pair ``cfg_clk``'s early launch
+with ``core_clk``'s late capture, which flat timing showed as a hold miss of
+166 ps that shifting never meets. Its own transition is checked into every
+scan flop's ``SE`` pin and every clock gate's test enable, for setup and
+hold. With ``scan_en`` free, ``shift`` also times the functional paths at 10
+ns, which the 714 ps checks of ``func`` already cover. The scan flops'
+``SI`` checks do not depend on ``SE`` in ASAP7's Liberty, so the chains are
+timed in ``func`` as well. The layout flow times ``func`` only, so the hold
+stage after routing repairs both modes, ``shift`` last (see the flow's hold
+ECO stage): ``scan_en`` reaches its enables with almost no delay and its
+tree needed a few buffers for hold at both levels.
 
 What is not timed: a capture cycle, in which ``scan_en`` falls and the next
 edge captures functional data, because the specification names no capture

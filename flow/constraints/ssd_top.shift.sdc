@@ -74,12 +74,12 @@ set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 3000 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
-# Scan enable, north edge: the scan ports' 3 ns on both shift clocks, since it reaches the
-# flops of both
+# Scan enable, north edge, on core_clk's shift clock. The tester drives both shift clocks from
+# one clock, so the 72 cfg_clk flops take it as a path from core_clk, with 3 ns of the 10 ns on
+# one side and the core tree's insertion on the other. An input delay on cfg_clk as well would
+# pair cfg_clk's early launch with core_clk's late capture, a relation that shifting never has.
 set_input_delay {*}$core -max 3000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$cfg -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
 
 # Chain 8 holds the cfg_clk flops.
 set_input_delay {*}$cfg -max 3000 [get_ports {scan_in[8]}]
