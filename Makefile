@@ -16,7 +16,7 @@ include flow/flow.mk
 
 LEVELS = ssd_engine ssd_top
 
-.PHONY: help ci model-test cases signoff vt-mix picture-engine signoff-function-% signoff-early-% signoff-full-%
+.PHONY: help ci model-test cases signoff vt-mix feed-points feed-points-bad picture-engine signoff-function-% signoff-early-% signoff-full-%
 
 help:
 	@echo "make ci                 what CI runs (see the README)"
@@ -60,9 +60,20 @@ signoff:
 	status=0; \
 	for target in signoff-full-ssd_engine signoff-full-ssd_top flat-timing scan-shift-engine \
 	  scan-shift-top scan-shift-die reset-x check-floorplan-engine check-floorplan-top \
-	  vt-mix check-withdrawn handoff; do \
+	  vt-mix feed-points check-withdrawn handoff; do \
 	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || { echo "signoff: $$target failed"; status=1; }; \
 	done; exit $$status
+
+# feed points of the top's drop analysis against the bump array, and the check's bad input:
+# one point moved by a micron
+feed-points:
+	python3 scripts/feed_points.py --check
+feed-points-bad:
+	@mkdir -p $(BUILD_DIR)/checks
+	sed -e '0,/\["M9", 17.280, 5.000\]/s//["M9", 17.280, 6.000]/' signoff/ssd_top.toml > $(BUILD_DIR)/checks/feed_points_bad.toml
+	@if python3 scripts/feed_points.py --check --config $(BUILD_DIR)/checks/feed_points_bad.toml; then \
+	  echo "feed-points-bad: the moved point was NOT caught"; exit 1; \
+	else echo "feed-points-bad: the moved point was caught"; fi
 
 # Vt mix of both final netlists
 vt-mix:

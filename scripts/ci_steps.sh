@@ -35,6 +35,8 @@ built() {
 step kit make kit
 step model-test make model-test
 step withdrawn-selftest make check-withdrawn-bad
+step feed-points make feed-points
+step feed-points-selftest make feed-points-bad
 step reset-x make reset-x
 step reset-x-selftest make reset-x-selftest
 
@@ -57,14 +59,22 @@ step floorplan-selftest make check-floorplan-selftest
 step top-layout-signoff make ci-top-layout-signoff THREADS="$threads"
 step top-equiv make equiv-top THREADS="$threads"
 
+# flat timing of the die across the engine boundary, both modes and corners, and its bad inputs
+step flat-timing make flat-timing
+step flat-timing-selftest make flat-timing-bad
+step flat-balance-selftest make flat-timing-balance-bad
+
 # scan chains of each level and of the whole die
 step scan-shift-engine make scan-shift-engine
 step scan-shift-top make scan-shift-top
 step scan-shift-die make scan-shift-die
 step scan-shift-selftest make scan-shift-selftest
 
-# withdrawn shape in every netlist, LEF list and GDS built
+# withdrawn shape in every netlist, LEF list and GDS built, Vt mix, and the hand-off set, which
+# is checked for the withdrawn shape as handed over
 step withdrawn make check-withdrawn
+step vt-mix make vt-mix
+step handoff make handoff THREADS="$threads"
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -61,19 +61,21 @@ PATTERN = re.compile(r"# Feed points: the chip's bumps.*?\[power\]\nsources\.VDD
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="fail if the configuration differs")
+    parser.add_argument("--config", default=CONFIG, help="configuration file (default %(default)s)")
     args = parser.parse_args()
-    text = open(CONFIG).read()
+    config = args.config
+    text = open(config).read()
     found = PATTERN.findall(text)
     if len(found) != 1:
-        sys.exit(f"feed_points: {CONFIG} holds {len(found)} feed-point blocks, expected 1")
+        sys.exit(f"feed_points: {config} holds {len(found)} feed-point blocks, expected 1")
     wanted = block()
     if args.check:
         if found[0] != wanted:
-            sys.exit(f"feed_points: the feed points in {CONFIG} differ from the bump array")
-        print(f"feed_points: {CONFIG} holds the bump array, {COLUMNS * ROWS} bumps a rail")
+            sys.exit(f"feed_points: the feed points in {config} differ from the bump array")
+        print(f"feed_points: {config} holds the bump array, {COLUMNS * ROWS} bumps a rail")
         return
-    open(CONFIG, "w").write(PATTERN.sub(lambda m: wanted, text))
-    print(f"feed_points: wrote {COLUMNS * ROWS} bumps a rail into {CONFIG}")
+    open(config, "w").write(PATTERN.sub(lambda m: wanted, text))
+    print(f"feed_points: wrote {COLUMNS * ROWS} bumps a rail into {config}")
 
 
 if __name__ == "__main__":
