@@ -32,3 +32,6 @@ top-route-04,2026-12-25,ssd_top,detailed route,10.18,0.00,12.25,0,0,n/a
 engine-route-03,2026-12-25,ssd_engine,detailed route,29.03,0.00,8.64,0,0,n/a
 engine-route-04,2026-12-25,ssd_engine,detailed route,26.98,0.00,5.68,0,0,n/a
 top-route-05,2026-12-25,ssd_top,detailed route,-27.65,-43.59,-13.89,0,0,n/a
+engine-route-05,2026-12-26,ssd_engine,detailed route and ECO,25.96,0.00,8.93,0,0,n/a
+top-route-06,2026-12-26,ssd_top,detailed route and ECO (flow figures),19.47,0.00,-38.05,738,0,n/a
+top-route-07,2026-12-26,ssd_top,detailed route and ECO (flow figures),1.02,0.00,10.24,n/a,0,n/a
