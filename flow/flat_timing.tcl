@@ -149,10 +149,20 @@ set balance_allowance 30.0
 # The bad-input run delays each engine's clock pin by FLAT_ENGINE_CLOCK_DELAY_PS on its net, so
 # that the balance check is seen to fail.
 if {[info exists ::env(FLAT_ENGINE_CLOCK_DELAY_PS)]} {
+    proc leaf_pins {net direction} {
+        set pins {}
+        foreach pin [get_pins -of_objects $net] {
+            if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq $direction} {
+                lappend pins $pin
+            }
+        }
+        return $pins
+    }
     foreach engine $engine_instances {
-        set pin [get_pins $engine/core_clk]
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set_annotated_delay -net -from $driver -to $pin $::env(FLAT_ENGINE_CLOCK_DELAY_PS)
+        set driver [leaf_pins [get_nets -of_objects [get_pins $engine/core_clk]] output]
+        foreach load [leaf_pins [get_nets $engine/core_clk] input] {
+            set_assigned_delay -net -from $driver -to $load $::env(FLAT_ENGINE_CLOCK_DELAY_PS)
+        }
     }
 }
 

@@ -1,4 +1,5 @@
-# Flat timing of the whole die, across the engine boundary, and its bad-input run
+# Flat timing of the whole die across the engine boundary, the top's drop with the engines' current
+# spread over their supply crossings, and the bad-input runs of both
 
 SIGNOFF_CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
@@ -134,4 +135,45 @@ flat-timing-bad: $(FLAT_INPUTS)
 	  echo "flat-timing-bad: the shortened clock was caught"; \
 	else \
 	  echo "flat-timing-bad: the shortened clock was NOT caught"; exit 1; \
+	fi
+
+# Static drop of the top with each engine's current spread evenly over its supply crossings, and
+# its bad-input run, with all of one engine's current on the crossing nearest its centre
+
+TOOLS_DIR ?= tools
+include $(TOOLS_DIR)/ir.mk
+
+IR_DIR          = $(BUILD_DIR)/ir_spread
+IR_SCRIPT       = $(FLOW_DIR)/ssd_top/ir_spread.tcl
+IR_TOP_RESULTS ?= $(BUILD_DIR)/ssd_top/results/asap7/ssd_top/base
+IR_CONFIG      ?= signoff/ssd_top.toml
+IR_THREADS     ?= 4
+IR_BAD_ENGINE   = u_engine0
+
+# The engine's power is the figure of its own whole sign-off run.
+IR_ENGINE_MW ?= 127
+
+# typical corner: the cells, the watch macros and the engine's own view, as for the top's views
+IR_LIBS = $(call top_view_libs,typical)
+
+.PHONY: ir-spread ir-spread-bad
+
+# The check passes only on a finished report that gives every rail within the budget.
+ir-spread: | kit
+	$(call run_ir_spread,$(IR_DIR)/spread,$(IR_ENGINE_MW),)
+	@report=$(IR_DIR)/spread/ir_spread.rpt; \
+	if ! grep -q '^result ' $$report 2>/dev/null; then \
+	  echo "ir-spread: unfinished, see $(IR_DIR)/spread/session.log"; tail -5 $(IR_DIR)/spread/session.log; exit 1; \
+	fi; \
+	cat $$report; \
+	[ "$$(cat $(IR_DIR)/spread/status)" = 0 ] && grep -q '^result  *PASS$$' $$report
+
+ir-spread-bad: | kit
+	$(call run_ir_spread,$(IR_DIR)/bad,$(IR_ENGINE_MW),$(IR_BAD_ENGINE))
+	@report=$(IR_DIR)/bad/ir_spread.rpt; \
+	grep -e '^bad input' -e '^V[DS][DS]  *[0-9]' -e '^result' $$report 2>/dev/null; \
+	if [ "$$(cat $(IR_DIR)/bad/status)" != 0 ] && grep -q '^result  *FAIL$$' $$report 2>/dev/null; then \
+	  echo "ir-spread-bad: the current on one crossing was caught"; \
+	else \
+	  echo "ir-spread-bad: the current on one crossing was NOT caught, see $(IR_DIR)/bad/session.log"; exit 1; \
 	fi
