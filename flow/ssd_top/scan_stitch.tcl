@@ -147,3 +147,20 @@ set start_net [odb::dbNet_create $block "scan_chain${chain}_in"]
 add_buffer $block $buffer "scan_chain${chain}_in_buf" $in_net $start_net [lindex $ordered 0 0]
 set end_net [free_output $block [port_net $block "scan_out\[$chain\]"]]
 link_chain $block $buffer $chain $ordered $start_net $end_net
+
+# scan_en port buffer
+# The flow's port buffering passes over inputs under case analysis, and scan_en is held at 0 in
+# the functional constraints. It switches in shift, where sign-off wants a buffer at its port,
+# so it gets one here, beside the pin.
+set enable_net [port_net $block scan_en]
+set enable_loads [$enable_net getITerms]
+if {[llength $enable_loads] == 0} { utl::error FLW 9227 "scan_en drives nothing" }
+set buffered_net [odb::dbNet_create $block scan_en_buffered]
+foreach iterm $enable_loads {
+  $iterm disconnect
+  $iterm connect $buffered_net
+}
+set enable_buffer [add_buffer $block $buffer scan_en_port_buf $enable_net $buffered_net \
+  [[lindex $enable_loads 0] getInst]]
+set pin_box [[$block findBTerm scan_en] getBBox]
+$enable_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - [[$enable_buffer getMaster] getHeight]}]
