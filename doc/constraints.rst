@@ -230,8 +230,9 @@ two ``cfg_clk`` edges after the acknowledge enters its synchronizer. The
 bound of 714 ps keeps each data path well inside that margin.
 
 The crossing schemes are listed in the top's sign-off configuration. In
-``shift`` the synchronizers' flops take their chain's data and the reset
-pins reach no flop, so the reset entry there is of the scheme "other".
+``shift``, where ``scan_en`` is timed and not held, the reset pins still
+reach their synchronizers' first flops, and the entry there is of the
+scheme "reset": the tester holds both resets still while the chains shift.
 The engine has one clock and no crossing. Its ``rst_n`` comes from a top
 register and is an ordinary synchronous input.
 

@@ -454,19 +454,21 @@ fed along all of its top straps shows almost no drop, so the points below
 stand for the chip's bumps at the top and for the top's straps at the
 engine. They are listed in each level's sign-off configuration.
 
-The top is fed by the chip's bump array on its M9 straps. Each rail has nine
-columns of bumps 43.2 um apart, which is twice the M9 pitch of one net
-(21.6 um), so every bump lands on a strap of its own net, and the VSS columns
-stand 10.8 um west of the VDD columns. Each rail has seven rows 41.0 um apart,
-and the rows of the two rails alternate 20.5 um apart, which puts the nearest
-bumps of the two rails 23.2 um apart and gives both rails the same 63 bumps.
-An array of 43.2 um rows would fit seven rows of one rail and only six of the
-other into the die's height of 288.6 um; an earlier array of that kind left
-VSS with 54 bumps against 63 for VDD, and VSS, the weaker rail, missed its
-drop by 0.03 points (run top-route-05). This is a fine-pitch micro-bump
-array. A conventional flip-chip pitch of 130 um or more would leave only two
-or three bumps of each rail over a die of 370 x 289 um, and M9 in ASAP7 is too
-thin to spread that current.
+The top is fed by the chip's bump array on its M9 straps. Each rail has a
+column of bumps on every one of its own M9 straps, 21.6 um apart (17 columns
+a rail), and the VSS columns stand 10.8 um west of the VDD columns. Each rail
+has seven rows 41.0 um apart, and the rows of the two rails alternate 20.5 um
+apart, which puts the nearest bumps of the two rails 23.2 um apart and gives
+both rails 119 bumps. An array of 43.2 um rows fits seven rows of one rail and
+only six of the other into the die's height of 288.6 um; such an array left
+VSS with 54 bumps against 63 for VDD (top-route-05). With 63 bumps a rail
+on every other strap, the engines' current, spread over their supply
+crossings, still dropped 2.42% on VDD and 2.49% on VSS (top-route-08, make
+ir-spread); the power density, about 5 W/mm2 with four engines of 127 mW
+each, needs a bump on every strap. This is a fine-pitch micro-bump array. A
+conventional flip-chip pitch of 130 um or more would leave only two or three
+bumps of each rail over a die of 370 x 289 um, and M9 in ASAP7 is too thin to
+spread that current.
 
 M9 is thin enough that the width of a bump's pad matters. We take a 12 um
 pad and give each bump as five points along the centre line of its strap, at
@@ -476,8 +478,8 @@ writes these points into the top's sign-off configuration and checks them.
 ===========  ==============================  ==============================  =====
 Rail         x of the bump columns, um        y of the bump rows, um          Bumps
 ===========  ==============================  ==============================  =====
-VDD          17.28 + 43.2 i, i = 0 to 8       11.0 + 41.0 j, j = 0 to 6       63
-VSS          6.48 + 43.2 i, i = 0 to 8        31.5 + 41.0 j, j = 0 to 6       63
+VDD          17.28 + 21.6 i, i = 0 to 16      11.0 + 41.0 j, j = 0 to 6       119
+VSS          6.48 + 21.6 i, i = 0 to 16       31.5 + 41.0 j, j = 0 to 6       119
 ===========  ==============================  ==============================  =====
 
 The engine is fed where the top's M7 straps land on its M6 supply pins. In

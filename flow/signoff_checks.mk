@@ -150,8 +150,10 @@ IR_CONFIG      ?= signoff/ssd_top.toml
 IR_THREADS     ?= 4
 IR_BAD_ENGINE   = u_engine0
 
-# The engine's power is the figure of its own whole sign-off run.
-IR_ENGINE_MW ?= 127
+# The engine's power is the figure of its own whole sign-off run (127.0 mW), and the top's own
+# cells take the workload's 12.6 mW from the top's whole run (power less macro power).
+IR_ENGINE_MW   ?= 127
+IR_TOP_CELL_MW ?= 12.6
 
 # typical corner: the cells, the watch macros and the engine's own view, as for the top's views
 IR_LIBS = $(call top_view_libs,typical)

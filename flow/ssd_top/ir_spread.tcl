@@ -109,6 +109,22 @@ set corner [sta::cmd_corner]
 set design_power [sta::design_power $corner]
 set cell_watts [expr {[lindex $design_power 3] - [lindex $design_power 19]}]
 
+# With IR_TOP_CELL_MW set (the top's own cells at the workload, from the power check of the top's
+# whole sign-off run), every cell keeps its share of the default-activity power, scaled to that
+# total, since the default activity toggles the watch table and queues far more often than the
+# workload does.
+set cell_basis "default activity"
+if {[info exists ::env(IR_TOP_CELL_MW)] && $::env(IR_TOP_CELL_MW) ne ""} {
+  set scale [expr {$::env(IR_TOP_CELL_MW) / 1000.0 / $cell_watts}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { continue }
+    set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 3]
+    if {$watts > 0} { set_pdnsim_inst_power -inst [$inst getName] -power [expr {$watts * $scale}] }
+  }
+  set cell_basis [format "default activity %.2f mW, scaled to the workload's" [expr {$cell_watts * 1e3}]]
+  set cell_watts [expr {$::env(IR_TOP_CELL_MW) / 1000.0}]
+}
+
 # Each watch macro takes its Liberty power plus the stated figure, as the sign-off
 # configuration counts a macro. The engines carry no power of their own here.
 set macro_watts 0.0
@@ -431,8 +447,8 @@ set status PASS
 set lines {}
 lappend lines "ssd_top static drop, engine current spread over the supply crossings"
 lappend lines [format "database     %s" $::env(IR_ODB)]
-lappend lines [format "power        top cells %.2f mW (default activity), watch macros %.2f mW, %d engines at %.1f mW" \
-  [expr {$cell_watts * 1e3}] [expr {$macro_watts * 1e3}] [llength $engines] [expr {$engine_watts * 1e3}]]
+lappend lines [format "power        top cells %.2f mW (%s), watch macros %.2f mW, %d engines at %.1f mW" \
+  [expr {$cell_watts * 1e3}] $cell_basis [expr {$macro_watts * 1e3}] [llength $engines] [expr {$engine_watts * 1e3}]]
 if {$single_feed ne ""} {
   lappend lines "bad input    all of $single_feed's current on its crossing nearest the centre"
 }
