@@ -16,7 +16,7 @@ include flow/flow.mk
 
 LEVELS = ssd_engine ssd_top
 
-.PHONY: help ci model-test cases signoff vt-mix feed-points feed-points-bad picture-engine signoff-function-% signoff-early-% signoff-full-%
+.PHONY: help ci model-test cases signoff vt-mix feed-points feed-points-bad picture-engine picture-die signoff-function-% signoff-early-% signoff-full-%
 
 help:
 	@echo "make ci                 what CI runs (see the README)"
@@ -52,6 +52,10 @@ PICTURE_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 picture-engine:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd layout=$(BUILD_DIR)/ssd_engine/final.def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd out=doc/engine_layout.png
+
+picture-die:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/die_picture.py -rd layout=$(BUILD_DIR)/ssd_top/final.gds \
+	  -rd out=doc/die_layout.png
 
 # whole sign-off: every level rebuilt to GDS, the sign-off command at each level, then the
 # project's own checks; each step runs even when one before it failed, and any failure fails

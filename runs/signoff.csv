@@ -1,0 +1,30 @@
+name,figure,value
+ssd_engine,bench_latency_cycles,16
+ssd_engine,bench_throughput_per_kcycle,1000
+ssd_engine,cell_area_um2,5663.29
+ssd_engine,core_area_um2,20362.2
+ssd_engine,die_area_um2,21190.1
+ssd_engine,excepted_endpoints,0
+ssd_engine,exceptions,1
+ssd_engine,hold_slack_ns,0.008933
+ssd_engine,period_ns,0.714
+ssd_engine,power_mw,126.994
+ssd_engine,setup_slack_ns,0.025961
+ssd_engine,synth_cells,29731
+ssd_engine,timed_endpoints,43763
+ssd_engine,wire_length_um,307364
+ssd_top,bench_latency_cycles,16
+ssd_top,bench_throughput_per_kcycle,1000
+ssd_top,cell_area_um2,6464.87
+ssd_top,core_area_um2,105408
+ssd_top,die_area_um2,106827
+ssd_top,excepted_endpoints,2496
+ssd_top,exceptions,25
+ssd_top,hold_slack_ns,0.012216
+ssd_top,max_delays_ns,0.714
+ssd_top,period_ns,0.714
+ssd_top,power_mw,536.195
+ssd_top,setup_slack_ns,0.010089
+ssd_top,synth_cells,27659
+ssd_top,timed_endpoints,55645
+ssd_top,wire_length_um,373587
