@@ -64,7 +64,7 @@ signoff:
 	status=0; \
 	for target in signoff-full-ssd_engine signoff-full-ssd_top flat-timing scan-shift-engine \
 	  scan-shift-top scan-shift-die reset-x check-floorplan-engine check-floorplan-top \
-	  vt-mix feed-points check-withdrawn handoff; do \
+	  vt-mix feed-points ir-spread check-withdrawn handoff; do \
 	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || { echo "signoff: $$target failed"; status=1; }; \
 	done; exit $$status
 

@@ -13,8 +13,9 @@
 # Settings (environment): ECO_INPUT and ECO_INPUT_SDC (database and constraints in the results
 # folder, without their extensions), ECO_OUTPUT (database to write), ECO_HOLD_MARGIN_PS,
 # ECO_SETUP_MARGIN_PS, ECO_SLEW_MARGIN_PCT, ECO_ROUNDS, ECO_REPORT (report file) and
-# ECO_ROUTE_BASE (violations that the full route left). The flow's own settings give the
-# libraries, the extraction rules and the filler cells.
+# ECO_ROUTE_BASE (violations that the full route left), and ECO_HOOK (a level's own step, run
+# once ahead of the first round). The flow's own settings give the libraries, the extraction
+# rules and the filler cells.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT_SDC).sdc
@@ -82,14 +83,23 @@ set slews [slew_misses]
 set late [expr {[worst_slack -max] < $setup_margin}]
 note "routed   $slews pins over their slew limit"
 
+# A level's own step on the routed wires (ECO_HOOK), run once, ahead of the first repair round
+set hook ""
+if {[info exists ::env(ECO_HOOK)]} { set hook $::env(ECO_HOOK) }
+
 set round 0
-while {($misses > 0 || $slews > 0 || $late) && $round < $::env(ECO_ROUNDS)} {
+while {($misses > 0 || $slews > 0 || $late || ($round == 0 && $hook ne "")) && $round < $::env(ECO_ROUNDS)} {
   incr round
   set before [masters]
 
   # Slew first, then setup, so that hold is repaired last on drivers that stay.
   remove_fillers
   global_route -start_incremental
+  if {$round == 1 && $hook ne ""} {
+    source $hook
+    set misses [slack_table hook]
+    set late [expr {[worst_slack -max] < $setup_margin}]
+  }
   if {$slews > 0} {
     repair_design -slew_margin $slew_margin -verbose
   }

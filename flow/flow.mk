@@ -161,7 +161,8 @@ run_engine_layout = $(call run_layout,ssd_engine,$(1))
 
 # hold ECO stage on a routed database, for either level: $(1) build folder, $(2) results folder,
 # $(3) hold margin (ps), $(4) setup margin (ps), $(5) most rounds, $(6) the call that runs the
-# layout flow, $(7) the level's shift-mode constraints. The first pass times the functional
+# layout flow, $(7) the level's shift-mode constraints, $(8) a step of the level's own for the
+# first pass, or nothing. The first pass times the functional
 # constraints that the flow reads; the second the shift mode's, where scan_en is timed into
 # every scan enable. The router's count of violations after the full route (its last figure in
 # the route stage's log) is the most that either pass may leave.
@@ -176,7 +177,8 @@ define eco_stage
 	$(call $(6),run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_func \
 	  ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt ECO_OUTPUT=5_4_eco_func ECO_HOLD_MARGIN_PS=$(strip $(3)) \
 	  ECO_SETUP_MARGIN_PS=$(strip $(4)) ECO_ROUNDS=$(strip $(5)) ECO_ROUTE_BASE=$$(cat $(1)/eco.base) \
-	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) ECO_REPORT=$(abspath $(1))/eco_func.rpt) > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
+	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) $(if $(8),ECO_HOOK=$(abspath $(8))) \
+	  ECO_REPORT=$(abspath $(1))/eco_func.rpt) > $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
 	test -s $(2)/5_4_eco_func.odb || { tail -30 $(1)/eco.log; exit 1; }
 	$(call $(6),run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift \
 	  ECO_INPUT=5_4_eco_func ECO_INPUT_SDC=eco_shift ECO_OUTPUT=5_route ECO_HOLD_MARGIN_PS=$(strip $(3)) \

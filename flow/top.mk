@@ -158,11 +158,12 @@ TOP_ECO_HOLD_MARGIN_PS  = 10
 TOP_ECO_SETUP_MARGIN_PS = 0
 TOP_ECO_ROUNDS          = 3
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key FORCE
-	$(call content_key,$(TOP_KEYS)/route.key $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/constraints/ssd_top.shift.sdc, \
+	$(call content_key,$(TOP_KEYS)/route.key $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/constraints/ssd_top.shift.sdc \
+	  $(TOP_DIR)/engine_clocks_eco.tcl, \
 	  $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT))
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_KEYS)/eco.key
 	$(call eco_stage,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_SETUP_MARGIN_PS), \
-	  $(TOP_ECO_ROUNDS),run_top_layout,$(FLOW_DIR)/constraints/ssd_top.shift.sdc)
+	  $(TOP_ECO_ROUNDS),run_top_layout,$(FLOW_DIR)/constraints/ssd_top.shift.sdc,$(TOP_DIR)/engine_clocks_eco.tcl)
 top-eco: $(TOP_RESULTS)/5_route.odb
 
 # final database, DEF, netlist and GDS
