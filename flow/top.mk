@@ -155,7 +155,7 @@ top-route: $(TOP_RESULTS)/5_3_fillcell.odb
 # extracted and read at each corner as sign-off reads them, and hold left under the margin in
 # either mode is repaired by buffers and routed again. Its report is build/ssd_top/eco.rpt.
 TOP_ECO_HOLD_MARGIN_PS  = 10
-TOP_ECO_SETUP_MARGIN_PS = 0
+TOP_ECO_SETUP_MARGIN_PS = 10
 TOP_ECO_ROUNDS          = 3
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key FORCE
 	$(call content_key,$(TOP_KEYS)/route.key $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/constraints/ssd_top.shift.sdc \

@@ -29,9 +29,13 @@ foreach corner $::env(CORNERS) {
   if {![dict exists $insertion $corner]} { utl::error FLW 9261 "no $corner insertion delay in $insertion_file" }
 }
 
-proc late_at {pin corner} {
+# Arrivals are the mean of the early and late edge, as flat timing of the die measures them,
+# so that the 5% derates of the two sides do not count as skew.
+proc arrival_at {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return $late }
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
   utl::error FLW 9262 "no core_clk arrival at $pin"
 }
 
@@ -45,13 +49,14 @@ foreach pin [all_registers -edge_triggered -clock_pins -clock core_clk] {
   }
 }
 
+# The published insertion is the engine's mean register arrival on its own extracted wires.
 proc offsets {pin pins} {
   set result {}
   foreach corner $::env(CORNERS) {
     set sum 0.0
-    foreach register $pins { set sum [expr {$sum + [late_at $register $corner]}] }
+    foreach register $pins { set sum [expr {$sum + [arrival_at $register $corner]}] }
     set top [expr {$sum / [llength $pins]}]
-    lappend result [expr {[late_at $pin $corner] + [dict get $::insertion $corner] - $top}]
+    lappend result [expr {[arrival_at $pin $corner] + [dict get $::insertion $corner] - $top}]
   }
   return $result
 }
