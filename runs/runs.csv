@@ -35,3 +35,6 @@ top-route-05,2026-12-25,ssd_top,detailed route,-27.65,-43.59,-13.89,0,0,n/a
 engine-route-05,2026-12-26,ssd_engine,detailed route and ECO,25.96,0.00,8.93,0,0,n/a
 top-route-06,2026-12-26,ssd_top,detailed route and ECO (flow figures),19.47,0.00,-38.05,738,0,n/a
 top-route-07,2026-12-26,ssd_top,detailed route and ECO (flow figures),1.02,0.00,10.24,n/a,0,n/a
+top-route-08,2026-12-26,ssd_top,detailed route and ECO (flow figures),0.11,0.00,10.52,n/a,0,n/a
+top-route-09,2026-12-26,ssd_top,detailed route and ECO (flow figures),17.57,0.00,10.22,n/a,0,n/a
+top-route-10,2026-12-26,ssd_top,detailed route and ECO (flow figures),11.66,0.00,10.19,n/a,0,n/a
