@@ -58,9 +58,12 @@ picture-die:
 	  -rd out=doc/die_layout.png
 
 # whole sign-off: every level rebuilt to GDS, the sign-off command at each level, then the
-# project's own checks; each step runs even when one before it failed, and any failure fails
+# project's own checks; each step runs even when one before it failed, and any failure fails.
+# The top is made by a make of its own, which finds the engine's hand-off views and reads
+# them, and not early views.
 signoff:
-	$(MAKE) --no-print-directory engine-final engine-views top-final top-views THREADS=$(THREADS)
+	$(MAKE) --no-print-directory engine-final engine-views THREADS=$(THREADS)
+	$(MAKE) --no-print-directory top-final top-views THREADS=$(THREADS)
 	status=0; \
 	for target in signoff-full-ssd_engine signoff-full-ssd_top flat-timing scan-shift-engine \
 	  scan-shift-top scan-shift-die reset-x check-floorplan-engine check-floorplan-top \
