@@ -38,3 +38,5 @@ top-route-07,2026-12-26,ssd_top,detailed route and ECO (flow figures),1.02,0.00,
 top-route-08,2026-12-26,ssd_top,detailed route and ECO (flow figures),0.11,0.00,10.52,n/a,0,n/a
 top-route-09,2026-12-26,ssd_top,detailed route and ECO (flow figures),17.57,0.00,10.22,n/a,0,n/a
 top-route-10,2026-12-26,ssd_top,detailed route and ECO (flow figures),11.66,0.00,10.19,n/a,0,n/a
+release-1.0,2026-12-26,ssd_engine,make signoff (clean checkout of 3aa0773),25.96,0.00,8.93,0,0,n/a
+release-1.0,2026-12-26,ssd_top,make signoff (clean checkout of 3aa0773),18.54,0.00,11.06,0,0,n/a

@@ -39,3 +39,9 @@ The flow's own figures after the ECO: setup +11.7 ps at SS, hold +10.2 ps at
 FF in ``func``, hold +10.2 ps at FF in ``shift``, no router violation. The
 whole sign-off runs on this layout are those of the release run
 (release-1.0).
+
+The flat figures of the table were made with the flat check's own extraction
+of the top, since no sign-off extraction of these layouts existed yet. On
+the sign-off command's extraction (release-1.0) the final form reads setup
++16.5 ps at SS and hold +8.9 ps at FF, with the engines -22.7 to +3.9 ps
+(SS) and +9.8 to +14.3 ps (FF) from the top's registers.

@@ -11,45 +11,76 @@ ports and issues alerts. The design is built on ASAP7 with two-port 64x64
 SRAMs for every sketch bank (128 in the four engines) and four single-port
 SRAMs in the watch table, 132 in all.
 
-![Engine layout, routed: banks in black, cells and M1 to M4](doc/engine_layout.png)
+![The whole die, routed: four engines with their banks (white), the east strip with the watch macros; M1 to M3](doc/die_layout.png)
 
-The engine, 319 x 66 um: intake and hashes at the west end, four row slices
-of eight banks, gather and verdict at the east end (`make picture-engine`).
+The die is 370.1 x 288.6 um: the four engines stacked in the west, each
+319 x 66 um with its four row slices of eight banks, and the east strip with
+the report queues, the watch table and its macros, the alert queue and the
+control port (`make picture-die`; the engine alone: `doc/engine_layout.png`,
+`make picture-engine`).
 
-**The design is not signed off.** Both levels are synthesized, placed,
-clock-tree built and routed at 1.4 GHz with no router violation, and GDS is
-written for both. Whole runs of the sign-off command have been made at both
-levels, and what failed in them was mended: the engine now passes every
-check when run alone on its final layout. The top, rebuilt on the final
-engine, misses setup by 27.7 ps at SS and hold by 13.9 ps at FF inside the
-watch table, and the VSS drop by 0.03 points (top-route-05). Whole runs on the final layouts, recorded,
-are still to be made. The open items are listed in
-`signoff/pending`. The RTL is frozen (doc/plan.rst, RTL freeze).
+## Release 1.0
+
+Release 1.0 is commit 3aa0773 (tag `v1.0`); the release notes are in
+`doc/release_notes.rst` and the integration notes in `doc/integration.rst`.
+
+| Level | Sign-off verdict | Run |
+|---|---|---|
+| `ssd_engine` | **SIGNOFF PASS**, also under the release bars (`--release`) | engine-route-05, release-1.0 |
+| `ssd_top` | **SIGNOFF OPEN**, not signed off: one item, the drop check (below); under the release bars that item fails | release-1.0 |
+
+**The design is not signed off.** The engine passes every check of the
+sign-off command. The top passes every check but the static drop: the
+command counts each engine's 127 mW at one node at the engine's centre and
+reads 19.4% (VDD) and 13.3% (VSS) there, while the engine is fed over its
+360 VDD and 348 VSS crossings of the top's straps. That item stays open in
+`signoff/pending` as a limitation of the command, and the project's own check
+(`make ir-spread`), which spreads each engine's current over those crossings,
+stands in for it: VDD 1.54% and VSS 1.55% against the top's 2%.
 
 ## Targets and results
 
+Each figure comes from the run named, recorded in `runs/` (the whole
+sign-off runs' figures in `runs/signoff.csv`), on the layouts of commit
+3aa0773 (run release-1.0: `make signoff` from a clean checkout).
+
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Setup, `core_clk` | 714 ps at SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | engine +27.0 ps; top +10.2 ps on the earlier engine, -27.7 ps on the final one (3 watch-table endpoints, open); sign-off's slack check on extracted parasitics | engine-route-04, top-route-04, top-route-05 |
-| Hold | SS and FF, 8 ps uncertainty | engine +5.7 ps; top +12.2 ps on the earlier engine, -13.9 ps at FF on the final one (66 watch-table endpoints, open) | engine-route-04, top-route-04, top-route-05 |
-| Flat timing of the die | no negative slack | func SS setup +33.3 ps, FF hold +7.1 ps | flat-01 (on top-route-03) |
-| Descriptor to verdict | at most 16 cycles, same at every port | 16 at every port | testbench run `workload` |
+| Setup, `core_clk` | 714 ps at SS, 5% OCV, 21 ps uncertainty | engine +26.0 ps; top +18.5 ps at SS | engine-route-05, release-1.0 (sign-off, extracted) |
+| Hold | SS and FF, 8 ps uncertainty | engine +8.9 ps; top +11.1 ps at FF | engine-route-05, release-1.0 |
+| Flat timing of the die | no negative slack, levels balanced within 30 ps | func: setup +16.5 ps at SS, hold +8.9 ps at FF; shift passes at both corners; engines -22.7 to +3.9 ps (SS) and +9.8 to +14.3 ps (FF) from the top's registers | release-1.0 (`make flat-timing`) |
+| Descriptor to verdict | at most 16 cycles, same at every port | 16 at every port, in RTL and in every gate-level run of both final netlists | testbench, every run; sign-off gatesim |
 | Throughput | one descriptor a cycle at every port | 1000 verdicts per 1000 cycles at the slowest port | testbench run `workload` |
-| Same-bucket forwarding | one cycle | distances 1 to 4 match the model on every row | testbench run `bursts` |
-| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.54%; top 1.99% on top-route-04, 2.03% VSS on top-route-05 (open); the top's own power only | engine-route-02, top-route-04, top-route-05 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass | engine-route-04, top-route-03 |
-| Vt mix | SLVT at most 32% of cells | engine 11.7%, top 6.9% of the final netlists | `make vt-mix` on engine-route-04, top-route-04 |
-| Utilization | engine 62%, top 64% at the start | engine 63% placed; top 64.2% over its rows | engine-place-03, top-outline |
+| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.56%; top 1.54% VDD, 1.55% VSS with the engines' current spread (own check); the command's figure is open (above) | engine-route-05, top-route-10 (`make ir-spread`) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass | engine-route-05, release-1.0 |
+| Power | | engine 127.0 mW, die 536.9 mW on the workload | sign-off power check |
+| Vt mix | SLVT at most 32% of cells | engine 8.0%, top 10.7% of the final netlists | `make vt-mix` |
+| Cells | 30,000 an engine (ceiling 60,000), 27,000 top | 29,731 an engine (ROWS = 4), 27,659 in the top's own logic | sign-off size check |
+| Die area | engine at most 21,200 um2, top at most 106,900 um2 | 21,190 and 106,827 um2 | engine-outline, top-outline |
+| Utilization | engine 62%, top 64% at the start | engine 65.3% routed; top 64.2% over its rows at the start | engine-route-05, top-outline |
 | Channels | at most 10 um | 5.44 um | top-outline |
-| Die | about 1.3:1 | 370.1 x 288.6 um (1.28:1) | top-outline |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off, both levels |
-| Mutants | 26 of 30, 14 of 20 in control | engine 28 and 19, top 26 and 19 | sign-off, both levels |
-| Cells | 62,000 an engine, 27,000 top | 29,731 an engine (ROWS = 4, the largest allowed), 27,513 in the top's own logic | sign-off size check |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | engine 28 and 19; top 26 and 19 | sign-off mutants |
 
-Figures come from the runs named, recorded in `runs/`. The SRAMs' Liberty is
-typical-only, so every figure that rests on it is an estimate. The engine
-came out at about half the planned cell count with every row built, so the
-die holds about 150,000 placed cells rather than the planned 275,000.
+The SRAMs' Liberty is typical-only, so every figure that rests on it is an
+estimate. The engine came out at about half the first estimate of cells
+with every row built; the planned size was corrected to 30,000 cells, and
+the die holds about 150,000 placed cells.
+
+## What is closed and what is open
+
+Closed in this release: the watch table's entry select (from -27.7 ps to
++51 ps, picked in two steps), a fault of the watch table found by the review
+of that change (design review, case WS9; fixed and covered by the
+`watch_sweep` run), hold inside the top (the engine now holds its report
+outputs, and an ECO stage repairs slew, setup and hold on the routed wires in
+both modes), the top's VSS drop (a bump on every M9 strap, 119 a rail),
+`scan_en` timed in `shift` at both levels, the clock balance between the
+levels (checked by flat timing against 30 ps), and whole recorded sign-off
+runs of both levels with the top's levels check.
+
+Open: the top's drop check of the sign-off command (tool limitation, above),
+and the weaknesses listed at the end.
 
 ## Layout of the repository
 
@@ -74,13 +105,21 @@ The test command, which CI runs (`.ci/run`), is
 It sets up the kit, runs the model's unit tests, the reset simulation and
 the self-tests of the project's checks, runs the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels, lays out both
-levels at full size through detailed routing, runs the sign-off command's
-early checks and layout checks (placement, macros, grid, routing, slack) on
-them, holds them to the floorplan and scan targets, proves each level's last
-netlist equal to the RTL, shifts a pattern through every scan chain of each
-level and of the whole die, and checks every netlist, LEF list and GDS for
-the withdrawn 128x64 shape. It ends with a line `N passed, N failed`, in
-about 25 minutes on 8 cores.
+levels at full size through detailed routing and the timing ECO, runs the
+sign-off command's early checks and layout checks (placement, macros, grid,
+routing, slack) on them, holds them to the floorplan and scan targets,
+proves each level's last netlist equal to the RTL, runs flat timing of the
+die and the top's drop with the engines' current spread (each with its
+bad-input runs), shifts a pattern through every scan chain of each level and
+of the whole die, checks the Vt mix, and checks every netlist, LEF list and
+GDS, and the hand-off set as handed over, for the withdrawn 128x64 shape. It
+ends with a line `N passed, N failed`.
+
+`make signoff` is the release run: from a clean checkout it builds both
+levels to GDS and their views, runs the sign-off command whole at each level
+(recording the figures in `runs/signoff.csv`), then flat timing, scan shift,
+the reset simulation, the floorplan, Vt mix, feed-point and spread-drop
+checks, the withdrawn-shape check and the hand-off set. Any failure fails it.
 
 Other targets: `make engine-final top-final` (layouts), `make handoff` (the
 hand-off set, below), `make flat-timing`, `make signoff-full-ssd_engine` and
@@ -134,17 +173,26 @@ committed.
 
 ## Known weaknesses
 
-* The engine's registers are clocked about 36 ps ahead of the top's after
-  routing (top-route-03), more than the 30 ps allowed for in the engine's
-  port budgets; flat timing still passes.
-* The top's drop figure counts the top's own power. Once the engine has a
-  whole run of its own, the command takes each engine's power as one point
-  at its centre, which a real grid does not see.
-* `scan_en` is held constant in both modes, so its own transition into the
-  scan flops and clock gates is timed nowhere (no capture mode is specified).
+* The sign-off command's drop check at the top takes each engine's power at
+  one node (open, above). The project's own check that stands in uses the
+  engines' power from their own run and the top's cells scaled to the
+  workload's power from the top's run, with the watch macros at their
+  Liberty power plus the specification's figure.
+* The top's clock balance to the engines is set twice: on estimated wires
+  after the tree and on the extracted wires in the ECO. The two corners pull
+  apart (engines a little late at FF when balanced at SS), and the 30 ps
+  allowance is checked only by flat timing of the die.
+* The top's east strip runs at 90% of its rows after routing, so hold cells
+  find little room; the engine holds its report outputs for that reason.
+* `scan_en` is timed in `shift` only; no capture mode is specified, so its
+  fall before a functional capture is not timed.
 * The top's Liberty view carries ordinary setup and hold arcs on the two
   reset pins, because the timing model drops the SDC's maximum-delay
   exceptions; integration must treat them as asynchronous.
+* The engine's GDS is rewritten with a new time stamp whenever its final
+  stage runs, although its database, DEF and views come out the same byte
+  for byte; the top's levels check wants the engine's whole run on the same
+  GDS, so the engine's run is repeated after such a rebuild.
 * Mutant survivors: a reset that the 4-cycle reset flushes anyway, bit 26 of
   the alert counter, a clock gate's test enable stuck open, and data
   registers that load while their valid bit is 0; no output can show them.
