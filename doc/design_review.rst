@@ -176,9 +176,9 @@ the group is picked by ``s2_entry[8:6]`` in cycle c+2. The change was
 reviewed against the one-step select, with the watch table, the arbiter and
 their connection in the top read in full. Cases WS1 to WS8 hold. WS9 is a
 fault that the one-step select had as well and that is now fixed, and WS10
-is a documentation point.
+was a documentation point, now closed.
 
-All twelve testbench runs pass in Verilator and in Poppy on the changed RTL,
+All twelve testbench runs pass in both simulators on the changed RTL,
 as does the four-state reset run, and ``merge``, ``watch_sweep`` and
 ``core_reset`` pass from a random start. An induction proof on
 ``ssd_watch_table`` alone, with its macros and estimator left free, shows
@@ -186,8 +186,10 @@ that whenever ``s2_valid`` is 1 the two-step values equal the registers of the
 one-step select, from any start state. It fails on a copy that picks the
 group by ``s1_entry``. A random run of 200,000 cycles with both versions side
 by side (grants in any order, epoch changes, core resets and ``scan_en``)
-found no difference at any output. No synthesis, layout, scan shift,
-equivalence or sign-off run of the changed top is recorded yet.
+found no difference at any output. The proof and the side-by-side run were
+made for this review and are not among the project's checks. The changed
+top has since been synthesized, laid out, proved equal to its RTL and
+signed off as far as it goes (run release-1.0).
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +293,6 @@ equivalence or sign-off run of the changed top is recorded yet.
    * - WS10
      - The comment above the new registers cites the design plan (Watch
        table) for the two-step pick.
-     - Open, minor. That section of the design plan does not describe the
-       pick. The citation can be dropped, or the pick added to the plan.
+     - Closed. The citation was dropped, and the design plan (Watch table)
+       now describes the two-step pick.
      - none needed
