@@ -505,3 +505,10 @@ change that the layouts called for). Both levels are routed from it, the
 testbench covers all its lines and branches, and its mutants are caught at
 the bars at both levels. From here on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
+
+Two changes were made since, both in the watch table. The entry select was
+split into two steps (commit 21f4199, reason: the setup miss of run
+top-route-05). The review of that change found that the picked written bit
+missed an epoch change of the same edge (design review, case WS9), which
+commit 893a0f1 fixed; the ``watch_sweep`` run covers it. Release 1.0 is built
+from this RTL.
