@@ -54,3 +54,9 @@ wrote it, is the one committed after the run.
 A clean-clone run of the test command (``.ci/run``, commit 85eeeb8, which
 differs from 3aa0773 only in ``make signoff``) passed all 32 steps in 55
 minutes while this run shared the machine.
+
+The release bars (``signoff run --release``) were applied in the working
+tree, whose layouts are the same DEF as this run's::
+
+  SIGNOFF PASS ssd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL ssd_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
