@@ -87,7 +87,7 @@ $(ENGINE_NETLIST): $(ENGINE_KEYS)/synth.key
 # placed and later stages also a DEF and a netlist for sign-off.
 ENGINE_DIR = $(FLOW_DIR)/ssd_engine
 ENGINE_FLOORPLAN_FILES = $(addprefix $(ENGINE_DIR)/,config.mk floorplan.tcl scan_swap.tcl \
-  macro_place.tcl pins.tcl tapcell.tcl pdn.tcl)
+  macro_place.tcl pins.tcl tapcell.tcl pdn.tcl supply_pins.tcl) $(FLOW_DIR)/mesh.mk
 ENGINE_PLACE_FILES = $(addprefix $(ENGINE_DIR)/,config.mk pins.tcl scan_stitch.tcl resize.tcl)
 ENGINE_CTS_FILES   = $(addprefix $(ENGINE_DIR)/,config.mk clock_trunk.tcl cts.tcl bank_clocks.tcl \
   clock_report.tcl)
@@ -244,12 +244,12 @@ $(ENGINE_VIEW_FILES) &: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_DIR)/views.tcl
 engine-views: $(ENGINE_VIEW_FILES)
 
 # continuous integration
-# The flow at full size through the final files, then the sign-off command's own layout checks
-# on the final DEF.
+# The flow at full size through the final files, then the sign-off command's own layout and
+# drop checks on the final DEF.
 ci-engine-layout: engine-final
 
 ci-engine-layout-signoff: $(ENGINE_FINAL)
-	signoff run signoff/ssd_engine.toml --only placement,macros,grid,routing,slack -j $(THREADS) \
+	signoff run signoff/ssd_engine.toml --only placement,macros,grid,routing,slack,ir -j $(THREADS) \
 	  --out $(BUILD_DIR)/signoff/ssd_engine.layout
 
 # withdrawn shape

@@ -88,7 +88,7 @@ $(TOP_NETLIST): $(TOP_KEYS)/synth.key
 # database, and the placed and later stages also a DEF and a netlist.
 TOP_DIR = $(FLOW_DIR)/ssd_top
 TOP_FLOORPLAN_FILES = $(addprefix $(TOP_DIR)/,config.mk floorplan.tcl macro_place.tcl pins.tcl \
-  tapcell.tcl pdn.tcl) $(FLOW_DIR)/ssd_engine/scan_swap.tcl
+  tapcell.tcl pdn.tcl engine_supply_check.tcl) $(FLOW_DIR)/ssd_engine/scan_swap.tcl $(FLOW_DIR)/mesh.mk
 TOP_PLACE_FILES = $(addprefix $(TOP_DIR)/,config.mk regions.tcl pins.tcl scan_stitch.tcl \
   place_release.tcl place_repair.tcl port_buffers.tcl)
 TOP_CTS_FILES   = $(addprefix $(TOP_DIR)/,config.mk clock_prepare.tcl cts.tcl watch_clocks.tcl \
@@ -224,6 +224,8 @@ ci-top-layout:
 	test -s $(ENGINE_VIEWS_OUT)/ssd_engine.lef || $(MAKE) --no-print-directory engine-views
 	$(MAKE) --no-print-directory top-final
 
+# The top's drop is left to the whole run: it counts each engine with the power of the engine's
+# own whole run, and without one here it would count the engines as drawing nothing.
 ci-top-layout-signoff: $(TOP_FINAL)
 	signoff run signoff/ssd_top.toml --only placement,macros,grid,routing,slack -j $(THREADS) \
 	  --out $(BUILD_DIR)/signoff/ssd_top.layout

@@ -47,6 +47,10 @@ export MACRO_PLACEMENT_TCL  = $(ENGINE_FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL          = $(ENGINE_FLOW_DIR)/tapcell.tcl
 export PDN_TCL              = $(ENGINE_FLOW_DIR)/pdn.tcl
+# The supply pins are cut into pieces at the top's M7 crossings, after the grid is built.
+include $(FLOW_ROOT)/flow/mesh.mk
+export POST_PDN_TCL         = $(ENGINE_FLOW_DIR)/supply_pins.tcl
+export ENGINE_SUPPLY_PIN_LAYER = M6
 export PRE_IO_PLACEMENT_TCL = $(ENGINE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5

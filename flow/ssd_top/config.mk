@@ -63,6 +63,10 @@ export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL          = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
+# The M7 mesh and the engine column are shared with the engine, whose supply pins sit at the
+# M7 crossings; the check after the grid fails the floorplan if one does not.
+include $(FLOW_ROOT)/flow/mesh.mk
+export POST_PDN_TCL         = $(TOP_FLOW_DIR)/engine_supply_check.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5

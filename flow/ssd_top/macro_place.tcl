@@ -56,7 +56,16 @@ lassign [size_um [dict get $engines 0]] engine_w engine_h
 # engine column
 # The engines stand in one column, all R0, u_engine3 at the south and u_engine0 at the north,
 # east of the port column and above the south pin margin.
-set engine_x [snap [expr {$core_llx + $::env(TOP_WEST_COLUMN_UM) + $halo_x}] $grid_x round]
+# Their west edge is a shared setting (flow/mesh.mk), since the engine's supply pins sit where
+# the top's M7 straps cross them; it must leave the port column and the halo free and lie on
+# the macro grid.
+set engine_x [format %.3f [expr {$core_llx + $::env(TOP_ENGINE_CORE_X_UM)}]]
+if {$engine_x < $core_llx + $::env(TOP_WEST_COLUMN_UM) + $halo_x - 1e-6} {
+  utl::error FLW 9206 "engine column at x $engine_x leaves less than the west column and halo"
+}
+if {$engine_x ne [snap $engine_x $grid_x round]} {
+  utl::error FLW 9207 "engine column at x $engine_x is off the $grid_x um macro grid"
+}
 set y [snap [expr {$core_lly + $::env(TOP_SOUTH_MARGIN_UM) + $halo_y}] $grid_y round]
 set channels {}
 set engine_y3 $y

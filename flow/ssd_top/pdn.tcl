@@ -17,7 +17,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # buffers of the east strip within the drop budget.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+# M7 by the shared mesh settings (flow/mesh.mk): the engines' supply pins sit at its crossings.
+add_pdn_stripe -grid core -layer M7 -width $::env(TOP_M7_WIDTH_UM) -pitch $::env(TOP_M7_PITCH_UM) \
+  -offset $::env(TOP_M7_OFFSET_UM)
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
@@ -28,7 +30,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # engines
-# Their supply pins are M6 straps across the whole engine; the mesh's M7 straps land on them.
+# Their supply pins are pieces of their M6 straps, one at each crossing of the mesh's M7 straps.
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells ssd_engine -orient R0 \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
