@@ -56,10 +56,11 @@ handoff_files = $(3)/6_final.odb=$(1)/$(1).odb $(2)/final.gds=$(1)/$(1).gds $(2)
   $(foreach corner,$(HANDOFF_CORNERS),$(3)/6_final.spef=$(1)/$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(RESOLVED_SDC_DIR)/$(1)_$(mode).sdc=$(1)/$(1)_$(mode).sdc)
 
+# The sign-off figures are those that make signoff recorded in the build, or else the committed ones.
 HANDOFF_FILES = $(call handoff_files,ssd_engine,$(ENGINE_BUILD),$(ENGINE_RESULTS),$(ENGINE_VIEWS_OUT)) \
   $(call handoff_files,ssd_top,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_VIEWS_OUT)) \
   $(FLOW_DIR)/kit/setup_platform.sh=setup_platform.sh runs/runs.csv=runs.csv \
-  $(if $(wildcard runs/signoff.csv),runs/signoff.csv=signoff.csv)
+  $(or $(if $(wildcard $(RECORDED_CSV)),$(RECORDED_CSV)=signoff.csv),$(if $(wildcard runs/signoff.csv),runs/signoff.csv=signoff.csv))
 HANDOFF_SCANNED = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/$(level).,v lef gds))
 
 # collection

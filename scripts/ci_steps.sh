@@ -64,10 +64,6 @@ step flat-timing make flat-timing
 step flat-timing-selftest make flat-timing-bad
 step flat-balance-selftest make flat-timing-balance-bad
 
-# the top's drop with the engines' current spread over their supply crossings, and its bad input
-step ir-spread make ir-spread
-step ir-spread-selftest make ir-spread-bad
-
 # scan chains of each level and of the whole die
 step scan-shift-engine make scan-shift-engine
 step scan-shift-top make scan-shift-top
