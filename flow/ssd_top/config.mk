@@ -101,6 +101,7 @@ export PRE_CTS_TCL           = $(TOP_FLOW_DIR)/clock_prepare.tcl
 export TOP_CLOCK_LAYER       = M5
 export CTS_ARGS              = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -max_skew 25
+export TOP_GATE_CELL         = ICGx4_ASAP7_75t_L
 export TOP_WATCH_CLOCK_LEAD_PS      = 50
 export TOP_WATCH_CLOCK_TOLERANCE_PS = 8
 export TOP_WATCH_GATE_CELL   = ICGx5_ASAP7_75t_L
