@@ -40,3 +40,7 @@ top-route-09,2026-12-26,ssd_top,detailed route and ECO (flow figures),17.57,0.00
 top-route-10,2026-12-26,ssd_top,detailed route and ECO (flow figures),11.66,0.00,10.19,n/a,0,n/a
 release-1.0,2026-12-26,ssd_engine,make signoff (clean checkout of 3aa0773),25.96,0.00,8.93,0,0,n/a
 release-1.0,2026-12-26,ssd_top,make signoff (clean checkout of 3aa0773),18.54,0.00,11.06,0,0,n/a
+engine-route-06,2026-12-26,ssd_engine,detailed route and ECO,25.96,0.00,8.93,0,0,n/a
+top-route-11,2026-12-26,ssd_top,detailed route and ECO (flow figures),10.94,0.00,10.87,n/a,0,n/a
+release-1.1,2026-12-26,ssd_engine,make signoff (clean checkout of cf60656),25.96,0.00,8.93,0,0,n/a
+release-1.1,2026-12-26,ssd_top,make signoff (clean checkout of cf60656),21.59,0.00,11.34,0,0,n/a

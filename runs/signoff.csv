@@ -15,16 +15,16 @@ ssd_engine,timed_endpoints,43763
 ssd_engine,wire_length_um,307364
 ssd_top,bench_latency_cycles,16
 ssd_top,bench_throughput_per_kcycle,1000
-ssd_top,cell_area_um2,6584.18
+ssd_top,cell_area_um2,6336.82
 ssd_top,core_area_um2,105408
 ssd_top,die_area_um2,106827
 ssd_top,excepted_endpoints,2496
 ssd_top,exceptions,25
-ssd_top,hold_slack_ns,0.011058
+ssd_top,hold_slack_ns,0.011341
 ssd_top,max_delays_ns,0.714
 ssd_top,period_ns,0.714
-ssd_top,power_mw,536.919
-ssd_top,setup_slack_ns,0.018538
+ssd_top,power_mw,535.8
+ssd_top,setup_slack_ns,0.02159
 ssd_top,synth_cells,27659
 ssd_top,timed_endpoints,55645
-ssd_top,wire_length_um,400232
+ssd_top,wire_length_um,379176
