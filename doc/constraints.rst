@@ -71,6 +71,32 @@ output a 4 fF load. A timing view written for the top must come from a copy
 without the ``set_driving_cell`` lines, because the view writer would
 otherwise count the clock port's driver into every arc.
 
+Clock skew
+----------
+
+The sign-off figure for skew is the spread of the registers' clock arrival
+(the mean of the early and late edge) over a level's own registers, at the
+worst corner. Macro clock pins are left out, so neither the engines' pins
+nor the SRAMs' count. The engine's is 32 ps (engine-route-05).
+
+The top's was 67 ps in release-1.0. The latest registers were the watch
+table's 32 carry registers behind one clock gate. Synthesis had left that
+gate as an ICGx1 beside its enable logic, and its registers span 135 um, so
+its leaf net alone took 65 ps. The alert queue's gates came next. The
+earliest registers were ungated watch-table flops in the north. None of
+this was intended. The top's 250 register gates now move to the middle of
+their registers and are sized to ICGx4 before the tree is built, which
+brought the skew to 47.4 ps, the port skew at SS from 29.6 to 17.0 ps and
+the mean latency from 453 to 413 ps (top-route-11). What remains is mostly
+the tree itself. Its north and south halves differ by about 12 ps, and
+gated registers arrive about 7 ps after ungated ones.
+
+Two offsets are deliberate and not part of the figure. The watch macros'
+clock pins lead the registers by about 50 ps for their input hold, and each
+engine's clock pin leads by the engine's published insertion delay, so
+that the engine's registers fall among the top's (within the 30 ps that
+flat timing allows).
+
 Top port budgets
 ----------------
 

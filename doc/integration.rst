@@ -11,7 +11,8 @@ request/acknowledge port on the 100 MHz ``cfg_clk``. ``make handoff`` collects
 the GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF and SDC of both
 levels.
 
-The design is not signed off yet (see `Open items`_). Every measured figure
+Both levels are signed off as of release 1.1 (run release-1.1), and the
+sign-off pending list is empty (see `Open items`_). Every measured figure
 here names the run that gave it.
 
 Outline and pins
@@ -251,8 +252,15 @@ Power
 -----
 
 Both levels have one supply pair, ``VDD`` and ``VSS``. The engine's grid
-ends on M6, where its supply pins are. The top's M7 straps land on every M6
-pin of the same net, and M8 and M9 form the mesh that takes the chip's bumps.
+ends on M6, where its supply pins are. The top's M7 straps cross every M6
+strap of the same net, and M8 and M9 form the mesh that takes the chip's
+bumps. The engine's LEF gives each M6 strap's pin as pieces, one centred on
+each crossing of the top's M7 strap of that net (10.26 um long at a 10.8 um
+pitch, 360 for VDD and 348 for VSS), so that a drop analysis of the top
+draws the engine's current where the metal does. The metal of the strap is
+whole. The engine's pieces only line up with the M7 mesh where the top
+places it (x = 6.912 um, the mesh offset and pitch of the table below), and
+the top's flow checks that after building its grid.
 
 =====  ==========  ============================================  ==============================
 Layer  Direction   ``ssd_top``                                   ``ssd_engine``
@@ -293,22 +301,16 @@ them as ideal. The top's analysis feeds it at the bumps.
 =============  =====  ================================================  ===================
 Level          Limit  Figure                                            Run
 =============  =====  ================================================  ===================
-engine         1%     0.56% at 127.0 mW                                 engine-route-05
-top            2%     VDD 1.54%, VSS 1.55%, the engines' current        top-route-10
-                      spread over their supply crossings (own check,
-                      ``make ir-spread``)
+engine         1%     VDD 0.56%, VSS 0.50% at 127.0 mW                  engine-route-06
+top            2%     VDD 1.57%, VSS 1.10%, each engine at 127.0 mW     top-route-11
 =============  =====  ================================================  ===================
 
 The engine's analysis feeds it at the top's M7 landings and takes them as
 ideal, so the two figures add: 2.1% at worst against the 3% in all. The
-sign-off command's own analysis of the top takes each engine's 127 mW at
-one node at the engine's centre, which a real grid does not see, and reads
-19.4% (VDD) and 13.3% (VSS) there (top-route-09). That check stays open as a
-limitation of the command. The project's own check puts a current sink over
-each of an engine's 360 VDD and 348 VSS crossings, each with its share of
-the engine's power, takes the top's own cells at the workload's power from
-the top's sign-off run and the watch macros at their Liberty power plus the
-specification's figure, and feeds the grid at the bumps above.
+top's worst VDD point is engine ``u_engine2`` and its worst VSS point a
+clock buffer at the east edge. Until release 1.0 the engine's pins were drawn over the whole strap,
+which put every engine's current into the top's mesh at the strap's middle,
+and the top read 19.4% (VDD) and 13.3% (VSS) there.
 
 Reset pins in the Liberty view
 ------------------------------
@@ -348,19 +350,8 @@ these models is therefore an estimate:
 Open items
 ----------
 
-The design is not signed off while the sign-off pending list has rows. It
-has one:
-
-==========================  ===========================================================
-Item                        Figure
-==========================  ===========================================================
-``ssd_top:ir``              tool: the sign-off command takes each engine's 127 mW at
-                            one node at its centre and reads 19.4% (VDD) and 13.3%
-                            (VSS) there (top-route-09). The project's own check,
-                            with each engine's current spread over its 360 VDD and
-                            348 VSS supply crossings, gives VDD 1.54% and VSS 1.55%
-                            against the top's 2% (``make ir-spread``, top-route-10).
-==========================  ===========================================================
-
-The engine passes every check of the sign-off command (engine-route-05). The
-release notes give the state of release 1.0.
+The sign-off pending list is empty. Both levels gave SIGNOFF PASS in one
+``make signoff`` from a clean checkout of the release commit, and under the
+release bars (run release-1.1). The release notes give the weaknesses that
+remain, among them the typical-only SRAM views above and the reset arcs of
+the top's Liberty view.

@@ -463,8 +463,8 @@ both rails 119 bumps. An array of 43.2 um rows fits seven rows of one rail and
 only six of the other into the die's height of 288.6 um; such an array left
 VSS with 54 bumps against 63 for VDD (top-route-05). With 63 bumps a rail
 on every other strap, the engines' current, spread over their supply
-crossings, still dropped 2.42% on VDD and 2.49% on VSS (top-route-08, make
-ir-spread); the power density, about 5 W/mm2 with four engines of 127 mW
+crossings, still dropped 2.42% on VDD and 2.49% on VSS (top-route-08, by the
+spread-drop check that the project kept until release 1.1); the power density, about 5 W/mm2 with four engines of 127 mW
 each, needs a bump on every strap. This is a fine-pitch micro-bump array. A
 conventional flip-chip pitch of 130 um or more would leave only two or three
 bumps of each rail over a die of 370 x 289 um, and M9 in ASAP7 is too thin to
@@ -489,6 +489,13 @@ every M6 pin of the same net. The final top layout has exactly these 360 VDD
 and 348 VSS arrays over each engine. The engine's analysis takes them as
 ideal, and the top's own drop at the same places comes on top of it, which
 is why the budget is shared between the levels.
+
+The same points are the engine's supply pins in its LEF: each M6 strap's pin
+is cut into pieces of 10.26 um centred on them, while the strap's metal stays
+whole. The top's drop analysis joins a macro's supply pin to its grid at the
+centre of each pin rectangle, so pins drawn over the whole strap would put
+the engine's current into the top's mesh at the strap's middle. The M7 pitch
+and offset and the engine column are shared settings of the two levels.
 
 ===========  ==============================  ==============================  ======
 Rail         x in the engine, um              y of the M6 pins, um            Points

@@ -1,5 +1,67 @@
-Queanbeyan-SSD release 1.0
-==========================
+Queanbeyan-SSD release notes
+============================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit cf60656. It changes the layouts of both levels
+and leaves the RTL, the constraints and every target as they were in 1.0.
+Both levels give SIGNOFF PASS, also under the release bars, and the design
+is signed off.
+
+What changed
+~~~~~~~~~~~~
+
+* The engine's abstract gives each M6 supply strap's pin as pieces, one
+  centred on each crossing of the top's M7 strap of that net (360 VDD and
+  348 VSS pieces). The metal is unchanged. With the old whole-strap pins the
+  sign-off command's drop analysis fed every engine at the strap's middle
+  and read 19.4% (VDD) and 13.3% (VSS) at the top, the 1.0 release's open
+  item. It now reads 1.57% (VDD) and 1.10% (VSS) against 2%.
+* The M7 mesh and the engine column are settings that both levels read, and
+  the top's flow checks after its grid that every piece sits on a crossing.
+* The top's register clock gates move to the middle of their registers and
+  are sized up before the tree is built. The top's clock skew fell from 67
+  to 47 ps (Timing constraints, section Clock skew).
+* The project's own spread-drop check, which had stood in for the command's,
+  is removed.
+* ``make signoff`` keeps the recorded runs' figures in the build until the
+  hand-off set is written, so that the set's manifest names a clean commit.
+  The figures are committed afterwards.
+
+How it was checked
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran from a clean checkout of the release commit (run
+release-1.1). It rebuilt both levels, ran the sign-off command whole at each
+level and then every check of the project's own, as listed for release 1.0
+below, less the spread-drop check. Both levels gave SIGNOFF PASS, and every
+check of the project's own passed. The release bars (``signoff run
+--release``) were applied in the working tree to layouts with the same DEF,
+and both levels passed. The top's figures moved a little with the new clock
+tree: setup +21.6 ps at SS (1.0: +18.5), hold +11.3 ps at FF (+11.1), flat
+timing setup +23.0 ps (+16.5), power 535.8 mW (536.9). The README's table
+gives each figure with its run and commit.
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the sign-off command's pending list. These weaknesses stand:
+
+* The SRAMs have typical-only timing views, so every figure that rests on
+  them is an estimate.
+* The top's drop analysis takes each engine as one node, tied to the centres
+  of its pin pieces. The drop inside the engine comes from the engine's own
+  analysis and is added to the top's (2.1% at worst against 3%).
+* The engine's pin pieces line up with the top's mesh only where this top
+  places the engine; the top's flow checks that.
+* The top's clock skew is 47 ps against the engine's 32 ps, and its balance
+  to the engines depends on the corner (engines up to 15 ps late at FF).
+* No capture mode is timed, and the top's Liberty view carries ordinary arcs
+  on the reset pins.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 3aa0773, the first hand-off of Queanbeyan-SSD, the four-port
 superspreader detector, to chip integration. It holds both levels routed on
@@ -8,7 +70,7 @@ times, and the top (``ssd_top``) with the watch table and its four SRAMs.
 The design is not signed off at the top; the one open item is listed below.
 
 What the release holds
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` builds the set from a clean checkout: for each level the
 routed database, GDS (the top's with the engines' merged in), LEF, Liberty at
@@ -19,7 +81,7 @@ each file's checksum and the commit. The integration notes give the outline,
 pins, budgets, clocks, reset, scan and power that the chip team needs.
 
 Changes since the first layout
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The watch table picks an entry's written bit and port set in two steps, a
   group of 64 entries a register, which took its setup from -27.7 ps to
@@ -38,7 +100,7 @@ Changes since the first layout
   rail.
 
 How it was checked
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran from a clean checkout of the release commit (run
 release-1.0): the sign-off command ran whole at both levels, recorded in the
@@ -54,13 +116,14 @@ a bad-input run that must fail. The README's table gives each figure with its
 run and commit.
 
 Open items
-----------
+~~~~~~~~~~
 
-* The sign-off command's drop check at the top counts each engine's power
-  at one node at the engine's centre and reads 25% there; the engine is fed
-  over 360 VDD and 348 VSS crossings of the top's straps. The item stays open
-  as a tool limitation, and the project's own check of the top's drop with
-  the current spread over those crossings stands in for it (VDD 1.54%, VSS
-  1.55% against 2%).
+* The sign-off command's drop check at the top read 19.4% (VDD) and 13.3%
+  (VSS) at one node an engine (release-1.0), while the engine is fed over 360
+  VDD and 348 VSS crossings of the top's straps. The item was held open as a
+  tool limitation, with the project's own check of the top's drop with the
+  current spread over those crossings in its place (VDD 1.54%, VSS 1.55%
+  against 2%). Release 1.1 found the cause in the engine's abstract, whose
+  pins spanned the whole strap, and closed it.
 * The SRAMs have typical-only timing views, so every figure that rests on
   them is an estimate.

@@ -19,45 +19,47 @@ the report queues, the watch table and its macros, the alert queue and the
 control port (`make picture-die`; the engine alone: `doc/engine_layout.png`,
 `make picture-engine`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 3aa0773 (tag `v1.0`); the release notes are in
+Release 1.1 is commit cf60656. The release notes are in
 `doc/release_notes.rst` and the integration notes in `doc/integration.rst`.
 
 | Level | Sign-off verdict | Run |
 |---|---|---|
-| `ssd_engine` | **SIGNOFF PASS**, also under the release bars (`--release`) | engine-route-05, release-1.0 |
-| `ssd_top` | **SIGNOFF OPEN**, not signed off: one item, the drop check (below); under the release bars that item fails | release-1.0 |
+| `ssd_engine` | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.1 |
+| `ssd_top` | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.1 |
 
-**The design is not signed off.** The engine passes every check of the
-sign-off command. The top passes every check but the static drop: the
-command counts each engine's 127 mW at one node at the engine's centre and
-reads 19.4% (VDD) and 13.3% (VSS) there, while the engine is fed over its
-360 VDD and 348 VSS crossings of the top's straps. That item stays open in
-`signoff/pending` as a limitation of the command, and the project's own check
-(`make ir-spread`), which spreads each engine's current over those crossings,
-stands in for it: VDD 1.54% and VSS 1.55% against the top's 2%.
+**The design is signed off.** Both levels pass every check of the sign-off
+command in one `make signoff` from a clean checkout of that commit, and
+every check of the project's own passes on the same layouts. The release
+bars were applied in the working tree to layouts with the same DEF. The
+pending list is empty. Release 1.0 (commit 3aa0773) left the top open on the
+static drop, which the command read at 19.4% (VDD) and 13.3% (VSS). The
+cause was the engine's abstract, whose supply pins spanned the whole of each
+strap, so the top's drop analysis fed each engine at the middle of its
+straps. The pins are now pieces at the top's M7 crossings, and the top reads
+1.57% and 1.10% against 2% (run records top-route-11 and release-1.1).
 
 ## Targets and results
 
 Each figure comes from the run named, recorded in `runs/` (the whole
 sign-off runs' figures in `runs/signoff.csv`), on the layouts of commit
-3aa0773 (run release-1.0: `make signoff` from a clean checkout).
+cf60656 (run release-1.1: `make signoff` from a clean checkout).
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Setup, `core_clk` | 714 ps at SS, 5% OCV, 21 ps uncertainty | engine +26.0 ps; top +18.5 ps at SS | engine-route-05, release-1.0 (sign-off, extracted) |
-| Hold | SS and FF, 8 ps uncertainty | engine +8.9 ps; top +11.1 ps at FF | engine-route-05, release-1.0 |
-| Flat timing of the die | no negative slack, levels balanced within 30 ps | func: setup +16.5 ps at SS, hold +8.9 ps at FF; shift passes at both corners; engines -22.7 to +3.9 ps (SS) and +9.8 to +14.3 ps (FF) from the top's registers | release-1.0 (`make flat-timing`) |
+| Setup, `core_clk` | 714 ps at SS, 5% OCV, 21 ps uncertainty | engine +26.0 ps; top +21.6 ps at SS | release-1.1 (sign-off, extracted) |
+| Hold | SS and FF, 8 ps uncertainty | engine +8.9 ps; top +11.3 ps at FF | release-1.1 |
+| Flat timing of the die | no negative slack, levels balanced within 30 ps | func: setup +23.0 ps at SS, hold +8.9 ps at FF; shift passes at both corners; engines -11.9 to +0.9 ps (SS) and +9.9 to +15.1 ps (FF) from the top's registers | release-1.1 (`make flat-timing`) |
 | Descriptor to verdict | at most 16 cycles, same at every port | 16 at every port, in RTL and in every gate-level run of both final netlists | testbench, every run; sign-off gatesim |
 | Throughput | one descriptor a cycle at every port | 1000 verdicts per 1000 cycles at the slowest port | testbench run `workload` |
-| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.56%; top 1.54% VDD, 1.55% VSS with the engines' current spread (own check); the command's figure is open (above) | engine-route-05, top-route-10 (`make ir-spread`) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass | engine-route-05, release-1.0 |
-| Power | | engine 127.0 mW, die 536.9 mW on the workload | sign-off power check |
-| Vt mix | SLVT at most 32% of cells | engine 8.0%, top 10.7% of the final netlists | `make vt-mix` |
+| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.56% VDD, 0.50% VSS; top 1.57% VDD, 1.10% VSS with each engine at 127 mW | release-1.1 (sign-off) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass | release-1.1 |
+| Power | | engine 127.0 mW, die 535.8 mW on the workload | release-1.1 (sign-off power check) |
+| Vt mix | SLVT at most 32% of cells | engine 8.0%, top 8.7% of the final netlists | release-1.1 (`make vt-mix`) |
 | Cells | 30,000 an engine (ceiling 60,000), 27,000 top | 29,731 an engine (ROWS = 4), 27,659 in the top's own logic | sign-off size check |
 | Die area | engine at most 21,200 um2, top at most 106,900 um2 | 21,190 and 106,827 um2 | engine-outline, top-outline |
-| Utilization | engine 62%, top 64% at the start | engine 65.3% routed; top 64.2% over its rows at the start | engine-route-05, top-outline |
+| Utilization | engine 62%, top 64% at the start | after placement engine 63.5%, top 61.9%; after routing 65.3% and 64.9% (the project's floorplan check) | release-1.1 (`make check-floorplan-engine`, `-top`; placed DEFs) |
 | Channels | at most 10 um | 5.44 um | top-outline |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | engine 28 and 19; top 26 and 19 | sign-off mutants |
@@ -69,18 +71,21 @@ the die holds about 150,000 placed cells.
 
 ## What is closed and what is open
 
-Closed in this release: the watch table's entry select (from -27.7 ps to
-+51 ps, picked in two steps), a fault of the watch table found by the review
-of that change (design review, case WS9; fixed and covered by the
-`watch_sweep` run), hold inside the top (the engine now holds its report
-outputs, and an ECO stage repairs slew, setup and hold on the routed wires in
-both modes), the top's VSS drop (a bump on every M9 strap, 119 a rail),
-`scan_en` timed in `shift` at both levels, the clock balance between the
-levels (checked by flat timing against 30 ps), and whole recorded sign-off
-runs of both levels with the top's levels check.
+Closed in release 1.1: the top's static drop (the engine's supply pins drawn
+at the top's M7 crossings, run top-route-11), the top's clock skew (67 to 47
+ps, with the register clock gates moved to their registers before the tree;
+Timing constraints, section Clock skew), and a hand-off manifest that names a
+clean commit. Closed in release 1.0: the watch table's entry select (from
+-27.7 ps to +51 ps, picked in two steps), a fault of the watch table found by
+the review of that change (design review, case WS9; fixed and covered by the
+`watch_sweep` run), hold inside the top (the engine holds its report outputs,
+and an ECO stage repairs slew, setup and hold on the routed wires in both
+modes), a bump on every M9 strap (119 a rail), `scan_en` timed in `shift` at
+both levels, and the clock balance between the levels (checked by flat
+timing against 30 ps).
 
-Open: the top's drop check of the sign-off command (tool limitation, above),
-and the weaknesses listed at the end.
+Open: nothing on the sign-off command's list. The weaknesses listed at the
+end stand.
 
 ## Layout of the repository
 
@@ -107,19 +112,23 @@ the self-tests of the project's checks, runs the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels, lays out both
 levels at full size through detailed routing and the timing ECO, runs the
 sign-off command's early checks and layout checks (placement, macros, grid,
-routing, slack) on them, holds them to the floorplan and scan targets,
-proves each level's last netlist equal to the RTL, runs flat timing of the
-die and the top's drop with the engines' current spread (each with its
-bad-input runs), shifts a pattern through every scan chain of each level and
+routing, slack, and the engine's drop) on them, holds them to the floorplan
+and scan targets, proves each level's last netlist equal to the RTL, runs
+flat timing of the die (with its bad-input runs), shifts a pattern through every scan chain of each level and
 of the whole die, checks the Vt mix, and checks every netlist, LEF list and
 GDS, and the hand-off set as handed over, for the withdrawn 128x64 shape. It
 ends with a line `N passed, N failed`.
 
 `make signoff` is the release run: from a clean checkout it builds both
 levels to GDS and their views, runs the sign-off command whole at each level
-(recording the figures in `runs/signoff.csv`), then flat timing, scan shift,
-the reset simulation, the floorplan, Vt mix, feed-point and spread-drop
-checks, the withdrawn-shape check and the hand-off set. Any failure fails it.
+with its figures recorded, then flat timing, scan shift, the reset
+simulation, the floorplan, Vt mix and feed-point checks, the withdrawn-shape
+check and the hand-off set. Any failure fails it. The recorded figures end up
+in `build/signoff/signoff.csv`, and the committed `runs/signoff.csv` is put
+back before the hand-off, so that the manifest names a clean commit. Copy the
+new file to `runs/signoff.csv` and commit it after the run. The top's drop is
+judged only in the whole run, because the top takes each engine's power from
+the engine's own whole run; CI's layout checks of the top leave it out.
 
 Other targets: `make engine-final top-final` (layouts), `make handoff` (the
 hand-off set, below), `make flat-timing`, `make signoff-full-ssd_engine` and
@@ -173,11 +182,16 @@ committed.
 
 ## Known weaknesses
 
-* The sign-off command's drop check at the top takes each engine's power at
-  one node (open, above). The project's own check that stands in uses the
-  engines' power from their own run and the top's cells scaled to the
-  workload's power from the top's run, with the watch macros at their
-  Liberty power plus the specification's figure.
+* The top's drop analysis treats each engine as one node joined to the
+  centres of its pin pieces, with the engine's whole power on it. The
+  engine's own analysis covers the drop inside it, and the two are added
+  against the 3% in all (2.1% at worst).
+* The engine's supply pin pieces line up with the top's M7 mesh only at the
+  engine column's place in this top. The top's flow checks that after its
+  grid, and another placement needs the engine's layout rebuilt.
+* The top's clock skew is 47 ps against the engine's 32 ps: the tree's
+  north and south halves differ by about 12 ps and gated registers come
+  about 7 ps after ungated ones.
 * The top's clock balance to the engines is set twice: on estimated wires
   after the tree and on the extracted wires in the ECO. The two corners pull
   apart (engines a little late at FF when balanced at SS), and the 30 ps
