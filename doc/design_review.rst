@@ -296,3 +296,188 @@ signed off as far as it goes (run release-1.0).
      - Closed. The citation was dropped, and the design plan (Watch table)
        now describes the two-step pick.
      - none needed
+
+Counter clears of release 1.2
+-----------------------------
+
+Release 1.2 lets a write clear any of the seven statistics counters
+(``RPT_DROPS0`` to ``RPT_DROPS3``, ``STALE_REPORTS``, ``ALERT_DROPS`` and
+``ALERT_COUNT``). The new text of the interface specification (Control
+registers, Counter clears against counted events) was reviewed before the RTL
+by a read that had no part in the change. Each case was worked through the
+text by hand, cycle by cycle, with the edges named as the specification names
+them and the counted events taken from its sections on the report queues, the
+watch table pipeline and the alert queue. Where the text makes a claim about
+timing after a reset, the claim was checked against the release-1.1 RTL.
+Nothing was simulated. A case holds when the text gives one outcome in which
+no event is lost, a read returns the value just before its edge W and nothing
+else changes. CC10 is a fault of the design, and CC6 and CC9 are unclear text.
+CC7 holds for the counters but shows a gap in the reset text that predates the
+release. All four were mended in the text before the RTL was written, and
+CC10 also in the design: a write to a counter returns the value that it
+clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 26 22
+
+   * - Case
+     - Failing case
+     - Severity or outcome
+     - Fix
+     - Covered by
+   * - CC1
+     - ``RPT_DROPS2`` is cleared at W while port 2's queue holds 8 reports
+       and engine 2 presents a report in cycle W-1, which is not appended
+       and counts at W. The text gives 1 after W, and a read at a later W'
+       returns 1 plus the drops at edges W+1 to W'-1. The same holds at
+       every port, and with 7 reports held and ``rpt_candidate`` at 0.
+     - holds
+     - None needed.
+     - counter-clear run: each port's queue kept full by reports to one
+       watch entry, a clear of its ``RPT_DROPS`` at the edge of a drop,
+       then a read
+   * - CC2
+     - ``STALE_REPORTS`` is cleared at W while a report granted in cycle
+       W-8 is found stale in cycle W-1 (its epoch differs from ``EPOCH`` in
+       cycle W-6 or W-1) and counts at W. The counter holds 1 after W.
+     - holds
+     - None needed.
+     - counter-clear run: an epoch write while reports wait in the queues,
+       then a clear of ``STALE_REPORTS`` at edge c+8 of a stale report
+   * - CC3
+     - An alert decided in cycle W-1 is appended at W and counts in
+       ``ALERT_COUNT``, or, with ``alert_ready`` held at 0 and 8 alerts
+       queued, is dropped at W and counts in ``ALERT_DROPS``. A clear of
+       either counter at W leaves it at 1 when its own event falls at W and
+       at 0 when the other one's does, and the other counter counts as
+       usual.
+     - holds
+     - None needed.
+     - counter-clear run: ``alert_ready`` held at 0 until the alert queue
+       is full, clears of ``ALERT_COUNT`` and of ``ALERT_DROPS`` at the
+       edge of an appended and of a dropped alert
+   * - CC4
+     - A counter that has stopped at 0xFFFFFFFF is cleared at W, once with
+       no event at W and once with one. The text gives 0 and 1 after W, and
+       counting resumes from there. Note that the release-1.1 counter
+       enables its increment only while not saturated.
+     - holds
+     - None for the text. In the RTL the clear must load the event at W
+       whatever the old value, ahead of the stop.
+     - counter-clear run with the counter preset to 0xFFFFFFFE by the
+       testbench, since traffic cannot reach 2^32 events in simulation,
+       then one event, a clear with and without an event at W, and a read
+       after each
+   * - CC5
+     - ``core_rst_n`` rises between edges k-1 and k while a clear is in
+       progress, with its first edge W before the reset or not yet reached.
+       The counter is 0 after the reset, and the clear is repeated at an
+       edge between k+3 and k+5. In the RTL the engines leave reset three
+       cycles after the top's logic, so the first report is appended at
+       edge k+21 (k+22), and at the earliest a report drop counts at k+28 and
+       a stale report or an alert at k+29. The repeat therefore finds the counter
+       at 0, as the text says. A clear that is the first new access after
+       the reset is an ordinary clear.
+     - holds
+     - None needed.
+     - core-reset run: a clear of each counter in progress through a core
+       reset of minimum length, with its first W before the reset and
+       without, and a clear as the first access after the reset, each
+       followed by a read
+   * - CC6
+     - ``cfg_rst_n`` falls just after the ``cfg_clk`` edge C at which a
+       clear was taken. The text says that the clear has landed at W or not
+       at all, but not which. In the RTL the request stays at 1 for at least
+       one ``cfg_clk`` cycle (14 core cycles), while the core needs 2 to 3,
+       so a taken clear always lands unless the core is in reset. The master
+       cannot see this at the port. A clear that it repeats after the reset
+       clears the counter again, and the events counted between the two
+       edges W are never read. A clear as the first access after a control
+       reset alone is an ordinary clear, since the counters run through
+       that reset.
+     - minor (text)
+     - Fixed in the text: a clear taken at C lands at its W even when a
+       control reset then cuts the transfer, unless the core is in reset,
+       one not taken never lands, and the value that a cut clear returned
+       is never seen.
+     - control-reset run: a control reset of minimum length at each
+       ``cfg_clk`` edge of a clear transfer, with report drops every cycle,
+       then a read checked against the model
+   * - CC7
+     - Both resets are asserted together from a random start, at their
+       minimum lengths. The core's logic leaves reset at k+3 before the
+       control reset has reached the control side's flops (the third or
+       fourth ``cfg_clk`` edge after ``cfg_rst_n`` falls), so the core can
+       do one access from their random copies at an edge between k+3 and
+       k+5. For the counters this is harmless, because a clear then finds 0
+       and no event can count before k+28. A random write can, however,
+       leave ``EPOCH`` or a threshold away from its reset value, which
+       predates release 1.2.
+     - holds for the counters
+     - None for the clear. For the other registers, the specification
+       (Resets, Both resets) now requires ``core_rst_n`` to stay low at
+       power-up until 4 ``cfg_clk`` edges after ``cfg_rst_n`` has fallen.
+     - both-resets run from a random start with the resets asserted
+       together at minimum length, reading the counters, ``EPOCH`` and
+       the thresholds as the first accesses
+   * - CC8
+     - A clear is requested while another counter is being read. The
+       control side takes a request only when idle and after the core's
+       acknowledge has dropped, so two accesses are at least 8 ``cfg_clk``
+       cycles (about 112 core cycles) apart and never meet. The read
+       returns the other counter's value just before its own W, which the
+       clear does not touch.
+     - holds
+     - None needed.
+     - counter-clear run: accesses at the fastest handshake, reads of every
+       counter between clears of one, while all seven count
+   * - CC9
+     - A read at W' after a clear at W must return the events at edges W to
+       W'-1, the event at W included. The text says that the read returns
+       what was counted after the clear's W and that events after W count
+       from 0, which reads as leaving out the event at W that the first
+       rule counts.
+     - minor (text)
+     - Fixed in the text: after a clear at W the counter holds the events
+       at edges W and later, and a read or clear at W' returns those at
+       edges W to W'-1.
+     - counter-clear run of CC1, with a read after the clear
+   * - CC10
+     - The master reads ``RPT_DROPS0`` at W1 and clears it at W2 to start a
+       new interval. A write returns 0 (Control port), so the drops at edges
+       W1 to W2-1 are removed without ever being read. The two edges are at
+       least 112 core cycles apart, and a port that drops every cycle loses
+       that many. "No event is lost" holds for the counter but not for the
+       count that the master sees, and every counter has the same gap.
+     - serious
+     - Fixed in the text and the design: a write to a counter returns on
+       ``ctl_rdata`` the value just before its W, which is the value that
+       the clear removes. A master that adds up what its clears return then
+       misses no event. A write to any other register still returns 0.
+     - counter-clear run: one port dropping every cycle, clears back to
+       back, with the sum of the returned values and a final read checked
+       against the model's drop count
+   * - CC11
+     - A clear with ``ctl_wdata`` at 0, all ones or random, with drops on
+       all four ports at its W, and writes to ``VRD_THRESHOLD``,
+       ``ALERT_THRESHOLD``, ``EPOCH`` and unlisted addresses next to the
+       counters (0x000F, 0x0017, 0x1014). The text clears the addressed
+       counter for any data and leaves the others taking their events at W,
+       and no other write changes a counter.
+     - holds
+     - None needed.
+     - counter-clear run: clears with each kind of data, drops on every
+       port at W, writes to every other and to neighbouring unlisted
+       addresses, and all counters read after
+   * - CC12
+     - An ``EPOCH`` write at W clears the written bits, and a set at W is
+       lost. An alert decided in cycle W-1 under the old epoch is still
+       appended and counted at W, and the reports that the change makes
+       stale count from W+1 on. A clear cannot share the edge, because each
+       is its own access, so the two opposite rules at W (a set is lost, an
+       event is counted) never meet.
+     - holds
+     - None needed.
+     - counter-clear run: an epoch write at edge c+8 of an alert, then
+       reads and clears of ``ALERT_COUNT`` and ``STALE_REPORTS``

@@ -116,8 +116,11 @@ are quasi-static. ``rst_n`` comes from a register in the top.
 Control registers
 -----------------
 
-Addresses not listed read 0 and ignore writes. Writes to read-only registers
-are ignored. Counters are 32 bits wide and stop at 0xFFFFFFFF.
+Addresses not listed read 0 and ignore writes. Counters are 32 bits wide and
+stop at 0xFFFFFFFF. In the R/W column, WC means that any write clears the
+counter, whatever ``ctl_wdata`` holds (a change of release 1.2; in release
+1.1 the counters were read-only and only a core reset cleared them); see
+`Counter clears against counted events`_.
 
 =========  ====================  ====  =========  ==============================
 Address    Name                  R/W   Reset      Meaning
@@ -126,12 +129,12 @@ Address    Name                  R/W   Reset      Meaning
 0x0001     ``ALERT_THRESHOLD``   RW    0xFFFF     [15:0] alert threshold
 0x0002     ``EPOCH``             RW    0x0        [3:0] current epoch; a write
                                                   sets it to ``ctl_wdata[3:0]``
-0x0010+p   ``RPT_DROPS``\ p      R     0          reports dropped by the
+0x0010+p   ``RPT_DROPS``\ p      R/WC  0          reports dropped by the
                                                   report queue of port p
-0x0014     ``STALE_REPORTS``     R     0          reports dropped as stale
-0x0015     ``ALERT_DROPS``       R     0          alerts dropped, alert queue
+0x0014     ``STALE_REPORTS``     R/WC  0          reports dropped as stale
+0x0015     ``ALERT_DROPS``       R/WC  0          alerts dropped, alert queue
                                                   full
-0x0016     ``ALERT_COUNT``       R     0          alerts accepted into the
+0x0016     ``ALERT_COUNT``       R/WC  0          alerts accepted into the
                                                   alert queue
 =========  ====================  ====  =========  ==============================
 
@@ -182,6 +185,47 @@ A control write takes effect at one core edge W (see `Control port`_).
 
 Two epoch writes are always more than 20 core cycles apart, because each
 takes a whole control transfer.
+
+Counter clears against counted events
+-------------------------------------
+
+This section is a change of release 1.2. A write to one of the seven
+counters (``RPT_DROPS0`` to ``RPT_DROPS3``, ``STALE_REPORTS``,
+``ALERT_DROPS``, ``ALERT_COUNT``) clears that counter at the access edge W
+of the write (see `Control port`_), whatever ``ctl_wdata`` holds, and
+returns on ``ctl_rdata`` the value that it clears, the counter's value just
+before W. No other counter and no other register changes.
+
+* An event that the counter counts at edge W (for example a report not
+  appended at edge W, for ``RPT_DROPS``\ p) is counted after the clear: the
+  counter holds 1 after W. After a clear at W the counter holds the events
+  at edges W and later, and a read or a clear at a later edge W' returns
+  those at edges W to W'-1. Events at edges before W are in the value that
+  the clear returns. A master that adds up what its clears return therefore
+  misses no event and counts none twice.
+* A clear of a counter that has stopped at 0xFFFFFFFF returns 0xFFFFFFFF,
+  sets the counter to 0 (or 1, with an event at W), and it counts again
+  from there.
+* A read returns the value just before its own edge W, as for every
+  register, and leaves the counter alone.
+* The control port serves one access at a time, so a clear never meets an
+  access to another counter. A clear of one counter leaves the others, and
+  the events that they count at its edge W, alone.
+* A write whose access is repeated after a core reset (see `Core reset`_)
+  clears the counter a second time, at the repeated edge W, between k+3
+  and k+5. The counter is already 0 then, since the core reset cleared it.
+  No counted event can occur before edge k+28, because the first report
+  reaches a report queue at edge k+21 (k+22), so the repeat finds 0 and
+  changes nothing that can be read.
+* A clear that the control side has taken at ``cfg_clk`` edge C lands at its
+  edge W even when a control reset then cuts the transfer (see `Control
+  reset`_), unless the core side is in reset, because the request stays
+  high for at least one ``cfg_clk`` cycle and the core side needs 2 to 3
+  core cycles to see it. A clear that was not taken never lands. The master
+  cannot tell the two apart at the port, and never sees the value that a
+  cut clear returned, so the events that such a clear removed are missing
+  from the master's sum. A clear that the master repeats after the reset
+  returns only what was counted since the first one.
 
 Reports and the report queues
 -----------------------------
@@ -273,8 +317,9 @@ Control port
 The master raises ``ctl_req`` with ``ctl_write``, ``ctl_addr`` and
 ``ctl_wdata`` stable, and holds them until it sees ``ctl_ack`` at 1. It then
 lowers ``ctl_req`` and must wait for ``ctl_ack`` at 0 before the next
-request. ``ctl_rdata`` is valid while ``ctl_ack`` is 1 after a read; after a
-write it is 0.
+request. ``ctl_rdata`` is valid while ``ctl_ack`` is 1 after a read. After a
+write it is 0, except after a write to a counter, which returns the value
+that the write clears (a change of release 1.2).
 
 The control side copies ``ctl_write``, ``ctl_addr`` and ``ctl_wdata`` into
 its own flops when it takes a request and keeps them until the core side has
@@ -294,7 +339,8 @@ while the control side is idle):
   core side drops its acknowledge about 3 core cycles later and ``ctl_ack``
   falls at ``cfg_clk`` edge D+3.
 
-A read returns the register's value just before edge W.
+A read returns the register's value just before edge W, and so does a write
+to a counter.
 
 Resets
 ------
@@ -334,7 +380,9 @@ the thresholds (0xFFFF) and ``EPOCH`` (0), and drops every descriptor in
 flight. It leaves the control side alone. A control access in progress is
 completed after the core leaves reset, from the control side's copies, so a
 write can land twice with the same value, which is harmless because every
-writable register is set, never stepped.
+writable register is set, never stepped, and a counter clear is repeated
+only while the counter is still 0 (see `Counter clears against counted
+events`_).
 
 Control reset
 ~~~~~~~~~~~~~
@@ -356,6 +404,12 @@ Both resets
 Asserted together or in any order, each reset acts as above. Four
 ``cfg_clk`` cycles are enough for the core side's request and acknowledge to
 settle, since they need about 6 core cycles.
+
+At power-up the control side's copies and request hold random values until
+the control reset reaches them, at the third or fourth ``cfg_clk`` edge after
+``cfg_rst_n`` falls. ``core_rst_n`` must therefore stay low until 4
+``cfg_clk`` edges after ``cfg_rst_n`` has fallen, or the core side can do one
+access from those random copies as its logic leaves reset.
 
 Throughput
 ----------
