@@ -7,6 +7,9 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+# The banks and watch macros have no layout in the GDS, and the viewer would write each one's
+# cell name over it, which smears at this size.
+view.set_config("ghost-cells-visible", "false")
 view.load_layout(layout, True)
 view.max_hier()
 

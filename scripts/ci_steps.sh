@@ -1,80 +1,277 @@
 #!/usr/bin/env bash
-# Steps of continuous integration; each runs even when an earlier one failed,
-# unless it needs what that one builds.
+# Steps of continuous integration, run side by side as far as their inputs and the machine allow
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+rm -f "$log_dir"/*.log "$log_dir"/*.cpu "$log_dir/steps.txt"
+
+# thread counts
+# The engine's content keys hold THREADS, so the steps that build the engine keep the count that
+# built it (8 in CI). The top's layout check is on the longest chain and takes 6, the early
+# checks take 3. The running steps' counts never add up to more than the budget.
+engine_threads=${THREADS:-8}
+check_threads=4
+function_threads=3
+budget=15
+
+# Each file is made by one step only. Later steps take the kit, the layouts and the ECO's
+# sources as built (make -o), so that no two makes recompute the same content keys or run the
+# kit's set-up at the same time, and so that a sign-off run of a finished layout may take fewer
+# threads than the layout without touching its keys.
+engine_results=build/ssd_engine/results/asap7/ssd_engine/base
+top_results=build/ssd_top/results/asap7/ssd_top/base
+built="-o kit -o build/ssd_engine/synth/ssd_engine.v -o $engine_results/6_final.gds \
+-o $top_results/6_final.gds -o build/eco1/src/.done"
+
+# step registry
+# step NAME THREADS [--needs A,B] [--after A,B] [--locks A,B] -- COMMAND
+#   --needs  runs once these passed, and is not run (a failure) when one of them failed
+#   --after  runs once these ended, passed or not
+#   --locks  runs while no other step holds one of these
+# Steps start in the order given here as their threads fit, so the longest chain comes first.
+names=()
+declare -A command threads needs after locks state started step_of holder
 
 step() {
   local name=$1
+  threads[$name]=$2
+  shift 2
+  needs[$name]=""
+  after[$name]=""
+  locks[$name]=""
+  while [ "$1" != -- ]; do
+    case $1 in
+      --needs) needs[$name]=${2//,/ } ;;
+      --after) after[$name]=${2//,/ } ;;
+      --locks) locks[$name]=${2//,/ } ;;
+      *) echo "ci: step $name has an unknown option $1" >&2; exit 2 ;;
+    esac
+    shift 2
+  done
   shift
-  local start=$SECONDS
-  echo "=== $name: $*"
-  if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-    tail -25 "$log_dir/$name.log"
-  fi
+  command[$name]=$*
+  state[$name]=waiting
+  names+=("$name")
 }
 
-built() {
-  [ -s "$1" ]
-}
+step kit 1 -- make kit
 
-# kit and self-tests of the project's own checks
-step kit make kit
-step model-test make model-test
-step withdrawn-selftest make check-withdrawn-bad
-step feed-points make feed-points
-step feed-points-selftest make feed-points-bad
-step reset-x make reset-x
-step reset-x-selftest make reset-x-selftest
+# layouts and their sign-off checks
+# The engine's views are a step of their own, so that the top's layout reads them as built. The
+# layout checks take the layouts as built, so THREADS there sets only the sign-off's threads.
+# Without $built it would change the engine's keys and rebuild the engine.
+step engine-layout "$engine_threads" --needs kit -- \
+  make -o kit ci-engine-layout THREADS="$engine_threads"
+step engine-views "$engine_threads" --needs engine-layout -- \
+  make -o kit engine-views THREADS="$engine_threads"
+step top-layout 4 --needs engine-views -- \
+  make -o kit ci-top-layout THREADS="$engine_threads"
+step top-layout-signoff 6 --needs top-layout -- \
+  make $built ci-top-layout-signoff THREADS=6
+step engine-layout-signoff "$check_threads" --needs engine-layout -- \
+  make $built ci-engine-layout-signoff THREADS="$check_threads"
 
-# testbench through the sign-off command, both levels
-step function-engine make signoff-function-ssd_engine THREADS="$threads"
-step function-top make signoff-function-ssd_top THREADS="$threads"
+# flat timing of the die across the engine boundary, both modes and corners side by side
+# It reads the extraction that the layout checks write, so it waits for them. Each bad-input run
+# links the parasitics and copies the libraries into a folder of its own, beside flat timing.
+step flat-timing 4 --needs top-layout --after engine-layout-signoff,top-layout-signoff -- \
+  make $built -j 4 flat-timing
+step flat-timing-selftest 1 --needs top-layout --after engine-layout-signoff,top-layout-signoff -- \
+  make $built FLAT_DIR=build/flat-timing-selftest flat-timing-bad
+step flat-balance-selftest 1 --needs top-layout --after engine-layout-signoff,top-layout-signoff -- \
+  make $built FLAT_DIR=build/flat-balance-selftest flat-timing-balance-bad
 
-# engine layout as far as it goes, then its early sign-off and own checks
-step engine-layout make ci-engine-layout THREADS="$threads"
-step engine-early make signoff-early-ssd_engine THREADS="$threads"
-step engine-floorplan make check-floorplan-engine
-step engine-layout-signoff make ci-engine-layout-signoff THREADS="$threads"
-step engine-equiv make equiv-engine THREADS="$threads"
+# ECO 1 of release 1.2, on the top's routed database and a patched copy of the sources
+# The ECO's layout check and proof may both recompute the ECO's keys, so they take turns.
+step eco1-src 1 --after kit -- make -o kit eco1-src
+step eco1-layout 4 --needs top-layout,eco1-src -- \
+  make $built ci-eco1-layout
+step eco1-layout-signoff "$check_threads" --needs eco1-layout --locks eco1 -- \
+  make $built ci-eco1-layout-signoff THREADS="$check_threads"
+step eco1-equiv 4 --needs eco1-layout --locks eco1 -- \
+  make $built equiv-eco1 THREADS="$check_threads" EQUIV_CPUS=3-6
 
-# top layout likewise
-step top-layout make ci-top-layout THREADS="$threads"
-step top-early make signoff-early-ssd_top THREADS="$threads"
-step top-floorplan make check-floorplan-top
-step floorplan-selftest make check-floorplan-selftest
-step top-layout-signoff make ci-top-layout-signoff THREADS="$threads"
-step top-equiv make equiv-top THREADS="$threads"
+# model and self-tests of the project's own checks
+step model-test 1 --after kit -- make model-test
+step withdrawn-selftest 1 --after kit -- make check-withdrawn-bad
+step feed-points 1 --after kit -- make feed-points
+step feed-points-selftest 1 --after kit -- make feed-points-bad
+step reset-x 3 --after kit -- make reset-x
+step reset-x-selftest 3 --after kit -- make reset-x-selftest
 
-# flat timing of the die across the engine boundary, both modes and corners, and its bad inputs
-step flat-timing make flat-timing
-step flat-timing-selftest make flat-timing-bad
-step flat-balance-selftest make flat-timing-balance-bad
+# testbench through the sign-off command, both levels and the ECO
+# The ECO's bench waits for the top's layout, so that the top's layout check finds its threads.
+step function-top "$function_threads" --after kit -- \
+  make signoff-function-ssd_top THREADS="$function_threads"
+step function-engine "$function_threads" --after kit -- \
+  make signoff-function-ssd_engine THREADS="$function_threads"
+step function-eco1 "$function_threads" --needs eco1-src --after top-layout -- \
+  make $built signoff-function-ssd_top_eco1 THREADS="$function_threads"
+
+# equivalence of each level's last netlist with its RTL, each proof on cores of its own
+step engine-equiv 4 --needs engine-layout -- \
+  make $built equiv-engine THREADS="$check_threads" EQUIV_CPUS=11-14
+step top-equiv 4 --needs top-layout -- \
+  make $built equiv-top THREADS="$check_threads" EQUIV_CPUS=7-10
+
+# early sign-off and floorplan checks of each level
+step engine-early 3 --needs engine-layout -- make signoff-early-ssd_engine THREADS=3
+step engine-floorplan 1 --needs engine-layout -- make check-floorplan-engine
+step top-early 3 --needs top-layout -- make signoff-early-ssd_top THREADS=3
+step top-floorplan 1 --needs top-layout -- make check-floorplan-top
+step floorplan-selftest 1 --needs top-layout -- make check-floorplan-selftest
 
 # scan chains of each level and of the whole die
-step scan-shift-engine make scan-shift-engine
-step scan-shift-top make scan-shift-top
-step scan-shift-die make scan-shift-die
-step scan-shift-selftest make scan-shift-selftest
+step scan-shift-engine 3 --needs engine-layout -- make scan-shift-engine
+step scan-shift-top 3 --needs top-layout -- make scan-shift-top
+step scan-shift-die 3 --needs top-layout -- make scan-shift-die
+step scan-shift-selftest 3 --needs engine-layout -- make scan-shift-selftest
 
 # withdrawn shape in every netlist, LEF list and GDS built, Vt mix, and the hand-off set, which
 # is checked for the withdrawn shape as handed over
-step withdrawn make check-withdrawn
-step vt-mix make vt-mix
-step handoff make handoff THREADS="$threads"
+# The withdrawn-shape check reads whatever the build holds, so it waits for every layout.
+step withdrawn 1 --needs engine-layout --after engine-views,top-layout,eco1-layout -- \
+  make $built check-withdrawn
+step vt-mix 1 --needs top-layout -- make vt-mix
+step handoff 4 --needs top-layout -- make $built handoff THREADS="$engine_threads"
+
+for name in "${names[@]}"; do
+  for other in ${needs[$name]} ${after[$name]}; do
+    [ -n "${state[$other]:-}" ] || { echo "ci: step $name waits for $other, which is no step" >&2; exit 2; }
+  done
+done
+
+# scheduling
+ci_start=$SECONDS
+passed=0
+failed=0
+failures=()
+running=0
+in_use=0
+reserved=0
+
+# build/ci/steps.txt: start, wall and processor time of every step
+record() {
+  local name=$1 result=$2 elapsed=$3 cpu=-
+  if [ -s "$log_dir/$name.cpu" ]; then
+    cpu=$(awk 'NR == 2 { split($1 " " $2, t, /[ms ]+/); printf "%.0f", 60 * t[1] + t[2] + 60 * t[3] + t[4] }' \
+      "$log_dir/$name.cpu")
+  fi
+  printf '%-24s %-7s start %5s s  wall %5s s  cpu %6s s\n' "$name" "$result" \
+    "$((${started[$name]:-$SECONDS} - ci_start))" "$elapsed" "$cpu" >> "$log_dir/steps.txt"
+}
+
+launch() {
+  local name=$1 lock
+  echo "=== $name: ${command[$name]}"
+  started[$name]=$SECONDS
+  state[$name]=running
+  (
+    set -f
+    ${command[$name]} > "$log_dir/$name.log" 2>&1
+    status=$?
+    times > "$log_dir/$name.cpu"
+    exit $status
+  ) &
+  step_of[$!]=$name
+  running=$((running + 1))
+  in_use=$((in_use + threads[$name]))
+  for lock in ${locks[$name]}; do holder[$lock]=$name; done
+}
+
+finish() {
+  local name=$1 status=$2 lock elapsed=$((SECONDS - started[$1]))
+  running=$((running - 1))
+  in_use=$((in_use - threads[$name]))
+  for lock in ${locks[$name]}; do unset "holder[$lock]"; done
+  if [ "$status" -eq 0 ]; then
+    state[$name]=passed
+    passed=$((passed + 1))
+    echo "--- $name passed ($elapsed s)"
+    record "$name" passed "$elapsed"
+  else
+    state[$name]=failed
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED ($elapsed s), last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log"
+    record "$name" failed "$elapsed"
+  fi
+}
+
+# A step whose input failed is not run, and counts as failed.
+skip() {
+  local name=$1 cause=$2
+  state[$name]=failed
+  failed=$((failed + 1))
+  failures+=("$name")
+  echo "not run: it needs $cause, which failed" > "$log_dir/$name.log"
+  echo "=== $name: ${command[$name]}"
+  echo "--- $name FAILED (0 s), not run: it needs $cause, which failed"
+  record "$name" skipped 0
+}
+
+# 0 start, 1 wait, 2 never, 3 wait for threads
+cause=""
+startable() {
+  local name=$1 other lock
+  for other in ${needs[$name]}; do
+    case ${state[$other]} in
+      passed) ;;
+      failed) cause=$other; return 2 ;;
+      *) return 1 ;;
+    esac
+  done
+  for other in ${after[$name]}; do
+    case ${state[$other]} in
+      passed|failed) ;;
+      *) return 1 ;;
+    esac
+  done
+  for lock in ${locks[$name]}; do
+    [ -z "${holder[$lock]:-}" ] || return 1
+  done
+  [ $((in_use + threads[$name] + reserved)) -le "$budget" ] || [ "$running" -eq 0 ] || return 3
+}
+
+# Stop the running steps, and all that they started, with the run.
+stop() {
+  local tree pid
+  tree=$(ps -e -o pid= -o ppid=)
+  for pid in "${!step_of[@]}"; do
+    [ "${state[${step_of[$pid]}]}" = running ] || continue
+    kill -TERM $(awk -v root="$pid" '{ parent[$1] = $2 }
+      END { for (p in parent) { q = p; while (q in parent && q != root) q = parent[q]; if (q == root) print p } }' \
+      <<< "$tree") 2> /dev/null
+  done
+}
+trap 'stop; exit 130' INT
+trap 'stop; exit 143' TERM
+
+# The first step that waits for threads keeps them, and later steps may only start in what is left
+# beside it, so that a wide step is not held off by a row of narrow ones.
+while :; do
+  changed=1
+  while [ $changed -eq 1 ]; do
+    changed=0
+    reserved=0
+    for name in "${names[@]}"; do
+      [ "${state[$name]}" = waiting ] || continue
+      startable "$name"
+      case $? in
+        0) launch "$name"; changed=1 ;;
+        2) skip "$name" "$cause"; changed=1 ;;
+        3) [ "$reserved" -gt 0 ] || reserved=${threads[$name]} ;;
+      esac
+    done
+  done
+  [ "$running" -gt 0 ] || break
+  wait -n -p done_pid
+  status=$?
+  finish "${step_of[$done_pid]}" "$status"
+done
 
 echo
 if [ "$failed" -gt 0 ]; then
