@@ -13,6 +13,7 @@ include flow/flow.mk
 -include tools/dft.mk
 -include flow/handoff.mk
 -include flow/signoff_checks.mk
+-include flow/eco.mk
 
 LEVELS = ssd_engine ssd_top
 RECORDED_CSV = $(BUILD_DIR)/signoff/signoff.csv
