@@ -31,6 +31,19 @@ EQUIV_BOXES_ssd_top   = ssd_engine
 # With two clocks the pulse guard is off: glitches and crossings are left to sign-off's crossings check.
 EQUIV_RULES_ssd_top   = control_rule: off
 
+# ECO 1 of the top: its final netlist against the patched RTL
+EQUIV_TOP_eco1     = ssd_top
+EQUIV_RESULTS_eco1 = $(BUILD_DIR)/eco1/results/asap7/ssd_top/base
+EQUIV_SYNTH_eco1   = $(BUILD_DIR)/eco1/synth
+EQUIV_RTL_eco1     = eco/eco1/design.json
+EQUIV_LIBS_eco1    = $(EQUIV_LIBS_ssd_top)
+EQUIV_CLOCKS_eco1  = $(EQUIV_CLOCKS_ssd_top)
+EQUIV_BOXES_eco1   = $(EQUIV_BOXES_ssd_top)
+EQUIV_RULES_eco1   = $(EQUIV_RULES_ssd_top)
+
+# a level's top module: its own name unless set
+equiv_top = $(or $(EQUIV_TOP_$(1)),$(1))
+
 EQUIV_SCAN_PORTS = scan_out
 EQUIV_STAGES     = 6_final 5_route 4_cts 3_place
 
@@ -59,8 +72,8 @@ define equiv_job
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$(1)'
-verilog_design2_top: '$(1)'
+verilog_design1_top: '$(call equiv_top,$(1))'
+verilog_design2_top: '$(call equiv_top,$(1))'
 liberty_files: $(call equiv_list,$(EQUIV_LIBS_$(1)))
 mode: replace
 golden_x: free
@@ -90,9 +103,9 @@ define equiv_netlist
 	    > $(2)/write_netlist.log 2>&1 || { tail -20 $(2)/write_netlist.log; exit 1; }; \
 	  sha256sum $(2)/in/design.odb | cut -c1-16 > $(2)/source.sha; \
 	  rm -f $(2)/in/design.odb; \
-	elif [ -s $(EQUIV_SYNTH_$(1))/$(1).v ]; then \
+	elif [ -s $(EQUIV_SYNTH_$(1))/$(call equiv_top,$(1)).v ]; then \
 	  source=synthesis; \
-	  cp $(EQUIV_SYNTH_$(1))/$(1).v $(2)/in/net_full.v || exit 1; \
+	  cp $(EQUIV_SYNTH_$(1))/$(call equiv_top,$(1)).v $(2)/in/net_full.v || exit 1; \
 	  sha256sum $(2)/in/net_full.v | cut -c1-16 > $(2)/source.sha; \
 	else \
 	  echo "equiv $(1): no layout database and no synthesized netlist"; exit 1; \
@@ -111,10 +124,10 @@ equiv_work = $(realpath $(EQUIV_DIR)/$(1))
 define equiv_run
 	test -n "$(equiv_work)" -a -d "$(equiv_work)"
 	$(call equiv_netlist,$(1),$(equiv_work))
-	perl -0p $(equiv_work)/strip.pl $(1) $(EQUIV_SCAN_PORTS) $(equiv_work)/in/net_full.v > $(equiv_work)/in/net.v
+	perl -0p $(equiv_work)/strip.pl $(call equiv_top,$(1)) $(EQUIV_SCAN_PORTS) $(equiv_work)/in/net_full.v > $(equiv_work)/in/net.v
 	rtl=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EQUIV_RTL_$(1))) \
 	  && test -n "$$rtl" \
-	  && $(EQUIV_PIN) $(GATESYN) ref --top $(1) $(foreach lib,$(EQUIV_LIBS_$(1)),--lib $(lib)) \
+	  && $(EQUIV_PIN) $(GATESYN) ref --top $(call equiv_top,$(1)) $(foreach lib,$(EQUIV_LIBS_$(1)),--lib $(lib)) \
 	    $(foreach box,$(EQUIV_BOXES_$(1)),--blackbox $(box)) --remove-port $(EQUIV_SCAN_PORTS) \
 	    --threads $(EQUIV_THREADS) --findings $(equiv_work)/in/ref.findings -o $(equiv_work)/in/ref.v $$rtl \
 	    > $(equiv_work)/ref.log 2>&1 || { tail -20 $(equiv_work)/ref.log; exit 1; }
@@ -127,11 +140,11 @@ define equiv_run
 	  echo "equiv $(1): $$(cat $(equiv_work)/source.txt), eqcheck exit $$status"; exit $$status
 endef
 
-.PHONY: equiv-engine equiv-top equiv-selftest equiv-folders
+.PHONY: equiv-engine equiv-top equiv-eco1 equiv-selftest equiv-folders
 
 # Folders exist before a recipe is expanded, so that realpath and file can use them.
 equiv-folders:
-	@mkdir -p $(EQUIV_DIR)/ssd_engine $(EQUIV_DIR)/ssd_top $(EQUIV_DIR)/planted
+	@mkdir -p $(EQUIV_DIR)/ssd_engine $(EQUIV_DIR)/ssd_top $(EQUIV_DIR)/eco1 $(EQUIV_DIR)/planted
 
 equiv-engine: | kit equiv-folders
 	$(file >$(EQUIV_DIR)/ssd_engine/strip.pl,$(equiv_strip_perl))
@@ -142,6 +155,11 @@ equiv-top: | kit equiv-folders
 	$(file >$(EQUIV_DIR)/ssd_top/strip.pl,$(equiv_strip_perl))
 	$(file >$(EQUIV_DIR)/ssd_top/job.yaml,$(call equiv_job,ssd_top))
 	$(call equiv_run,ssd_top)
+
+equiv-eco1: | kit equiv-folders
+	$(file >$(EQUIV_DIR)/eco1/strip.pl,$(equiv_strip_perl))
+	$(file >$(EQUIV_DIR)/eco1/job.yaml,$(call equiv_job,eco1))
+	$(call equiv_run,eco1)
 
 # The proof must fail on a planted fault: the engine's netlist with the cell that drives vrd_over
 # turned from a buffer into an inverter, or back. An XOR2 turned XNOR2 inside the engine ended as
