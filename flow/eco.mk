@@ -7,6 +7,7 @@
 # eco/eco1/, which are applied here to a copy of the sources in the build:
 #   rtl.patch     the RTL change
 #   bench.patch   the testbench, the reference model and its case generator
+#   reset.patch   the four-state reset run, with the power-up order of the resets of release 1.2
 # The patched copy is $(ECO1_SRC), with the cases generated anew by the patched model, and
 # eco/eco1/design.json names its files for the sign-off command and the equivalence check.
 
@@ -15,7 +16,7 @@ ECO1_SRC     = $(ECO1_BUILD)/src
 ECO1_KEYS    = $(ECO1_BUILD)/keys
 ECO1_PATCHES = $(wildcard eco/eco1/*.patch)
 ECO1_INPUTS  = $(RTL_FILES) $(wildcard rtl/models/*.v) $(wildcard tb/*) $(wildcard model/*.py) \
-  $(wildcard tests/cases/*.rst) $(ECO1_PATCHES)
+  $(wildcard tests/cases/*.rst) $(wildcard tests/reset/*) $(ECO1_PATCHES)
 
 .PHONY: eco1-src eco1-synth
 
@@ -25,6 +26,7 @@ $(ECO1_KEYS)/src.key: FORCE
 $(ECO1_SRC)/.done: $(ECO1_KEYS)/src.key
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)/tests/cases
 	cp -r rtl tb model $(ECO1_SRC)/
+	cp -r tests/reset $(ECO1_SRC)/tests/
 	cp tests/cases/README.rst $(ECO1_SRC)/tests/cases/
 	for patch in $(ECO1_PATCHES); do \
 	  patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
@@ -77,13 +79,18 @@ ECO1_FINAL   = $(addprefix $(ECO1_BUILD)/final.,def v gds)
 # The database's nets that the patched netlist's cones can read are found by simulation first
 # (ssd_top/eco_match.py), so that only logic that the database lacks is copied.
 ECO1_MATCHES = $(ECO1_BUILD)/matches.txt
+# The patch's new terms are a write to one of the counters' addresses, which random values of the
+# control port's copies almost never make, so every combination of those copies, the write flag,
+# the synchronized request and the acknowledge is tried as well.
+ECO1_FOCUS = u_ctl_bridge.access_address* u_ctl_bridge.access_write* u_ctl_regs.core_ack* \
+  u_ctl_regs.u_request_sync.*
 $(ECO1_KEYS)/cones.key: $(ECO1_NETLIST) $(TOP_RESULTS)/5_route.odb FORCE
 	$(call content_key,$(ECO1_NETLIST) $(TOP_RESULTS)/5_route.odb.v $(FLOW_DIR)/ssd_top/eco_match.py \
-	  $(FLOW_DIR)/ssd_top/eco_cones.tcl $(ECO1_TOOL_FILES),$(ECO1_REGISTERS))
+	  $(FLOW_DIR)/ssd_top/eco_cones.tcl $(ECO1_TOOL_FILES),$(ECO1_REGISTERS) $(ECO1_FOCUS))
 $(ECO1_CONES): $(ECO1_KEYS)/cones.key | kit
 	$(PYTHON) $(FLOW_DIR)/ssd_top/eco_match.py --patched $(ECO1_NETLIST) --database $(TOP_RESULTS)/5_route.odb.v \
 	  --registers $(foreach pattern,$(ECO1_REGISTERS),'$(pattern)') $(foreach lib,$(SYNTH_LIBS_ssd_top),--lib $(lib)) \
-	  --out $(ECO1_MATCHES)
+	  --focus $(foreach pattern,$(ECO1_FOCUS),'$(pattern)') --out $(ECO1_MATCHES) --renames $(ECO1_BUILD)/renames.txt
 	$(call run_eco_cones,$(ECO1_NETLIST),$@,$(ECO1_MATCHES))
 	tail -1 $@.log
 eco1-cones: $(ECO1_CONES)
@@ -168,3 +175,50 @@ ci-eco1-layout-signoff: $(ECO1_FINAL)
 	$(MAKE) --no-print-directory eco1-frozen-list eco1-frozen-list-bad
 	signoff run signoff/ssd_top_eco1.toml --only placement,macros,grid,routing,slack,frozen -j $(THREADS) \
 	  --out $(BUILD_DIR)/signoff/ssd_top_eco1.layout
+
+# the project's own checks on the ECO's layout, as on the release's: flat timing of the die, scan
+# shift of the top and of the whole die, the four-state reset run on the patched RTL, floorplan
+# and scan targets, and the Vt mix (the withdrawn-shape check reads the ECO's files with the
+# rest of the build)
+ECO1_OWN_CHECKS = eco1-flat-timing eco1-scan-shift-top eco1-scan-shift-die eco1-reset-x \
+  eco1-check-floorplan eco1-vt-mix
+.PHONY: $(ECO1_OWN_CHECKS) eco1-own-checks
+
+eco1-flat-timing: $(ECO1_FINAL)
+	$(MAKE) --no-print-directory -j 4 flat-timing FLAT_TOP_BUILD=$(ECO1_BUILD) FLAT_DIR=$(BUILD_DIR)/flat-eco1 \
+	  'FLAT_SPEF_CANDIDATES_top=$(wildcard $(BUILD_DIR)/signoff/ssd_top_eco1*/parasitics/SS.spef) $(ECO1_RESULTS)/6_final.spef'
+
+eco1-scan-shift-top: $(ECO1_FINAL)
+	$(MAKE) --no-print-directory scan-shift-top DFT_TOP_CANDIDATES=$(ECO1_BUILD)/final.v DFT_DIR=$(BUILD_DIR)/dft-eco1
+
+eco1-scan-shift-die: $(ECO1_FINAL)
+	$(MAKE) --no-print-directory scan-shift-die DFT_TOP_CANDIDATES=$(ECO1_BUILD)/final.v DFT_DIR=$(BUILD_DIR)/dft-eco1
+
+eco1-reset-x: $(ECO1_SRC)/.done
+	$(MAKE) --no-print-directory reset-x DFT_DIR=$(BUILD_DIR)/dft-eco1 \
+	  'DFT_RTL=$(addprefix $(ECO1_SRC)/,$(shell grep '^rtl/' tb/files.f))' \
+	  DFT_RESET_BENCH=$(ECO1_SRC)/tests/reset/reset_x_tb.sv
+
+eco1-check-floorplan: $(ECO1_FINAL)
+	$(MAKE) --no-print-directory check-floorplan-top 'FLOORPLAN_SOURCE_top=--results $(ECO1_RESULTS)' \
+	  CHECKS_DIR=$(BUILD_DIR)/checks-eco1
+
+eco1-vt-mix: $(ECO1_FINAL)
+	$(FLOW_DIR)/cell_mix.sh $(ECO1_BUILD)/final.v
+
+eco1-own-checks:
+	@status=0; \
+	for target in $(ECO1_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "eco1: $$target failed"; status=1; }; \
+	done; exit $$status
+
+# hand-off set of release 1.2: the engine's files as for release 1.1 and the top's from the ECO's
+# database, with the top's views written from it as for the top. The ECO's final files are taken
+# as built, so that the top's own keys are not read for the ECO's folder.
+.PHONY: eco1-views handoff-eco1
+eco1-views: $(ECO1_FINAL)
+	$(MAKE) --no-print-directory -o $(ECO1_RESULTS)/6_final.gds top-views TOP_BUILD=$(ECO1_BUILD)
+
+handoff-eco1: eco1-views
+	$(MAKE) --no-print-directory -o $(ECO1_RESULTS)/6_final.gds -o $(ECO1_BUILD)/final.def \
+	  -o $(ECO1_BUILD)/final.v -o $(ECO1_BUILD)/final.gds handoff TOP_BUILD=$(ECO1_BUILD)
