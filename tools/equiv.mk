@@ -40,6 +40,9 @@ EQUIV_LIBS_eco1    = $(EQUIV_LIBS_ssd_top)
 EQUIV_CLOCKS_eco1  = $(EQUIV_CLOCKS_ssd_top)
 EQUIV_BOXES_eco1   = $(EQUIV_BOXES_ssd_top)
 EQUIV_RULES_eco1   = $(EQUIV_RULES_ssd_top)
+# The ECO keeps the start's names; the proof pairs the changed registers and their clock gates by
+# the patched netlist's names, from the ECO's list.
+EQUIV_RENAMES_eco1 = $(BUILD_DIR)/eco1/renames.txt
 
 # a level's top module: its own name unless set
 equiv_top = $(or $(EQUIV_TOP_$(1)),$(1))
@@ -125,6 +128,7 @@ define equiv_run
 	test -n "$(equiv_work)" -a -d "$(equiv_work)"
 	$(call equiv_netlist,$(1),$(equiv_work))
 	perl -0p $(equiv_work)/strip.pl $(call equiv_top,$(1)) $(EQUIV_SCAN_PORTS) $(equiv_work)/in/net_full.v > $(equiv_work)/in/net.v
+	$(if $(EQUIV_RENAMES_$(1)),$(PYTHON) scripts/eco_rename.py $(EQUIV_RENAMES_$(1)) $(equiv_work)/in/net.v)
 	rtl=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EQUIV_RTL_$(1))) \
 	  && test -n "$$rtl" \
 	  && $(EQUIV_PIN) $(GATESYN) ref --top $(call equiv_top,$(1)) $(foreach lib,$(EQUIV_LIBS_$(1)),--lib $(lib)) \

@@ -67,3 +67,48 @@ sim-all: $(SIM_BINARY)
 	  $(MAKE) --no-print-directory sim-poppy RUN=$$run || status=1; \
 	done; \
 	exit $$status
+
+# ECO 1: the testbench of the patched copy that flow/eco.mk makes (make eco1-src), run from
+# that copy so that its file list and cases are the ones read. Its counter runs preset
+# counters through an RTL path, so this build defines COUNTER_PRESETS and runs on the RTL only.
+ECO1_SIM_SRC    ?= $(BUILD_DIR)/eco1/src
+ECO1_SIM_DIR    ?= $(BUILD_DIR)/eco1/sim
+ECO1_SIM_RUNS   ?= $(SIM_RUNS) counter_clear counter_stop clear_resets
+ECO1_SIM_BINARY := $(ECO1_SIM_DIR)/verilator/V$(SIM_TOP)
+ECO1_SIM_LOGS    = $(abspath $(ECO1_SIM_DIR))
+
+.PHONY: eco1-sim-build eco1-sim-verilator eco1-sim-poppy eco1-sim-poppy-random eco1-sim-all
+
+eco1-sim-build: $(ECO1_SIM_BINARY)
+
+$(ECO1_SIM_BINARY): $(ECO1_SIM_SRC)/.done
+	@mkdir -p $(ECO1_SIM_DIR)
+	cd $(ECO1_SIM_SRC) && $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(SIM_TOP) \
+	  -DCOUNTER_PRESETS -Mdir $(ECO1_SIM_LOGS)/verilator -j $(SIM_THREADS) -f tb/files.f \
+	  > $(ECO1_SIM_LOGS)/verilator_build.log 2>&1 || { tail -40 $(ECO1_SIM_LOGS)/verilator_build.log; exit 1; }
+
+eco1-sim-verilator: $(ECO1_SIM_BINARY)
+	cd $(ECO1_SIM_SRC) && $(abspath $(ECO1_SIM_BINARY)) +verilator+quiet +test=$(RUN) +period_ns=$(SIM_PERIOD) \
+	  > $(ECO1_SIM_LOGS)/verilator_$(RUN).log 2>&1 || true
+	$(call sim_verdict,$(ECO1_SIM_LOGS)/verilator_$(RUN).log,eco1 verilator $(RUN))
+
+eco1-sim-poppy: $(ECO1_SIM_SRC)/.done
+	@mkdir -p $(ECO1_SIM_DIR)
+	cd $(ECO1_SIM_SRC) && $(POPPY) sim -f tb/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	  +define+COUNTER_PRESETS +test=$(RUN) +period_ns=$(SIM_PERIOD) > $(ECO1_SIM_LOGS)/poppy_$(RUN).log 2>&1 || true
+	$(call sim_verdict,$(ECO1_SIM_LOGS)/poppy_$(RUN).log,eco1 poppy $(RUN))
+
+eco1-sim-poppy-random: $(ECO1_SIM_SRC)/.done
+	@mkdir -p $(ECO1_SIM_DIR)
+	cd $(ECO1_SIM_SRC) && $(POPPY) sim -f tb/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	  --two-state=random:$(SIM_SEED) --two-state-module $(SIM_DUT) +define+COUNTER_PRESETS \
+	  +test=$(RUN) +period_ns=$(SIM_PERIOD) > $(ECO1_SIM_LOGS)/poppy_random_$(RUN).log 2>&1 || true
+	$(call sim_verdict,$(ECO1_SIM_LOGS)/poppy_random_$(RUN).log,eco1 poppy random start $(RUN))
+
+eco1-sim-all: $(ECO1_SIM_BINARY)
+	@status=0; \
+	for run in $(ECO1_SIM_RUNS); do \
+	  $(MAKE) --no-print-directory eco1-sim-verilator RUN=$$run || status=1; \
+	  $(MAKE) --no-print-directory eco1-sim-poppy RUN=$$run || status=1; \
+	done; \
+	exit $$status
