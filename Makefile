@@ -18,11 +18,11 @@ include flow/flow.mk
 LEVELS = ssd_engine ssd_top
 RECORDED_CSV = $(BUILD_DIR)/signoff/signoff.csv
 
-.PHONY: help ci model-test cases signoff vt-mix feed-points feed-points-bad picture-engine picture-die signoff-function-% signoff-early-% signoff-full-%
+.PHONY: help ci model-test cases signoff vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die signoff-function-% signoff-early-% signoff-full-%
 
 help:
 	@echo "make ci                 what CI runs (see the README)"
-	@echo "make signoff            every level from a clean build to GDS, then the sign-off command"
+	@echo "make signoff            every level and ECO 1 from a clean build to GDS, then the sign-off command"
 	@echo "make model-test         unit tests of the reference model"
 	@echo "make cases              regenerate the testbench cases from the model"
 	@echo "make engine-route       engine layout up to a stage (synth floorplan place cts route)"
@@ -59,26 +59,32 @@ picture-die:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/die_picture.py -rd layout=$(BUILD_DIR)/ssd_top/final.gds \
 	  -rd out=doc/die_layout.png
 
-# whole sign-off: every level rebuilt to GDS, the sign-off command at each level, then the
-# project's own checks; each step runs even when one before it failed, and any failure fails.
-# The top is made by a make of its own, which finds the engine's hand-off views and reads
-# them, and not early views.
+# whole sign-off: every level rebuilt to GDS, the release-1.1 top as the ECO's start and ECO 1 on
+# it, the sign-off command on the engine and on the ECO, then the project's own checks on the
+# engine's and the ECO's layouts and the hand-off set of release 1.2; each step runs even when
+# one before it failed, and any failure fails. The top is made by a make of its own, which finds
+# the engine's hand-off views and reads them, and not early views. The release-1.1 top keeps its
+# configuration (signoff/ssd_top.toml), which make signoff-full-ssd_top runs as before.
 # The recorded runs append to runs/signoff.csv. That file is moved to the build and the committed
 # one put back before the hand-off, so that the hand-off's manifest names a clean commit; the
 # hand-off set carries the new figures, and the file is committed after the run.
+SIGNOFF_LEVELS = ssd_engine ssd_top_eco1
+SIGNOFF_OWN_CHECKS = eco1-flat-timing scan-shift-engine eco1-scan-shift-top eco1-scan-shift-die eco1-reset-x \
+  check-floorplan-engine eco1-check-floorplan engine-vt-mix eco1-vt-mix feed-points eco1-feed-points \
+  eco1-frozen-list check-withdrawn handoff-eco1
 signoff:
 	$(MAKE) --no-print-directory engine-final engine-views THREADS=$(THREADS)
 	$(MAKE) --no-print-directory top-final top-views THREADS=$(THREADS)
+	$(MAKE) --no-print-directory eco1-final THREADS=$(THREADS)
 	mkdir -p $(BUILD_DIR)/signoff
 	cp runs/signoff.csv $(BUILD_DIR)/signoff/committed.csv
 	rm -f $(RECORDED_CSV)
 	status=0; \
-	for target in signoff-full-ssd_engine signoff-full-ssd_top; do \
-	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || { echo "signoff: $$target failed"; status=1; }; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-full-$$level THREADS=$(THREADS) || { echo "signoff: $$level failed"; status=1; }; \
 	done; \
 	mv runs/signoff.csv $(RECORDED_CSV) && cp $(BUILD_DIR)/signoff/committed.csv runs/signoff.csv || exit 1; \
-	for target in flat-timing scan-shift-engine scan-shift-top scan-shift-die reset-x \
-	  check-floorplan-engine check-floorplan-top vt-mix feed-points check-withdrawn handoff; do \
+	for target in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	echo "signoff: this run's figures are in $(RECORDED_CSV); copy them to runs/signoff.csv and commit"; \
@@ -99,3 +105,9 @@ feed-points-bad:
 vt-mix:
 	flow/cell_mix.sh $(BUILD_DIR)/ssd_engine/final.v
 	flow/cell_mix.sh $(BUILD_DIR)/ssd_top/final.v
+engine-vt-mix:
+	flow/cell_mix.sh $(BUILD_DIR)/ssd_engine/final.v
+
+# the ECO's configuration carries the same feed points
+eco1-feed-points:
+	python3 scripts/feed_points.py --check --config signoff/ssd_top_eco1.toml

@@ -315,7 +315,8 @@ else changes. CC10 is a fault of the design, and CC6 and CC9 are unclear text.
 CC7 holds for the counters but shows a gap in the reset text that predates the
 release. All four were mended in the text before the RTL was written, and
 CC10 also in the design: a write to a counter returns the value that it
-clears.
+clears. The last column names the run of the patched testbench that covers
+each case.
 
 .. list-table::
    :header-rows: 1
@@ -334,17 +335,16 @@ clears.
        every port, and with 7 reports held and ``rpt_candidate`` at 0.
      - holds
      - None needed.
-     - counter-clear run: each port's queue kept full by reports to one
-       watch entry, a clear of its ``RPT_DROPS`` at the edge of a drop,
-       then a read
+     - ``counter_clear``: each port's queue kept full, a clear of its
+       ``RPT_DROPS`` alone and at the edge of a drop, then reads
    * - CC2
      - ``STALE_REPORTS`` is cleared at W while a report granted in cycle
        W-8 is found stale in cycle W-1 (its epoch differs from ``EPOCH`` in
        cycle W-6 or W-1) and counts at W. The counter holds 1 after W.
      - holds
      - None needed.
-     - counter-clear run: an epoch write while reports wait in the queues,
-       then a clear of ``STALE_REPORTS`` at edge c+8 of a stale report
+     - ``counter_clear``: reports made stale by an epoch write, a clear of
+       ``STALE_REPORTS`` at the edge of a stale report
    * - CC3
      - An alert decided in cycle W-1 is appended at W and counts in
        ``ALERT_COUNT``, or, with ``alert_ready`` held at 0 and 8 alerts
@@ -354,9 +354,8 @@ clears.
        usual.
      - holds
      - None needed.
-     - counter-clear run: ``alert_ready`` held at 0 until the alert queue
-       is full, clears of ``ALERT_COUNT`` and of ``ALERT_DROPS`` at the
-       edge of an appended and of a dropped alert
+     - ``counter_clear``: alerts accepted and dropped, clears of
+       ``ALERT_COUNT`` and ``ALERT_DROPS`` at the edge of each
    * - CC4
      - A counter that has stopped at 0xFFFFFFFF is cleared at W, once with
        no event at W and once with one. The text gives 0 and 1 after W, and
@@ -365,10 +364,9 @@ clears.
      - holds
      - None for the text. In the RTL the clear must load the event at W
        whatever the old value, ahead of the stop.
-     - counter-clear run with the counter preset to 0xFFFFFFFE by the
-       testbench, since traffic cannot reach 2^32 events in simulation,
-       then one event, a clear with and without an event at W, and a read
-       after each
+     - ``counter_stop`` (every counter preset three counts below the top
+       by the testbench, since traffic cannot reach 2^32 events; run by
+       make, not by the sign-off command's bench, see the release notes)
    * - CC5
      - ``core_rst_n`` rises between edges k-1 and k while a clear is in
        progress, with its first edge W before the reset or not yet reached.
@@ -381,10 +379,8 @@ clears.
        the reset is an ordinary clear.
      - holds
      - None needed.
-     - core-reset run: a clear of each counter in progress through a core
-       reset of minimum length, with its first W before the reset and
-       without, and a clear as the first access after the reset, each
-       followed by a read
+     - ``clear_resets``: a clear pending through a minimum core reset, and
+       one landed before it and repeated, each followed by a read
    * - CC6
      - ``cfg_rst_n`` falls just after the ``cfg_clk`` edge C at which a
        clear was taken. The text says that the clear has landed at W or not
@@ -401,9 +397,9 @@ clears.
        control reset then cuts the transfer, unless the core is in reset,
        one not taken never lands, and the value that a cut clear returned
        is never seen.
-     - control-reset run: a control reset of minimum length at each
-       ``cfg_clk`` edge of a clear transfer, with report drops every cycle,
-       then a read checked against the model
+     - ``clear_resets``: a clear as the first access after a control
+       reset, and a clear cut by a control reset one ``cfg_clk`` cycle
+       after it was taken (other phases of the cut are not run)
    * - CC7
      - Both resets are asserted together from a random start, at their
        minimum lengths. The core's logic leaves reset at k+3 before the
@@ -418,9 +414,10 @@ clears.
      - None for the clear. For the other registers, the specification
        (Resets, Both resets) now requires ``core_rst_n`` to stay low at
        power-up until 4 ``cfg_clk`` edges after ``cfg_rst_n`` has fallen.
-     - both-resets run from a random start with the resets asserted
-       together at minimum length, reading the counters, ``EPOCH`` and
-       the thresholds as the first accesses
+     - every run of the patched testbench and the four-state reset run
+       keep the core reset low until the control reset has settled; the
+       twelve runs also pass from a random start in the four-state
+       simulator
    * - CC8
      - A clear is requested while another counter is being read. The
        control side takes a request only when idle and after the core's
@@ -430,8 +427,7 @@ clears.
        clear does not touch.
      - holds
      - None needed.
-     - counter-clear run: accesses at the fastest handshake, reads of every
-       counter between clears of one, while all seven count
+     - ``counter_clear``: a final read of every counter after the clears
    * - CC9
      - A read at W' after a clear at W must return the events at edges W to
        W'-1, the event at W included. The text says that the read returns
@@ -442,7 +438,7 @@ clears.
      - Fixed in the text: after a clear at W the counter holds the events
        at edges W and later, and a read or clear at W' returns those at
        edges W to W'-1.
-     - counter-clear run of CC1, with a read after the clear
+     - ``counter_clear``: reads after clears at the edge of an event
    * - CC10
      - The master reads ``RPT_DROPS0`` at W1 and clears it at W2 to start a
        new interval. A write returns 0 (Control port), so the drops at edges
@@ -455,9 +451,8 @@ clears.
        ``ctl_rdata`` the value just before its W, which is the value that
        the clear removes. A master that adds up what its clears return then
        misses no event. A write to any other register still returns 0.
-     - counter-clear run: one port dropping every cycle, clears back to
-       back, with the sum of the returned values and a final read checked
-       against the model's drop count
+     - ``counter_clear``, ``counter_stop`` and ``threshold``: the value
+       that each clear returns is checked against the model
    * - CC11
      - A clear with ``ctl_wdata`` at 0, all ones or random, with drops on
        all four ports at its W, and writes to ``VRD_THRESHOLD``,
@@ -467,9 +462,9 @@ clears.
        and no other write changes a counter.
      - holds
      - None needed.
-     - counter-clear run: clears with each kind of data, drops on every
-       port at W, writes to every other and to neighbouring unlisted
-       addresses, and all counters read after
+     - ``counter_clear``: clears with ``ctl_wdata`` at 0 and all ones, and
+       a final read of every counter. Writes to the unlisted neighbouring
+       addresses are not run.
    * - CC12
      - An ``EPOCH`` write at W clears the written bits, and a set at W is
        lost. An alert decided in cycle W-1 under the old epoch is still
@@ -479,5 +474,5 @@ clears.
        event is counted) never meet.
      - holds
      - None needed.
-     - counter-clear run: an epoch write at edge c+8 of an alert, then
-       reads and clears of ``ALERT_COUNT`` and ``STALE_REPORTS``
+     - ``counter_clear`` (an epoch write while alerts and stale reports
+       count); the write at exactly edge c+8 of an alert is not run
