@@ -173,8 +173,13 @@ Reset
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each goes
 into a two-flop synchronizer in its own domain and then resets that domain
 synchronously, so the clock must run while its reset is low. The two resets
-are independent and may be asserted and released in any order. The times
-below are from the interface specification (section Resets). The
+are independent and may be asserted and released in any order, with one
+exception at power-up from release 1.2: ``core_rst_n`` must stay low until 4
+``cfg_clk`` edges after ``cfg_rst_n`` has fallen, because until the control
+reset reaches them the control side's copies of a request are random, and the
+core side could otherwise serve one as its logic leaves reset (a random write
+to a counter would then clear it). The times below are from the interface
+specification (section Resets). The
 synchronizer can see either edge of a reset one cycle later, which is the
 value given in parentheses.
 
@@ -206,6 +211,12 @@ resets and then write ``VRD_THRESHOLD``, ``ALERT_THRESHOLD`` and ``EPOCH``
 over the control port. A control reset alone leaves the core and its traffic
 alone. A transfer cut by it is abandoned, and a write that had already landed
 stays.
+
+From release 1.2 a write to one of the seven statistics counters clears it
+and returns on ``ctl_rdata`` the value that it cleared, so software that adds
+up what its clears return counts every event (interface specification,
+section Counter clears against counted events). A clear cut by a control
+reset may have landed without its value being seen.
 
 Scan
 ----

@@ -141,13 +141,46 @@ def figures(build, stage):
     return report
 
 
+# An ECO on a routed database: its incremental global route's overflow (the patch's round, in
+# the ECO's log; no such line means none was left) and the design area of its final step, less
+# the partitions as its start placed them.
+def eco_figures(build, start):
+    logs, results = flow_folders(build)
+    start_logs, _ = flow_folders(start)
+    eco_log = os.path.join(build, "eco.log")
+    lines = read(eco_log)
+    rounds = [n for n, line in enumerate(lines) if "GRT-0752" in line]
+    if not rounds:
+        raise Missing(f"{eco_log}: no incremental global route")
+    tracks, where = 0, f"{eco_log} line {rounds[0] + 1}, none over capacity"
+    for number in range(rounds[0] + 1, min(rounds[0] + 4, len(lines))):
+        match = re.search(r"GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks", lines[number])
+        if match:
+            tracks, where = int(match.group(1)), f"{eco_log} line {number + 1}"
+    stage_log = os.path.join(logs, STAGES["final"][0])
+    area, line = design_area(stage_log)
+    taken, placed = partition_area(os.path.join(start_logs, MACRO_LOG), os.path.join(results, STAGES["final"][1]))
+    source = f"design area {area:.0f} um2, {STAGES['final'][0]} line {line}"
+    if placed:
+        source += f", less {taken:.1f} um2 of {len(placed)} partitions ({' '.join(placed)})"
+    return [("overflow", str(tracks), f"tracks over capacity after the patch's incremental global route, {where}"),
+            ("area_um2", f"{area - taken:.0f}", source)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", help="build folder of a level, e.g. build/ssd_top")
-    parser.add_argument("stage", choices=list(STAGES), help="layout stage; final is the database after the ECO")
+    parser.add_argument("stage", choices=list(STAGES) + ["eco"],
+                        help="layout stage; final is the database after the ECO; eco an ECO's build")
+    parser.add_argument("--start", help="for eco: the build of the ECO's start")
     args = parser.parse_args()
     try:
-        report = figures(args.build, args.stage)
+        if args.stage == "eco":
+            if not args.start:
+                raise Missing("eco needs --start")
+            report = eco_figures(args.build, args.start)
+        else:
+            report = figures(args.build, args.stage)
     except Missing as fault:
         print(f"run_figures: {fault}", file=sys.stderr)
         return 1
