@@ -15,7 +15,7 @@ ECO1_BUILD   = $(BUILD_DIR)/eco1
 ECO1_SRC     = $(ECO1_BUILD)/src
 ECO1_KEYS    = $(ECO1_BUILD)/keys
 ECO1_PATCHES = $(wildcard eco/eco1/*.patch)
-ECO1_INPUTS  = $(RTL_FILES) $(wildcard rtl/models/*.v) $(wildcard tb/*) $(wildcard model/*.py) \
+ECO1_INPUTS := $(RTL_FILES) $(wildcard rtl/models/*.v) $(wildcard tb/*) $(wildcard model/*.py) \
   $(wildcard tests/cases/*.rst) $(wildcard tests/reset/*) $(ECO1_PATCHES)
 
 .PHONY: eco1-src eco1-synth
