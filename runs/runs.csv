@@ -44,3 +44,6 @@ engine-route-06,2026-12-26,ssd_engine,detailed route and ECO,25.96,0.00,8.93,0,0
 top-route-11,2026-12-26,ssd_top,detailed route and ECO (flow figures),10.94,0.00,10.87,n/a,0,n/a
 release-1.1,2026-12-26,ssd_engine,make signoff (clean checkout of cf60656),25.96,0.00,8.93,0,0,n/a
 release-1.1,2026-12-26,ssd_top,make signoff (clean checkout of cf60656),21.59,0.00,11.34,0,0,n/a
+top-eco1-01,2026-12-26,ssd_top,ECO 1 on the release-1.1 top (flow figures),15.15,0.00,10.77,4,0,10080
+release-1.2,2026-12-26,ssd_engine,make signoff (clean checkout of 9cfd394),25.96,0.00,8.93,42,0,13288
+release-1.2,2026-12-26,ssd_top-eco1,make signoff (clean checkout of 9cfd394),23.72,0.00,11.09,4,0,10080

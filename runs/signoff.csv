@@ -28,3 +28,18 @@ ssd_top,setup_slack_ns,0.02159
 ssd_top,synth_cells,27659
 ssd_top,timed_endpoints,55645
 ssd_top,wire_length_um,379176
+ssd_top-eco1,bench_latency_cycles,16
+ssd_top-eco1,bench_throughput_per_kcycle,1000
+ssd_top-eco1,cell_area_um2,6385.49
+ssd_top-eco1,core_area_um2,105408
+ssd_top-eco1,die_area_um2,106827
+ssd_top-eco1,excepted_endpoints,3420
+ssd_top-eco1,exceptions,25
+ssd_top-eco1,hold_slack_ns,0.011086
+ssd_top-eco1,max_delays_ns,0.714
+ssd_top-eco1,period_ns,0.714
+ssd_top-eco1,power_mw,535.837
+ssd_top-eco1,setup_slack_ns,0.023722
+ssd_top-eco1,synth_cells,28256
+ssd_top-eco1,timed_endpoints,55645
+ssd_top-eco1,wire_length_um,392539
