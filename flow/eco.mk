@@ -176,7 +176,8 @@ ci-eco1-layout-signoff: $(ECO1_FINAL)
 	signoff run signoff/ssd_top_eco1.toml --only placement,macros,grid,routing,slack,frozen -j $(THREADS) \
 	  --out $(BUILD_DIR)/signoff/ssd_top_eco1.layout
 
-# the project's own checks on the ECO's layout, as on the release's: flat timing of the die, scan
+# the project's own checks on the ECO's layout, as on the release's: flat timing of the die (on
+# the sign-off command's extraction of the ECO, whose runs are named ssd_top-eco1), scan
 # shift of the top and of the whole die, the four-state reset run on the patched RTL, floorplan
 # and scan targets, and the Vt mix (the withdrawn-shape check reads the ECO's files with the
 # rest of the build)
@@ -186,7 +187,8 @@ ECO1_OWN_CHECKS = eco1-flat-timing eco1-scan-shift-top eco1-scan-shift-die eco1-
 
 eco1-flat-timing: $(ECO1_FINAL)
 	$(MAKE) --no-print-directory -j 4 flat-timing FLAT_TOP_BUILD=$(ECO1_BUILD) FLAT_DIR=$(BUILD_DIR)/flat-eco1 \
-	  'FLAT_SPEF_CANDIDATES_top=$(wildcard $(BUILD_DIR)/signoff/ssd_top_eco1*/parasitics/SS.spef) $(ECO1_RESULTS)/6_final.spef'
+	  'FLAT_SPEF_CANDIDATES_top=$(wildcard $(BUILD_DIR)/signoff/ssd_top-eco1*/parasitics/SS.spef \
+	  $(BUILD_DIR)/signoff/ssd_top_eco1*/parasitics/SS.spef) $(ECO1_RESULTS)/6_final.spef'
 
 eco1-scan-shift-top: $(ECO1_FINAL)
 	$(MAKE) --no-print-directory scan-shift-top DFT_TOP_CANDIDATES=$(ECO1_BUILD)/final.v DFT_DIR=$(BUILD_DIR)/dft-eco1
