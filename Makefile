@@ -49,14 +49,15 @@ signoff-full-%:
 ci:
 	bash scripts/ci_steps.sh
 
-# layout pictures for the documents (generated; committed with their generator)
+# layout pictures for the documents (generated; committed with their generator); the die is that
+# of release 1.2, ECO 1 on the release-1.1 top
 PICTURE_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 picture-engine:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd layout=$(BUILD_DIR)/ssd_engine/final.def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd out=doc/engine_layout.png
 
 picture-die:
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/die_picture.py -rd layout=$(BUILD_DIR)/ssd_top/final.gds \
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/die_picture.py -rd layout=$(BUILD_DIR)/eco1/final.gds \
 	  -rd out=doc/die_layout.png
 
 # whole sign-off: every level rebuilt to GDS, the release-1.1 top as the ECO's start and ECO 1 on

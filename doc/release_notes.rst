@@ -1,6 +1,127 @@
 Queanbeyan-SSD release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is ECO 1 on the release-1.1 top: the seven statistics counters
+can be cleared by a write while traffic runs. The engine is unchanged, and so
+is every other function. Both signed-off configurations, ``ssd_engine`` and
+ECO 1's ``ssd_top-eco1``, give SIGNOFF PASS, also under the release bars.
+The release commit is the one that the README names with its run.
+
+The change
+~~~~~~~~~~
+
+A write to ``RPT_DROPS0`` to ``RPT_DROPS3``, ``STALE_REPORTS``,
+``ALERT_DROPS`` or ``ALERT_COUNT`` sets that counter to 0 at the write's
+edge W, whatever the write data, and returns on ``ctl_rdata`` the value that
+it cleared. An event at W is counted after the clear, so the counter reads 1,
+and a stopped counter counts again once cleared. The review of the new text,
+before the RTL (design review, Counter clears of release 1.2), found that a
+write returning 0, as every write did, would lose the events between a read
+and the next clear: returning the cleared value closes that. The review also
+showed that at power-up the core reset must stay low until 4 ``cfg_clk``
+edges after the control reset has fallen, which the interface specification
+now requires (Resets, Both resets). The interface specification gives the
+rules (Counter clears against counted events).
+
+How the ECO was made
+~~~~~~~~~~~~~~~~~~~~
+
+The release-1.1 RTL, testbench, model and scripts stay as they were, and
+``make`` still rebuilds the release-1.1 databases. The change is a set of
+patches (``eco/eco1``) that make applies to a copy in the build. The ECO is
+a scripted stage on the release-1.1 top's routed database (``flow/eco.mk``,
+run record top-eco1-01):
+
+* The patched RTL is synthesized with the release's settings.
+* A simulation of both netlists finds the database's nets that the patched
+  cones can read. Every combination of the control port's address and write
+  copies is tried too, because the change shows only on such a write.
+* The rest of the changed registers' cones is copied in, and the dead gates
+  are swept.
+* The new cells are legalised with every start cell fixed in place, and kept
+  out of the rows beside the engines. A far read of a start net gets a buffer
+  at its driver.
+* The touched nets and the nets of the patch's area are routed again.
+* The top's routed-database repair then runs in both modes.
+
+The patched counter gates its own clock on the release's enable or the clear
+and keeps the release's next count in a level of its own. Synthesis would not
+gate a clock on the clear, which comes through the control port's crossing,
+and without gates every bit needed its whole incrementer copied.
+
+=================================  ===============  =================
+Figure                             release 1.1 top  release 1.2 (ECO)
+=================================  ===============  =================
+cells added / removed / moved      --               751 / 140 / 0
+nets routed again                  --               2,790
+setup at SS (ps)                   +21.6            +23.7
+hold at FF (ps)                    +11.3            +11.1
+static drop, VDD                   1.57%            1.57%
+power on the workload (mW)         535.8            535.8
+clock skew (ps)                    47.4             47.2
+cells of the top's own logic       27,659           28,254
+flat timing, func setup at SS (ps) +23.0            +23.9
+flat timing, func hold at FF (ps)  +8.9             +8.9
+=================================  ===============  =================
+
+The figures are those of the sign-off command's whole runs, release-1.1 and
+release-1.2, and of ``make flat-timing`` and ``make eco1-flat-timing`` on
+them. The frozen check holds ports, pins, pin order, outline, clock tree and
+every placed cell of the start; only the 140 removed cells are excepted, and
+``scripts/eco_frozen.py`` keeps that list equal to the ECO's own. The goals
+on cells added, removed and moved and on nets routed again were set from the
+patch step's figures before the sign-off run, and all four are met.
+
+How it was checked
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout (run release-1.2) built the engine,
+the release-1.1 top and the ECO. It ran the sign-off command whole on
+``ssd_engine`` and on ``ssd_top-eco1`` and gave SIGNOFF PASS on both. Every
+check of the project's own then passed on the ECO's layout: flat timing,
+scan shift of the top and of the whole die, the four-state reset run on the
+patched RTL, floorplan and scan targets, Vt mix, feed points, the
+removed-cell list, and the withdrawn shape. The hand-off set was written from
+the ECO's database. The ECO's final netlist is proved equal to the patched
+RTL by the project's equivalence check and to the patched netlist by the
+sign-off command's. The patched testbench adds ``counter_clear``,
+``counter_stop`` and ``clear_resets``, which fail on the release-1.1 RTL at
+their first clear, and runs them in both simulators. The release bars
+(``signoff run --release``) were applied in the working tree, to layouts with
+the same DEF. The ECO's sign-off run drew its mutants from the top's own
+logic and the changed modules (27 of 30, 20 of 20 in control). The unchanged
+modules are kept out of that draw with their reasons; release 1.1's run
+covered them.
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the sign-off command's pending list. Besides those of release
+1.1 below, these stand:
+
+* ``counter_stop``, which presets the counters near 0xFFFFFFFF by forcing
+  them, runs only by make on the RTL, in both simulators. The sign-off
+  command's bench holds at most twelve runs and cannot force a register of
+  its flattened copy. The three mutants that survive its draw (bits 26 and 27
+  of two counters' next count, and one counter's stop) show only near the
+  top, and ``counter_stop`` catches each of them.
+* The new runs sit beside the twelve in an extra bench, which the sign-off
+  command uses for coverage and mutants but not for its bench and gate-level
+  runs. A clear cut by a control reset is run at one phase only, and writes
+  to the unlisted addresses next to the counters are not run.
+* The ECO keeps the start's instance names. The counter bits keep the name
+  of an enabled flop, and the proofs pair them with the patched netlist's by
+  the stage's own list.
+* The matcher's simulation does not prove a match. A wrong one fails the
+  equivalence checks, as one did before the control port's copies were
+  enumerated (run record top-eco1-01).
+* The twelve runs and the four-state reset run of release 1.2 hold the core
+  reset low for 64 cycles, as the new power-up order requires, where release
+  1.1's held it for 4.
+
 Release 1.1
 -----------
 

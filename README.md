@@ -11,7 +11,7 @@ ports and issues alerts. The design is built on ASAP7 with two-port 64x64
 SRAMs for every sketch bank (128 in the four engines) and four single-port
 SRAMs in the watch table, 132 in all.
 
-![The whole die, routed: four engines with their banks (white), the east strip with the watch macros; M1 to M3](doc/die_layout.png)
+![The whole die of release 1.2, routed: four engines with their banks (white), the east strip with the watch macros; M1 to M3](doc/die_layout.png)
 
 The die is 370.1 x 288.6 um: the four engines stacked in the west, each
 319 x 66 um with its four row slices of eight banks, and the east strip with
@@ -19,50 +19,60 @@ the report queues, the watch table and its macros, the alert queue and the
 control port (`make picture-die`; the engine alone: `doc/engine_layout.png`,
 `make picture-engine`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit cf60656. The release notes are in
-`doc/release_notes.rst` and the integration notes in `doc/integration.rst`.
+Release 1.2 is ECO 1 on the release-1.1 top: the seven statistics counters
+of the control registers can be cleared by a write while traffic runs, and a
+clear returns the value that it cleared (interface specification, section
+Counter clears against counted events). The change was made the way a
+signed-off block is changed, as a scripted ECO stage on the release-1.1
+top's routed database. The release-1.1 design stays buildable as it was, and
+the change is a set of patches in `eco/eco1` (see `flow/eco.mk`). The
+release notes are in `doc/release_notes.rst`, the ECO's run record in
+`runs/top-eco1-01.rst`, and the integration notes in `doc/integration.rst`.
 
-| Level | Sign-off verdict | Run |
+| Configuration | Sign-off verdict | Run |
 |---|---|---|
-| `ssd_engine` | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.1 |
-| `ssd_top` | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.1 |
+| `ssd_engine` (`signoff/ssd_engine.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.2 |
+| `ssd_top-eco1`, ECO 1 of the top (`signoff/ssd_top_eco1.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.2 |
 
-**The design is signed off.** Both levels pass every check of the sign-off
-command in one `make signoff` from a clean checkout of that commit, and
-every check of the project's own passes on the same layouts. The release
-bars were applied in the working tree to layouts with the same DEF. The
-pending list is empty. Release 1.0 (commit 3aa0773) left the top open on the
-static drop, which the command read at 19.4% (VDD) and 13.3% (VSS). The
-cause was the engine's abstract, whose supply pins spanned the whole of each
-strap, so the top's drop analysis fed each engine at the middle of its
-straps. The pins are now pieces at the top's M7 crossings, and the top reads
-1.57% and 1.10% against 2% (run records top-route-11 and release-1.1).
+**The design is signed off.** One `make signoff` from a clean checkout of
+commit 9cfd394 (run release-1.2, 57 minutes) gave both verdicts, and every
+check of the project's own passed on the ECO's layout. The commits after it
+change no built file. The release bars were applied in the working tree to
+layouts with the same DEF, and the pending list is empty. The ECO added 751
+cells, removed 140, moved none of the start's and routed 2,790 nets again.
+The frozen check holds ports, pins, pin order, outline, clock tree and
+placement to the release-1.1 top. Release 1.1 is commit cf60656, release 1.0
+commit 3aa0773; the release-1.1 top keeps its configuration
+(`signoff/ssd_top.toml`).
 
 ## Targets and results
 
 Each figure comes from the run named, recorded in `runs/` (the whole
-sign-off runs' figures in `runs/signoff.csv`), on the layouts of commit
-cf60656 (run release-1.1: `make signoff` from a clean checkout).
+sign-off runs' figures in `runs/signoff.csv`). Release-1.2 is `make signoff`
+from a clean checkout of 9cfd394. Its top is ECO 1 (`ssd_top-eco1`) and its
+engine is the release-1.1 engine, unchanged.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Setup, `core_clk` | 714 ps at SS, 5% OCV, 21 ps uncertainty | engine +26.0 ps; top +21.6 ps at SS | release-1.1 (sign-off, extracted) |
-| Hold | SS and FF, 8 ps uncertainty | engine +8.9 ps; top +11.3 ps at FF | release-1.1 |
-| Flat timing of the die | no negative slack, levels balanced within 30 ps | func: setup +23.0 ps at SS, hold +8.9 ps at FF; shift passes at both corners; engines -11.9 to +0.9 ps (SS) and +9.9 to +15.1 ps (FF) from the top's registers | release-1.1 (`make flat-timing`) |
+| Setup, `core_clk` | 714 ps at SS, 5% OCV, 21 ps uncertainty | engine +26.0 ps; top +23.7 ps at SS | release-1.2 (sign-off, extracted) |
+| Hold | SS and FF, 8 ps uncertainty | engine +8.9 ps; top +11.1 ps at FF | release-1.2 |
+| Flat timing of the die | no negative slack, levels balanced within 30 ps | func: setup +23.9 ps at SS, hold +8.9 ps at FF; shift passes at both corners; engines -12.0 to +0.7 ps (SS) and +9.7 to +15.0 ps (FF) from the top's registers | release-1.2 (`make eco1-flat-timing`) |
 | Descriptor to verdict | at most 16 cycles, same at every port | 16 at every port, in RTL and in every gate-level run of both final netlists | testbench, every run; sign-off gatesim |
 | Throughput | one descriptor a cycle at every port | 1000 verdicts per 1000 cycles at the slowest port | testbench run `workload` |
-| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.56% VDD, 0.50% VSS; top 1.57% VDD, 1.10% VSS with each engine at 127 mW | release-1.1 (sign-off) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass | release-1.1 |
-| Power | | engine 127.0 mW, die 535.8 mW on the workload | release-1.1 (sign-off power check) |
-| Vt mix | SLVT at most 32% of cells | engine 8.0%, top 8.7% of the final netlists | release-1.1 (`make vt-mix`) |
-| Cells | 30,000 an engine (ceiling 60,000), 27,000 top | 29,731 an engine (ROWS = 4), 27,659 in the top's own logic | sign-off size check |
+| Counter clear | a clear at W, an event at W counted after it, the cleared value returned | every counter, alone, at an event, stopped, and first after each reset | testbench runs `counter_clear`, `counter_stop`, `clear_resets` |
+| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.56% VDD, 0.50% VSS; top 1.57% with each engine at 127 mW | release-1.2 (sign-off) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | both levels pass | release-1.2 |
+| Power | | engine 127.0 mW, die 535.8 mW on the workload | release-1.2 (sign-off power check) |
+| Vt mix | SLVT at most 32% of cells | engine 8.0%, top 9.1% of the final netlists | release-1.2 (`make engine-vt-mix eco1-vt-mix`) |
+| Cells | 30,000 an engine (ceiling 60,000), 27,000 top | 29,731 an engine (ROWS = 4), 28,254 in the top's own logic | sign-off size check |
+| ECO size | goals set from the patch step: at most 1,010 added, 140 removed, 0 moved, 3,400 nets routed again | 751 added, 140 removed, 0 moved, 2,790 nets | release-1.2 (sign-off frozen and goals checks) |
 | Die area | engine at most 21,200 um2, top at most 106,900 um2 | 21,190 and 106,827 um2 | engine-outline, top-outline |
-| Utilization | engine 62%, top 64% at the start | after placement engine 63.5%, top 61.9%; after routing 65.3% and 64.9% (the project's floorplan check) | release-1.1 (`make check-floorplan-engine`, `-top`; placed DEFs) |
+| Utilization | engine 62%, top 64% at the start | after routing engine 65.3%, top 65.3% (the project's floorplan check) | release-1.2 (`make check-floorplan-engine`, `eco1-check-floorplan`) |
 | Channels | at most 10 um | 5.44 um | top-outline |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | engine 28 and 19; top 26 and 19 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | engine 28 and 19; top 27 and 20 | sign-off mutants |
 
 The SRAMs' Liberty is typical-only, so every figure that rests on it is an
 estimate. The engine came out at about half the first estimate of cells
@@ -71,18 +81,18 @@ the die holds about 150,000 placed cells.
 
 ## What is closed and what is open
 
-Closed in release 1.1: the top's static drop (the engine's supply pins drawn
-at the top's M7 crossings, run top-route-11), the top's clock skew (67 to 47
-ps, with the register clock gates moved to their registers before the tree;
-Timing constraints, section Clock skew), and a hand-off manifest that names a
-clean commit. Closed in release 1.0: the watch table's entry select (from
--27.7 ps to +51 ps, picked in two steps), a fault of the watch table found by
-the review of that change (design review, case WS9; fixed and covered by the
-`watch_sweep` run), hold inside the top (the engine holds its report outputs,
-and an ECO stage repairs slew, setup and hold on the routed wires in both
-modes), a bump on every M9 strap (119 a rail), `scan_en` timed in `shift` at
-both levels, and the clock balance between the levels (checked by flat
-timing against 30 ps).
+Closed in release 1.2: the counters cleared by a write (ECO 1, run
+top-eco1-01), and three findings of the review of release 1.1: the runs table
+gives area and overflow from the flow's reports (`scripts/run_figures.py`),
+CI runs its steps side by side (15 minutes against 49 before the ECO's steps
+were added), and the die picture is drawn without the macros' names. Closed
+in release 1.1: the top's static drop (the engine's supply pins drawn at the
+top's M7 crossings, run top-route-11), the top's clock skew (67 to 47 ps),
+and a hand-off manifest that names a clean commit. Closed in release 1.0:
+the watch table's entry select, a fault of the watch table found by the
+review of that change (design review, case WS9), hold inside the top, a bump
+on every M9 strap, `scan_en` timed in `shift` at both levels, and the clock
+balance between the levels.
 
 Open: nothing on the sign-off command's list. The weaknesses listed at the
 end stand.
@@ -91,7 +101,8 @@ end stand.
 
 | Folder | Holds |
 |---|---|
-| `rtl/` | the RTL, one module per file; `rtl/models/` simulation models of the SRAMs and the clock gate cell |
+| `rtl/` | the RTL of release 1.1, one module per file; `rtl/models/` simulation models of the SRAMs and the clock gate cell |
+| `eco/eco1/` | ECO 1 of release 1.2: the patches to the RTL, the testbench and model, and the reset run, and the patched design's file list |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases |
 | `tests/scan/`, `tests/reset/` | scan shift simulation of every chain, four-state reset simulation |
 | `model/` | the bit-exact reference model and the case generator |
@@ -99,7 +110,7 @@ end stand.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
 | `doc/` | the plan (specification), the interface specification, constraints, design review |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs and a record of each run that decided something. In `runs.csv`, overflow is the tracks over capacity in the final global route (for an ECO, its incremental route) and `area_um2` the flow's design area less the engines; `scripts/run_figures.py BUILD STAGE` prints both, and older rows without a recorded figure keep n/a |
 
 ## Building and testing
 
@@ -109,29 +120,39 @@ The test command, which CI runs (`.ci/run`), is
 
 It sets up the kit, runs the model's unit tests, the reset simulation and
 the self-tests of the project's checks, runs the sign-off command's lock,
-design, bench, coverage and mutant checks at both levels, lays out both
-levels at full size through detailed routing and the timing ECO, runs the
-sign-off command's early checks and layout checks (placement, macros, grid,
-routing, slack, and the engine's drop) on them, holds them to the floorplan
-and scan targets, proves each level's last netlist equal to the RTL, runs
-flat timing of the die (with its bad-input runs), shifts a pattern through every scan chain of each level and
-of the whole die, checks the Vt mix, and checks every netlist, LEF list and
-GDS, and the hand-off set as handed over, for the withdrawn 128x64 shape. It
-ends with a line `N passed, N failed`.
+design, bench, coverage and mutant checks on the engine, the release-1.1 top
+and ECO 1, lays out both levels at full size through detailed routing and the
+timing ECO, runs ECO 1 on the top it built, runs the sign-off command's early
+checks and layout checks (placement, macros, grid, routing, slack, the
+engine's drop, and for the ECO the frozen check) on them, holds them to the
+floorplan and scan targets, proves each level's and the ECO's last netlist
+equal to its RTL, runs the patched testbench's counter runs in both
+simulators, runs flat timing of the die (with its bad-input runs), shifts a
+pattern through every scan chain of each level and of the whole die, checks
+the Vt mix, and checks every netlist, LEF list and GDS, and the hand-off set
+as handed over, for the withdrawn 128x64 shape. The steps run side by side as
+their inputs allow, within 15 threads at pinned counts
+(`scripts/ci_steps.sh`), and each writes its log to `build/ci/`. It ends with
+a line `N passed, N failed`.
 
-`make signoff` is the release run: from a clean checkout it builds both
-levels to GDS and their views, runs the sign-off command whole at each level
-with its figures recorded, then flat timing, scan shift, the reset
-simulation, the floorplan, Vt mix and feed-point checks, the withdrawn-shape
-check and the hand-off set. Any failure fails it. The recorded figures end up
-in `build/signoff/signoff.csv`, and the committed `runs/signoff.csv` is put
-back before the hand-off, so that the manifest names a clean commit. Copy the
-new file to `runs/signoff.csv` and commit it after the run. The top's drop is
-judged only in the whole run, because the top takes each engine's power from
-the engine's own whole run; CI's layout checks of the top leave it out.
+`make signoff` is the release run: from a clean checkout it builds the
+engine, the release-1.1 top and ECO 1 to GDS, runs the sign-off command whole
+on the engine and on the ECO's configuration with their figures recorded,
+then flat timing, scan shift, the reset simulation, the floorplan, Vt mix and
+feed-point checks, the ECO's removed-cell list, the withdrawn-shape check and
+the hand-off set of release 1.2 from the ECO's database. Any failure fails
+it. The recorded figures end up in `build/signoff/signoff.csv`, and the
+committed `runs/signoff.csv` is put back before the hand-off, so that the
+manifest names a clean commit. Copy the new file to `runs/signoff.csv` and
+commit it after the run. The top's drop is judged only in the whole run,
+because the top takes each engine's power from the engine's own whole run;
+CI's layout checks of the top leave it out.
 
-Other targets: `make engine-final top-final` (layouts), `make handoff` (the
-hand-off set, below), `make flat-timing`, `make signoff-full-ssd_engine` and
+Other targets: `make engine-final top-final eco1-final` (layouts),
+`make handoff-eco1` (the hand-off set of release 1.2, below; `make handoff`
+writes release 1.1's), `make eco1-own-checks`, `make eco1-sim-all` (the
+patched testbench in both simulators), `make equiv-eco1`,
+`make signoff-full-ssd_engine`, `make signoff-full-ssd_top_eco1` and
 `make signoff-full-ssd_top` (whole sign-off runs), `make help`.
 
 Required tools, all on the project's machine image: the `signoff` command
@@ -144,8 +165,9 @@ copy.
 
 ## Hand-off
 
-`make handoff` builds both levels as far as needed and writes the set for
-chip integration to `build/handoff/`. Each level has a folder of its own
+`make handoff-eco1` builds both levels and ECO 1 as far as needed and writes
+the set of release 1.2 for chip integration to `build/handoff/`, the top's
+files from the ECO's database (`make handoff` writes release 1.1's). Each level has a folder of its own
 (`ssd_engine/`, `ssd_top/`) holding these files, shown for the engine:
 
 | File | Contents |
@@ -181,6 +203,20 @@ folder without a manifest is therefore not a hand-off. Nothing in the set is
 committed.
 
 ## Known weaknesses
+
+* ECO 1: the counter runs that need a counter near 0xFFFFFFFF
+  (`counter_stop`) force the count and run only by make on the RTL, because
+  the sign-off command's bench holds at most twelve runs and cannot force a
+  register of its flattened copy; the three mutants that survive the
+  command's draw show only there, and `counter_stop` catches them. The new
+  runs sit in an extra bench that the command uses for coverage and mutants
+  only. A clear cut by a control reset is run at one phase only.
+* ECO 1 keeps the start's instance names, so the counter bits carry the name
+  of an enabled flop; the proofs pair them with the patched netlist's names by
+  the ECO's own list. The ECO's matching of nets by simulation proves nothing
+  by itself; the equivalence checks do.
+* ECO 1's mutant draw leaves out the modules that the ECO did not change,
+  with their reasons; release 1.1's draw covered them.
 
 * The top's drop analysis treats each engine as one node joined to the
   centres of its pin pieces, with the engine's whole power on it. The
