@@ -224,3 +224,9 @@ eco1-views: $(ECO1_FINAL)
 handoff-eco1: eco1-views
 	$(MAKE) --no-print-directory -o $(ECO1_RESULTS)/6_final.gds -o $(ECO1_BUILD)/final.def \
 	  -o $(ECO1_BUILD)/final.v -o $(ECO1_BUILD)/final.gds handoff TOP_BUILD=$(ECO1_BUILD)
+
+# the patched testbench's counter runs in both simulators, on the RTL (CI runs these; the twelve
+# runs go through the sign-off command)
+.PHONY: eco1-sim-counters
+eco1-sim-counters: $(ECO1_SRC)/.done
+	$(MAKE) --no-print-directory -o $(ECO1_SRC)/.done eco1-sim-all 'ECO1_SIM_RUNS=counter_clear counter_stop clear_resets'

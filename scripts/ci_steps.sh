@@ -109,8 +109,7 @@ step function-engine "$function_threads" --after kit -- \
   make signoff-function-ssd_engine THREADS="$function_threads"
 step function-eco1 "$function_threads" --needs eco1-src --after top-layout -- \
   make $built signoff-function-ssd_top_eco1 THREADS="$function_threads"
-step eco1-sim 3 --needs eco1-src -- \
-  make $built eco1-sim-all ECO1_SIM_RUNS="counter_clear counter_stop clear_resets"
+step eco1-sim 3 --needs eco1-src -- make $built eco1-sim-counters
 
 # equivalence of each level's last netlist with its RTL, each proof on cores of its own
 step engine-equiv 4 --needs engine-layout -- \
