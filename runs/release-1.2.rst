@@ -59,5 +59,10 @@ Release bars
 ------------
 
 ``signoff run --release`` was applied in the working tree, to layouts with
-the same DEF: the engine gave SIGNOFF PASS (29 passed), and the ECO's
-configuration is recorded in the closing figures of the release notes.
+the same DEF, one configuration after the other::
+
+  SIGNOFF PASS ssd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ssd_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+There the lock passes, and the record check finds the figures within 2% of
+those that this run wrote to ``runs/signoff.csv``.

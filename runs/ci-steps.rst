@@ -1,0 +1,52 @@
+ci-steps: continuous integration with its steps side by side
+============================================================
+
+CI (``.ci/run``, then ``make ci``) ran its 30 steps one after another and took
+49 to 55 minutes on the 15-core machine, against the 30 that it aims at. The
+steps now run side by side as their inputs allow (``scripts/ci_steps.sh``),
+within 15 threads at pinned counts: the function checks beside the layouts,
+each layout's checks beside the next layout, the four flat-timing sessions at
+once, and the flat-timing bad-input runs in folders of their own. Later steps
+take the kit and the finished layouts as built (make ``-o``), so that no two
+makes recompute one content key, and a sign-off check may take fewer threads
+than the layout without changing its key. A step whose inputs failed is
+counted as failed without running.
+
+Step times in seconds, from clean-clone trials with an empty HOME: before, on
+commit ba0ccdf (30 steps in a row); after, on commit 9cfd394 with the five
+steps of ECO 1 added (37 steps). In the second trial the ECO's counter runs
+failed because the scheduler split their list of runs; the step now calls a
+target of its own, and the trial of the final commit is given in the closing
+figures of the release.
+
+======================  ======  ======
+Step                    before  after
+======================  ======  ======
+kit                     4       4
+function-engine         192     377
+function-top            408     787
+engine-layout           139     258
+engine-early            57      132
+engine-layout-signoff   386     546
+engine-equiv            109     123
+top-layout              248     272
+top-early               114     216
+floorplan-selftest      109     135
+top-layout-signoff      221     286
+top-equiv               75      87
+flat-timing             704     224
+flat-timing-selftest    165     218
+flat-balance-selftest   195     242
+handoff                 23      26
+eco1-src                --      239
+eco1-layout             --      122
+eco1-layout-signoff     --      355
+eco1-equiv              --      69
+function-eco1           --      131
+total wall time         3,302   1,338
+======================  ======  ======
+
+Single steps take longer side by side, because they share the cores and the
+function checks run at 3 threads instead of 8, but the chain that sets the
+wall time (engine layout, top layout, its checks, flat timing) now runs while
+the function checks do. The steps of under 10 s are left out of the table.
