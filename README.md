@@ -84,8 +84,8 @@ the die holds about 150,000 placed cells.
 Closed in release 1.2: the counters cleared by a write (ECO 1, run
 top-eco1-01), and three findings of the review of release 1.1: the runs table
 gives area and overflow from the flow's reports (`scripts/run_figures.py`),
-CI runs its steps side by side (15 minutes against 49 before the ECO's steps
-were added), and the die picture is drawn without the macros' names. Closed
+CI runs its steps side by side (21 minutes with the ECO's steps, against 55
+for the serial steps without them; run record ci-steps), and the die picture is drawn without the macros' names. Closed
 in release 1.1: the top's static drop (the engine's supply pins drawn at the
 top's M7 crossings, run top-route-11), the top's clock skew (67 to 47 ps),
 and a hand-off manifest that names a clean commit. Closed in release 1.0:
