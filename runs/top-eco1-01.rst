@@ -94,7 +94,7 @@ area, top's own (um2)              10,032       10,080
 
 The overflow of the ECO is that of its incremental global route, over the
 adjusted capacity, with free tracks on every edge. The equivalence check of
-the project (eqcheck of the final netlist against the patched RTL) passes;
+the project (the final netlist against the patched RTL) passes;
 it pairs the ECO's 439 registers and clock gates that keep the start's names
 by the stage's own list. The sign-off figures of the whole run are in
 release-1.2.
