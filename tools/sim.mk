@@ -112,3 +112,17 @@ eco1-sim-all: $(ECO1_SIM_BINARY)
 	  $(MAKE) --no-print-directory eco1-sim-poppy RUN=$$run || status=1; \
 	done; \
 	exit $$status
+
+# ECO 1's surviving mutants (eco/eco1/mutants) against the counter_stop run, each on its own copy
+# of the patched sources, with an unmutated copy as the control that must pass. A survivor is
+# listed and does not fail the target; a patch that does not apply, a failed build, a crash or a
+# time-out does.
+ECO1_MUTANTS_DIR  ?= $(BUILD_DIR)/eco1-mutants
+ECO1_MUTANTS      ?= $(sort $(wildcard eco/eco1/mutants/*.patch))
+ECO1_MUTANTS_RUN  ?= counter_stop
+
+.PHONY: eco1-mutants-counter-stop
+eco1-mutants-counter-stop: $(ECO1_SIM_SRC)/.done
+	VERILATOR=$(VERILATOR) POPPY=$(POPPY) SIM_TOP=$(SIM_TOP) SIM_PERIOD=$(SIM_PERIOD) SIM_SEED=$(SIM_SEED) \
+	  SIM_THREADS=$(SIM_THREADS) $(TOOLS_DIR)/eco1_mutants.sh $(ECO1_SIM_SRC) $(ECO1_MUTANTS_DIR) \
+	  $(ECO1_MUTANTS_RUN) $(ECO1_MUTANTS)
