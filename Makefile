@@ -14,6 +14,7 @@ include flow/flow.mk
 -include flow/handoff.mk
 -include flow/signoff_checks.mk
 -include flow/eco.mk
+-include flow/grade.mk
 
 LEVELS = ssd_engine ssd_top
 RECORDED_CSV = $(BUILD_DIR)/signoff/signoff.csv

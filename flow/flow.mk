@@ -3,6 +3,16 @@
 FLOW_DIR        ?= flow
 TOOLS_DIR       ?= tools
 BUILD_DIR       ?= build
+
+# Speed grades: make TARGET GRADE=NAME builds a grade of the release in a build folder of its own,
+# $(BUILD_DIR)/NAME, with the settings of flow/grades/NAME.mk. The release's own build folder
+# stays $(RELEASE_BUILD_DIR).
+GRADE           ?=
+RELEASE_BUILD_DIR := $(BUILD_DIR)
+ifneq ($(strip $(GRADE)),)
+override BUILD_DIR := $(BUILD_DIR)/$(GRADE)
+include $(FLOW_DIR)/grades/$(GRADE).mk
+endif
 PLATFORM_DIR    ?= /tmp/queanbeyan-ssd-kit/asap7
 THREADS         ?= 8
 SIGNOFF_SDC_DIR ?= /opt/signoff
@@ -93,8 +103,8 @@ ENGINE_CTS_FILES   = $(addprefix $(ENGINE_DIR)/,config.mk clock_trunk.tcl cts.tc
   clock_report.tcl)
 ENGINE_ROUTE_FILES = $(addprefix $(ENGINE_DIR)/,config.mk global_route.tcl clock_report.tcl)
 
-$(ENGINE_KEYS)/floorplan.key: $(ENGINE_NETLIST) FORCE
-	$(call content_key,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_FLOORPLAN_FILES) $(TOOLS_DIR)/flow.mk, \
+$(ENGINE_KEYS)/floorplan.key: $(ENGINE_NETLIST) $(ENGINE_FLOORPLAN_INPUTS) FORCE
+	$(call content_key,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_FLOORPLAN_FILES) $(ENGINE_FLOORPLAN_INPUTS) $(TOOLS_DIR)/flow.mk, \
 	  $(THREADS) '$(PNR_VARS)')
 $(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key FORCE
 	$(call content_key,$(ENGINE_KEYS)/floorplan.key $(ENGINE_PLACE_FILES))

@@ -24,6 +24,12 @@ include $(TOOLS_DIR)/handoff.mk
 # constraints give them the cells' derate, as sign-off does.
 HANDOFF_SDC_VARS_ssd_top = ENGINE_VIEWS=corners
 HANDOFF_SDC_FILES = $(FLOW_DIR)/handoff_sdc.tcl $(TOOLS_DIR)/handoff.mk
+HANDOFF_SDC_ssd_engine_func  = $(ENGINE_SDC)
+HANDOFF_SDC_ssd_engine_shift = $(FLOW_DIR)/constraints/ssd_engine.shift.sdc
+HANDOFF_SDC_ssd_top_func     = $(TOP_SDC)
+HANDOFF_SDC_ssd_top_shift    = $(TOP_SHIFT_SDC)
+$(foreach level,ssd_engine ssd_top,$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(RESOLVED_SDC_DIR)/$(level)_$(mode).sdc: $(HANDOFF_SDC_$(level)_$(mode)))))
 ENGINE_RESOLVED_SDC = $(foreach mode,$(HANDOFF_MODES),$(RESOLVED_SDC_DIR)/ssd_engine_$(mode).sdc)
 TOP_RESOLVED_SDC    = $(foreach mode,$(HANDOFF_MODES),$(RESOLVED_SDC_DIR)/ssd_top_$(mode).sdc)
 
@@ -37,11 +43,10 @@ define check_resolved
 	done
 endef
 
-$(ENGINE_RESOLVED_SDC): $(RESOLVED_SDC_DIR)/ssd_engine_%.sdc: $(FLOW_DIR)/constraints/ssd_engine.%.sdc \
-  $(ENGINE_FINAL) $(HANDOFF_SDC_FILES) | kit
+$(ENGINE_RESOLVED_SDC): $(RESOLVED_SDC_DIR)/ssd_engine_%.sdc: $(ENGINE_FINAL) $(HANDOFF_SDC_FILES) | kit
 	$(call run_handoff_sdc,ssd_engine,$*,$(ENGINE_RESULTS),$(VIEW_LIBS_slow))
 	$(call check_resolved,$@)
-$(TOP_RESOLVED_SDC): $(RESOLVED_SDC_DIR)/ssd_top_%.sdc: $(FLOW_DIR)/constraints/ssd_top.%.sdc \
+$(TOP_RESOLVED_SDC): $(RESOLVED_SDC_DIR)/ssd_top_%.sdc: \
   $(TOP_FINAL) $(ENGINE_VIEW_FILES) $(HANDOFF_SDC_FILES) | kit
 	$(call run_handoff_sdc,ssd_top,$*,$(TOP_RESULTS),$(call top_view_libs,slow))
 	$(call check_resolved,$@)
@@ -81,7 +86,7 @@ define collect_handoff
 	$(FLOW_DIR)/check_withdrawn.sh $(HANDOFF_SCANNED)
 	@commit=$$(git rev-parse HEAD) && changes=$$(git --no-optional-locks status --porcelain) || exit 1; \
 	cd $(HANDOFF_DIR) && { \
-	  echo "# Queanbeyan-SSD hand-off, commit $$commit$${changes:+-dirty}"; \
+	  echo "# Queanbeyan-SSD hand-off$(if $(GRADE), of speed grade $(GRADE)), commit $$commit$${changes:+-dirty}"; \
 	  echo "# The slow, typical and fast SPEF of a level are one and the same extraction, because"; \
 	  echo "# ASAP7 has a single set of extraction rules."; \
 	  printf '# %-38s %12s  %s\n' file bytes sha256; \

@@ -36,6 +36,10 @@ flat_libs = $(foreach vt,$(FLAT_VT), \
   $(FLAT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(FLAT_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(FLAT_MACRO_LIBS)
 
+# the top's constraints of each mode, the grade's where one is built
+FLAT_SDC_func  ?= $(TOP_SDC)
+FLAT_SDC_shift ?= $(TOP_SHIFT_SDC)
+
 # layouts for extraction
 FLAT_LEFS_COMMON = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -92,7 +96,7 @@ define flat_session
 	FLAT_LIBS="$(call flat_libs,$(FLAT_CORNER_$(2)))" \
 	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	FLAT_ENGINE_SPEF=$(FLAT_DIR)/engine.spef FLAT_TOP_SPEF=$(FLAT_DIR)/top.spef \
-	FLAT_SDC=$(FLOW_DIR)/constraints/ssd_top.$(1).sdc $(4) \
+	FLAT_SDC=$(FLAT_SDC_$(1)) $(4) \
 	$(STA) -no_init -no_splash -exit $(FLOW_DIR)/flat_timing.tcl > $(3)/sta.log 2>&1; echo $$? > $(3)/status
 endef
 

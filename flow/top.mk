@@ -15,6 +15,7 @@ TOP_SYNTH   = $(TOP_BUILD)/synth
 TOP_NETLIST = $(TOP_SYNTH)/ssd_top.v
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/ssd_top/base
 TOP_SDC    ?= $(FLOW_DIR)/constraints/ssd_top.func.sdc
+TOP_SHIFT_SDC ?= $(FLOW_DIR)/constraints/ssd_top.shift.sdc
 
 include $(TOOLS_DIR)/top.mk
 include $(TOOLS_DIR)/views.mk
@@ -73,7 +74,7 @@ SYNTH_LEFS_ssd_top = $(CELL_LEFS) $(foreach macro,$(WATCH_MACROS),$(PLATFORM_DIR
 # synthesis
 # The netlist is also copied to where the sign-off configuration reads it.
 top-synth: $(TOP_NETLIST)
-$(TOP_KEYS)/synth.key: FORCE | kit $(ENGINE_VIEW_BUILD)
+$(TOP_KEYS)/synth.key: FORCE | kit $(ENGINE_VIEW_BUILD) $(TOP_SYNTH_PREREQ)
 	$(call content_key,$(RTL_FILES) $(TOP_SDC) $(SYNTH_LIBS_ssd_top) $(SYNTH_LEFS_ssd_top) $(TOP_TOOL_FILES), \
 	  $(TOP_THREADS) '$(SYNTH_DONT_USE)' $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS) \
 	  $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT))
@@ -96,8 +97,8 @@ TOP_CTS_FILES   = $(addprefix $(TOP_DIR)/,config.mk clock_prepare.tcl cts.tcl wa
 TOP_ROUTE_FILES = $(addprefix $(TOP_DIR)/,config.mk global_route.tcl clock_report.tcl)
 TOP_FINAL_FILES = $(addprefix $(TOP_DIR)/,config.mk final_layers.tcl) $(ENGINE_GDS)
 
-$(TOP_KEYS)/floorplan.key: $(TOP_NETLIST) FORCE
-	$(call content_key,$(TOP_NETLIST) $(TOP_SDC) $(ENGINE_LEF) $(ENGINE_LIBS) $(TOP_FLOORPLAN_FILES) \
+$(TOP_KEYS)/floorplan.key: $(TOP_NETLIST) $(TOP_FLOORPLAN_INPUTS) FORCE
+	$(call content_key,$(TOP_NETLIST) $(TOP_SDC) $(ENGINE_LEF) $(ENGINE_LIBS) $(TOP_FLOORPLAN_FILES) $(TOP_FLOORPLAN_INPUTS) \
 	  $(TOP_TOOL_FILES),$(TOP_THREADS) '$(PNR_VARS)')
 $(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key FORCE
 	$(call content_key,$(TOP_KEYS)/floorplan.key $(TOP_PLACE_FILES))
@@ -158,12 +159,12 @@ TOP_ECO_HOLD_MARGIN_PS  = 10
 TOP_ECO_SETUP_MARGIN_PS = 10
 TOP_ECO_ROUNDS          = 3
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key FORCE
-	$(call content_key,$(TOP_KEYS)/route.key $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/constraints/ssd_top.shift.sdc \
+	$(call content_key,$(TOP_KEYS)/route.key $(FLOW_DIR)/eco_hold.tcl $(TOP_SHIFT_SDC) \
 	  $(TOP_DIR)/engine_clocks_eco.tcl, \
 	  $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT))
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_KEYS)/eco.key
 	$(call eco_stage,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_SETUP_MARGIN_PS), \
-	  $(TOP_ECO_ROUNDS),run_top_layout,$(FLOW_DIR)/constraints/ssd_top.shift.sdc,$(TOP_DIR)/engine_clocks_eco.tcl)
+	  $(TOP_ECO_ROUNDS),run_top_layout,$(TOP_SHIFT_SDC),$(TOP_DIR)/engine_clocks_eco.tcl)
 top-eco: $(TOP_RESULTS)/5_route.odb
 
 # final database, DEF, netlist and GDS

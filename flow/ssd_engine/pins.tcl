@@ -1,4 +1,12 @@
 # Engine pins by edge
+
+# A speed grade keeps the release's pins.
+if {[info exists ::env(ENGINE_PINS_FROM_DEF)]} {
+  set pins_def $::env(ENGINE_PINS_FROM_DEF)
+  source [file join [file dirname [info script]] .. pins_from_def.tcl]
+  return
+}
+
 # Descriptors enter on the west, verdicts, reports and the east-fed controls on the east; scan
 # chains run north to south, chain k in the k-th eighth of the width.
 

@@ -25,8 +25,10 @@ proc stage_of {pin} {
   return $name
 }
 
+# PATHS_SLACK_MAX (ps) widens the grouping to endpoints that pass by less than that.
+set slack_max [expr {[info exists ::env(PATHS_SLACK_MAX)] ? $::env(PATHS_SLACK_MAX) : 0}]
 set groups [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $slack_max] {
   set key "[stage_of [get_property $path startpoint]] -> [stage_of [get_property $path endpoint]]"
   set slack [get_property $path slack]
   if {[dict exists $groups $key]} {
@@ -38,7 +40,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint
 }
 set lines {}
 dict for {key value} $groups { lappend lines [list $key {*}$value] }
-puts "failing endpoints by stage (worst slack ps, endpoints, from -> to)"
+puts "endpoints under $slack_max ps by stage (worst slack ps, endpoints, from -> to)"
 foreach line [lsort -real -index 2 $lines] {
   puts [format "%8.1f %6d  %s" [lindex $line 2] [lindex $line 1] [lindex $line 0]]
 }

@@ -1,5 +1,12 @@
 # Top pins by edge
 
+# A speed grade keeps the release's pins.
+if {[info exists ::env(TOP_PINS_FROM_DEF)]} {
+  set pins_def $::env(TOP_PINS_FROM_DEF)
+  source [file join [file dirname [info script]] .. pins_from_def.tcl]
+  return
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]

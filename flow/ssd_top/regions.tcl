@@ -29,6 +29,11 @@ proc region_of {name} {
   if {[regexp {^vrd_(valid|over)_out\\?\[(\d+)\\?\]} $name -> field bit]} { return $bit }
   if {[regexp {^(u_ctl_bridge|u_ctl_regs|u_cfg_reset_sync)\.} $name]} { return control }
   if {[string match u_alert_queue.* $name]} { return alert }
+  if {[info exists ::env(TOP_WATCH_ENTRY_REGION)] && [regexp \
+      {^u_watch_table\.(ports|written|s\d_entry|carry_entry|s2_group_ports|s2_group_written|s3_ports|carry_ports)\\?\[} \
+      $name]} {
+    return watch
+  }
   return ""
 }
 
@@ -138,12 +143,22 @@ set alert_h [expr {max(round($::env(TOP_ALERT_HEIGHT_UM) * $dbu), \
 dict set groups alert [new_region $block alert_queue \
   $queue_east [expr {$middle - $alert_h / 2}] [$core xMax] [expr {$middle + $alert_h / 2}]]
 
+# With TOP_WATCH_ENTRY_REGION set, the watch table's entry path (the entry index through the
+# pipeline, and the 2,560 flops of written bits and port sets that it addresses) takes the strip
+# east of the queue columns below the alert queue, macros aside. Left free, the placer can put
+# the write-back stage's entry register 100 um away from the flops, and the 512 write enables
+# decoded from it then cross the strip beside the south watch macros and overflow its routes.
+if {[info exists ::env(TOP_WATCH_ENTRY_REGION)]} {
+  set alert_box [lindex [[[dict get $groups alert] getRegion] getBoundaries] 0]
+  dict set groups watch [new_region $block watch_entry $queue_east [$core yMin] [$core xMax] [$alert_box yMin]]
+}
+
 set count [dict create]
 dict for {inst key} $member {
   [dict get $groups $key] addInst $inst
   dict incr count $key
 }
-foreach key {0 1 2 3 alert control} {
+foreach key [dict keys $groups] {
   if {![dict exists $count $key]} { utl::error FLW 9230 "placement region $key has no cells" }
   set box [lindex [[[dict get $groups $key] getRegion] getBoundaries] 0]
   utl::info FLW 9231 [format "placement region %s: %d cells, %.0f um2, box %.2f x %.2f um" $key \

@@ -1,0 +1,95 @@
+# Targets of the speed grades, run from the release's build: each calls make again with GRADE set,
+# so that the grade's flow, checks and hand-off work in $(BUILD_DIR)/GRADE (flow/flow.mk).
+
+GRADE_NAMES ?= 1500mhz
+GRADE_SIGNOFF_DIR = $(RELEASE_BUILD_DIR)/signoff
+
+.PHONY: grade-files grade-files-bad release12-defs release12-defs-bad $(foreach grade,$(GRADE_NAMES),grade-$(grade)-layout \
+  grade-$(grade)-own-checks grade-$(grade)-handoff)
+
+# The grades' constraints, design files and sign-off configurations are written from the release's
+# by scripts/grade_files.py, and must match what it writes now.
+grade-files:
+	$(PYTHON) scripts/grade_files.py --check
+
+grade-files-bad:
+	@mkdir -p $(RELEASE_BUILD_DIR)/checks
+	@rm -rf $(RELEASE_BUILD_DIR)/checks/grade_files && mkdir -p $(RELEASE_BUILD_DIR)/checks/grade_files
+	@cp -r scripts flow designs signoff eco $(RELEASE_BUILD_DIR)/checks/grade_files/
+	sed -i 's/-period 667/-period 700/' $(RELEASE_BUILD_DIR)/checks/grade_files/flow/constraints/ssd_engine-1500mhz.func.sdc
+	@if $(PYTHON) $(RELEASE_BUILD_DIR)/checks/grade_files/scripts/grade_files.py --check; then \
+	  echo "grade-files-bad: the edited grade file was NOT caught"; exit 1; \
+	else echo "grade-files-bad: the edited grade file was caught"; fi
+
+# Release 1.2's final DEFs, as its make signoff wrote them (run release-1.2), must come out the
+# same whenever make rebuilds them.
+RELEASE12_DEFS = runs/release-1.2.sha256
+release12-defs:
+	sha256sum --check --strict $(RELEASE12_DEFS)
+
+release12-defs-bad:
+	@mkdir -p $(RELEASE_BUILD_DIR)/checks
+	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' $(RELEASE12_DEFS) \
+	  > $(RELEASE_BUILD_DIR)/checks/release12_bad.sha256
+	@if sha256sum --check --strict $(RELEASE_BUILD_DIR)/checks/release12_bad.sha256; then \
+	  echo "release12-defs-bad: the changed hash was NOT caught"; exit 1; \
+	else echo "release12-defs-bad: the changed hash was caught"; fi
+
+# layouts of a grade, engine first, since the top reads the engine's hand-off views
+grade-%-layout:
+	$(MAKE) --no-print-directory engine-final engine-views GRADE=$*
+	$(MAKE) --no-print-directory top-final top-views GRADE=$*
+
+# The project's own checks on a grade's layouts, as on the release's: flat timing of the die on
+# the sign-off command's extraction of the grade's runs, scan shift of the engine, the top and
+# the whole die, the four-state reset run on the grade's RTL (ECO 1's patched copy), floorplan
+# and scan targets, Vt mix, feed points and the withdrawn shape.
+GRADE_OWN_CHECKS = flat-timing scan-shift-engine scan-shift-top scan-shift-die reset-x check-floorplan-engine \
+  check-floorplan-top vt-mix feed-points check-withdrawn
+grade-%-own-checks:
+	@status=0; \
+	for target in $(GRADE_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory grade-check-$$target GRADE=$* || { echo "grade $*: $$target failed"; status=1; }; \
+	done; exit $$status
+
+grade-%-handoff:
+	$(MAKE) --no-print-directory handoff GRADE=$*
+
+# the checks themselves, in the grade's own make (GRADE set)
+ifneq ($(strip $(GRADE)),)
+.PHONY: $(addprefix grade-check-,$(GRADE_OWN_CHECKS))
+grade-check-flat-timing:
+	$(MAKE) --no-print-directory -j 4 flat-timing \
+	  'FLAT_SPEF_CANDIDATES_engine=$(wildcard $(GRADE_SIGNOFF_DIR)/ssd_engine-$(GRADE)*/parasitics/SS.spef) \
+	  $(ENGINE_RESULTS)/6_final.spef' \
+	  'FLAT_SPEF_CANDIDATES_top=$(wildcard $(GRADE_SIGNOFF_DIR)/ssd_top-$(GRADE)*/parasitics/SS.spef) \
+	  $(TOP_RESULTS)/6_final.spef'
+
+GRADE_DFT = DFT_DIR=$(BUILD_DIR)/dft DFT_ENGINE_NETLIST=$(ENGINE_BUILD)/final.v DFT_TOP_CANDIDATES=$(TOP_BUILD)/final.v
+grade-check-scan-shift-engine:
+	$(MAKE) --no-print-directory scan-shift-engine $(GRADE_DFT)
+grade-check-scan-shift-top:
+	$(MAKE) --no-print-directory scan-shift-top $(GRADE_DFT)
+grade-check-scan-shift-die:
+	$(MAKE) --no-print-directory scan-shift-die $(GRADE_DFT)
+
+grade-check-reset-x: $(GRADE_TOP_SRC)/.done
+	$(MAKE) --no-print-directory reset-x DFT_DIR=$(BUILD_DIR)/dft \
+	  'DFT_RTL=$(addprefix $(GRADE_TOP_SRC)/,$(shell grep '^rtl/' tb/files.f))' \
+	  DFT_RESET_BENCH=$(GRADE_TOP_SRC)/tests/reset/reset_x_tb.sv
+
+grade-check-check-floorplan-engine:
+	$(MAKE) --no-print-directory check-floorplan-engine
+grade-check-check-floorplan-top:
+	$(MAKE) --no-print-directory check-floorplan-top
+
+grade-check-vt-mix:
+	$(FLOW_DIR)/cell_mix.sh $(ENGINE_BUILD)/final.v
+	$(FLOW_DIR)/cell_mix.sh $(TOP_BUILD)/final.v
+
+grade-check-feed-points:
+	$(PYTHON) scripts/feed_points.py --check --config signoff/ssd_top_$(GRADE).toml
+
+grade-check-check-withdrawn:
+	$(MAKE) --no-print-directory check-withdrawn
+endif

@@ -1,0 +1,37 @@
+# Speed grade 1500mhz of release 1.2: core_clk at 667 ps, same function, die, pins, memories and
+# floorplan (Queanbeyan-SSD constraints, section Speed grades). Read by flow/flow.mk when
+# GRADE=1500mhz; every build product goes under $(BUILD_DIR), which is then build/1500mhz.
+# The release's settings stand wherever this file sets nothing.
+
+GRADE_PERIOD_PS = 667
+
+# constraints: the release's, written at the grade's period by scripts/grade_files.py
+ENGINE_SDC    = $(FLOW_DIR)/constraints/ssd_engine-1500mhz.func.sdc
+TOP_SDC       = $(FLOW_DIR)/constraints/ssd_top-1500mhz.func.sdc
+TOP_SHIFT_SDC = $(FLOW_DIR)/constraints/ssd_top-1500mhz.shift.sdc
+
+# The top has ECO 1's function: it is synthesized from the patched copy of the RTL that the
+# release's build makes (make eco1-src), and not from rtl/.
+GRADE_TOP_SRC  = $(RELEASE_BUILD_DIR)/eco1/src
+RTL_FILES     := $(addprefix $(GRADE_TOP_SRC)/,$(sort $(wildcard rtl/*.v)))
+TOP_SYNTH_PREREQ = $(GRADE_TOP_SRC)/.done
+$(GRADE_TOP_SRC)/.done: FORCE
+	$(MAKE) --no-print-directory eco1-src $(GRADE_RELEASE_CALL)
+
+# A call of the release's own make: no grade, the release's folder, and none of the grade's
+# layout settings.
+GRADE_RELEASE_CALL = GRADE= BUILD_DIR=$(RELEASE_BUILD_DIR) PNR_VARS=
+
+# Pins: the grade keeps the release's outline, pins and pin order, so every signal pin of each level
+# is placed where the release's final layout has it, and the pin placer is not run.
+GRADE_ENGINE_PINS = $(RELEASE_BUILD_DIR)/ssd_engine/final.def
+GRADE_TOP_PINS    = $(RELEASE_BUILD_DIR)/ssd_top/final.def
+ENGINE_FLOORPLAN_INPUTS = $(GRADE_ENGINE_PINS) $(FLOW_DIR)/pins_from_def.tcl
+TOP_FLOORPLAN_INPUTS    = $(GRADE_TOP_PINS) $(FLOW_DIR)/pins_from_def.tcl
+$(GRADE_ENGINE_PINS): FORCE
+	$(MAKE) --no-print-directory engine-final $(GRADE_RELEASE_CALL)
+$(GRADE_TOP_PINS): FORCE
+	$(MAKE) --no-print-directory top-final $(GRADE_RELEASE_CALL)
+
+# settings that only the layout flow reads
+PNR_VARS = ENGINE_PINS_FROM_DEF=$(abspath $(GRADE_ENGINE_PINS)) TOP_PINS_FROM_DEF=$(abspath $(GRADE_TOP_PINS))
