@@ -17,9 +17,9 @@ include flow/flow.mk
 -include flow/grade.mk
 
 LEVELS = ssd_engine ssd_top
-RECORDED_CSV = $(BUILD_DIR)/signoff/signoff.csv
+RECORDED_CSV = $(RELEASE_BUILD_DIR)/signoff/signoff.csv
 
-.PHONY: help ci model-test cases signoff vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die signoff-function-% signoff-early-% signoff-full-%
+.PHONY: help ci model-test cases signoff signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die signoff-function-% signoff-early-% signoff-full-%
 
 help:
 	@echo "make ci                 what CI runs (see the README)"
@@ -61,36 +61,63 @@ picture-die:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/die_picture.py -rd layout=$(BUILD_DIR)/eco1/final.gds \
 	  -rd out=doc/die_layout.png
 
-# whole sign-off: every level rebuilt to GDS, the release-1.1 top as the ECO's start and ECO 1 on
-# it, the sign-off command on the engine and on the ECO, then the project's own checks on the
-# engine's and the ECO's layouts and the hand-off set of release 1.2; each step runs even when
-# one before it failed, and any failure fails. The top is made by a make of its own, which finds
-# the engine's hand-off views and reads them, and not early views. The release-1.1 top keeps its
-# configuration (signoff/ssd_top.toml), which make signoff-full-ssd_top runs as before.
+# whole sign-off of release 1.2 and of its 1.5 GHz grade: every level rebuilt to GDS (the
+# release's engine, the release-1.1 top as the ECO's start and ECO 1 on it, the grade's engine and
+# top), the sign-off command on the release's engine and ECO and on both levels of the grade, the
+# grade's study at the release's period, then the project's own checks on the ECO's and the
+# grade's layouts and both hand-off sets. Independent builds and runs go side by side at pinned
+# thread counts: the release's top beside the grade's engine, the ECO beside the grade's top, the
+# two engines' sign-off runs, then the two tops'. Each step runs even when one before it failed,
+# and any failure fails. The release-1.1 top keeps its configuration (signoff/ssd_top.toml), which
+# make signoff-full-ssd_top runs as before.
 # The recorded runs append to runs/signoff.csv. That file is moved to the build and the committed
 # one put back before the hand-off, so that the hand-off's manifest names a clean commit; the
 # hand-off set carries the new figures, and the file is committed after the run.
-SIGNOFF_LEVELS = ssd_engine ssd_top_eco1
+SIGNOFF_GRADE = 1500mhz
+SIGNOFF_THREADS_SIDE = 7
 SIGNOFF_OWN_CHECKS = eco1-flat-timing scan-shift-engine eco1-scan-shift-top eco1-scan-shift-die eco1-reset-x \
   check-floorplan-engine eco1-check-floorplan engine-vt-mix eco1-vt-mix feed-points eco1-feed-points \
-  eco1-frozen-list check-withdrawn handoff-eco1
+  eco1-frozen-list check-withdrawn release12-defs grade-files handoff-eco1
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(SIGNOFF_GRADE) -o $(BUILD_DIR)/ssd_engine/final.def \
+  -o $(BUILD_DIR)/ssd_top/final.def -o $(BUILD_DIR)/eco1/src/.done
+
+# two makes side by side: $(1) and $(2) are their command lines
+define side_by_side
+	( $(1) & first=$$!; $(2) & second=$$!; status=0; wait $$first || status=1; wait $$second || status=1; \
+	  exit $$status )
+endef
+
 signoff:
 	$(MAKE) --no-print-directory engine-final engine-views THREADS=$(THREADS)
-	$(MAKE) --no-print-directory top-final top-views THREADS=$(THREADS)
-	$(MAKE) --no-print-directory eco1-final THREADS=$(THREADS)
+	$(call side_by_side,$(MAKE) --no-print-directory top-final top-views THREADS=$(THREADS), \
+	  $(GRADE_MAKE) engine-final engine-views THREADS=$(THREADS))
+	$(MAKE) --no-print-directory eco1-src
+	$(call side_by_side,$(MAKE) --no-print-directory -o $(BUILD_DIR)/eco1/src/.done eco1-final THREADS=$(THREADS), \
+	  $(GRADE_MAKE) top-final top-views THREADS=$(THREADS))
 	mkdir -p $(BUILD_DIR)/signoff
 	cp runs/signoff.csv $(BUILD_DIR)/signoff/committed.csv
 	rm -f $(RECORDED_CSV)
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-full-$$level THREADS=$(THREADS) || { echo "signoff: $$level failed"; status=1; }; \
-	done; \
+	$(call side_by_side,$(MAKE) --no-print-directory signoff-full-ssd_engine THREADS=$(SIGNOFF_THREADS_SIDE), \
+	  $(MAKE) --no-print-directory signoff-full-ssd_engine_$(SIGNOFF_GRADE) THREADS=$(SIGNOFF_THREADS_SIDE)) \
+	  || { echo "signoff: an engine's run failed"; status=1; }; \
+	$(call side_by_side,$(MAKE) --no-print-directory signoff-full-ssd_top_eco1 THREADS=$(SIGNOFF_THREADS_SIDE), \
+	  $(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_GRADE) THREADS=$(SIGNOFF_THREADS_SIDE)) \
+	  || { echo "signoff: a top's run failed"; status=1; }; \
 	mv runs/signoff.csv $(RECORDED_CSV) && cp $(BUILD_DIR)/signoff/committed.csv runs/signoff.csv || exit 1; \
-	for target in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || { echo "signoff: $$target failed"; status=1; }; \
-	done; \
+	$(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-study THREADS=$(THREADS) || { echo "signoff: the grade's study failed"; status=1; }; \
+	$(call side_by_side,$(MAKE) --no-print-directory signoff-own-checks, \
+	  $(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-own-checks) || status=1; \
+	$(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-handoff || { echo "signoff: the grade's hand-off failed"; status=1; }; \
 	echo "signoff: this run's figures are in $(RECORDED_CSV); copy them to runs/signoff.csv and commit"; \
 	exit $$status
+
+# the release's own checks, each run even when one before it failed
+signoff-own-checks:
+	@status=0; \
+	for target in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || { echo "signoff: $$target failed"; status=1; }; \
+	done; exit $$status
 
 # feed points of the top's drop analysis against the bump array, and the check's bad input:
 # one point moved by a micron

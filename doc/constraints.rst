@@ -273,6 +273,59 @@ list:
 
 There is no false or multicycle path inside one clock.
 
+Speed grades
+------------
+
+The 1.5 GHz grade of release 1.2 (``GRADE=1500mhz``, built under
+``build/1500mhz``) is timed by the release's constraints with ``core_clk``
+at 667 ps. Its files are written from the release's by
+``scripts/grade_files.py`` and checked against them by ``make
+grade-files``: ``ssd_engine-1500mhz.func.sdc``, ``ssd_top-1500mhz.func.sdc``
+and ``ssd_top-1500mhz.shift.sdc``, the design files ``designs/*-1500mhz.json``
+and the sign-off configurations ``signoff/*_1500mhz.toml``. The engine's
+``shift`` file has no core period in it and is read as it is. Only two
+things change: the period, and the crossings' bounds of one core period,
+which become 667 ps. The uncertainties (21 ps setup, 8 ps hold), the
+derates and every port budget stay. The top's budgets are the neighbours'
+absolute delays, and the engine's are derived from the top's, so neither
+moves with the period. What they leave inside the engine's 646 ps setup
+window (667 ps less 21 ps) is:
+
+=========================  ========  ===========================================
+Ports                      Budget    Left at 667 ps
+=========================  ========  ===========================================
+``desc_*`` (engine)        380 ps    266 ps to the west input register
+``threshold``, ``epoch``   120 ps    526 ps
+``vrd_*``, ``rpt_*``       100 ps    546 ps from the east output register
+``descp_*`` (top)          320 ps    326 ps to the engine's pin and port buffer
+``vrdp_*`` (top)           390 ps    256 ps from the verdict output registers
+``alert_*`` (top)          357 ps    289 ps
+=========================  ========  ===========================================
+
+The scan ports keep their functional budgets (357 ps at the engine, 330 ps
+at the top). In ``func`` a scan flop's scan input is not timed with
+``scan_en`` held low, so the two halves may add up to more than the period.
+
+The balance between the levels keeps its allowance of 30 ps: it is the
+engine's port budgets' own term, and it is below the sign-off command's
+5% of the period for port registers (33 ps at 667 ps).
+
+The locked testbench runs each case only at the core period that it was
+generated for, 714 ps, and stops at any other. So at the grade's own period
+no check that runs the bench can pass (bench, coverage, mutants, gatesim,
+and power and drop, which need the workload), and they stand on the pending
+list. The grade's study (``make grade-1500mhz-study``) runs those checks on
+the grade's RTL, netlists and layouts at 714 ps, with the release's
+constraints for the power's clock: ``-D bench=1500mhz-714ps -D timing=...``
+selects design files whose bench period is 714 ps and the release's SDC.
+
+The drop at 1.5 GHz is an estimate from the study's figures. The static
+drop is proportional to the current, so we scale each level's power from
+714 ps to 667 ps: the dynamic part of the cells by 714/667, leakage not at
+all, and the SRAMs as the release's figures scaled by frequency, 2.14 mW a
+64x64 bank (the limits give 2.0 at 1.4 GHz), 4.82 mW a 256x128 and 1.61 mW a
+256x32 macro (4.5 and 1.5). The figures are in the release notes.
+
 Open points
 -----------
 

@@ -162,7 +162,8 @@ ENGINE_ECO_SETUP_MARGIN_PS = 0
 ENGINE_ECO_ROUNDS          = 3
 $(ENGINE_KEYS)/eco.key: $(ENGINE_KEYS)/route.key FORCE
 	$(call content_key,$(ENGINE_KEYS)/route.key $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/constraints/ssd_engine.shift.sdc, \
-	  $(ENGINE_ECO_HOLD_MARGIN_PS) $(ENGINE_ECO_SETUP_MARGIN_PS) $(ENGINE_ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT))
+	  $(ENGINE_ECO_HOLD_MARGIN_PS) $(ENGINE_ECO_SETUP_MARGIN_PS) $(ENGINE_ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT) \
+	  $(ECO_CLOSING_FUNC))
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_3_fillcell.odb $(ENGINE_KEYS)/eco.key
 	$(call eco_stage,$(ENGINE_BUILD),$(ENGINE_RESULTS),$(ENGINE_ECO_HOLD_MARGIN_PS),$(ENGINE_ECO_SETUP_MARGIN_PS), \
 	  $(ENGINE_ECO_ROUNDS),run_engine_layout,$(FLOW_DIR)/constraints/ssd_engine.shift.sdc)
@@ -178,6 +179,9 @@ run_engine_layout = $(call run_layout,ssd_engine,$(1))
 # the route stage's log) is the most that either pass may leave.
 # The ECO keeps the same share of each slew limit in hand as the engine's layout does.
 ECO_SLEW_MARGIN_PCT = 20
+# With ECO_CLOSING_FUNC set, a third pass times the functional constraints again after the shift
+# pass, whose repairs can slow functional paths that the first pass had closed.
+ECO_CLOSING_FUNC ?=
 define eco_stage
 	base=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(1)/route.log | tail -1); \
 	test -n "$$base" || { echo "eco: no violation count in $(1)/route.log"; exit 1; }; \
@@ -195,9 +199,15 @@ define eco_stage
 	  ECO_SETUP_MARGIN_PS=$(strip $(4)) ECO_ROUNDS=$(strip $(5)) ECO_ROUTE_BASE=$$(cat $(1)/eco.base) \
 	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) ECO_REPORT=$(abspath $(1))/eco_shift.rpt) >> $(1)/eco.log 2>&1 || { tail -30 $(1)/eco.log; exit 1; }
 	test -s $(2)/5_route.odb || { tail -30 $(1)/eco.log; exit 1; }
+	$(if $(ECO_CLOSING_FUNC),$(call $(6),run RUN_SCRIPT=$(abspath $(FLOW_DIR)/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_close \
+	  ECO_INPUT=5_route ECO_INPUT_SDC=5_1_grt ECO_OUTPUT=5_route ECO_HOLD_MARGIN_PS=$(strip $(3)) \
+	  ECO_SETUP_MARGIN_PS=$(strip $(4)) ECO_ROUNDS=$(strip $(5)) ECO_ROUTE_BASE=$$(cat $(1)/eco.base) \
+	  ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) ECO_REPORT=$(abspath $(1))/eco_close.rpt) >> $(1)/eco.log 2>&1 \
+	  || { tail -30 $(1)/eco.log; exit 1; })
 	$(call $(6),do-5_route.sdc 5_route.odb.def 5_route.odb.v) >> $(1)/eco.log 2>&1 \
 	  || { tail -30 $(1)/eco.log; exit 1; }
-	{ echo "func"; cat $(1)/eco_func.rpt; echo "shift"; cat $(1)/eco_shift.rpt; } > $(1)/eco.rpt
+	{ echo "func"; cat $(1)/eco_func.rpt; echo "shift"; cat $(1)/eco_shift.rpt; \
+	  $(if $(ECO_CLOSING_FUNC),echo "func again"; cat $(1)/eco_close.rpt;) } > $(1)/eco.rpt
 	cat $(1)/eco.rpt
 endef
 
@@ -258,8 +268,10 @@ engine-views: $(ENGINE_VIEW_FILES)
 # drop checks on the final DEF.
 ci-engine-layout: engine-final
 
+ENGINE_CONFIG        ?= signoff/ssd_engine.toml
+ENGINE_LAYOUT_CHECKS ?= placement,macros,grid,routing,slack,ir
 ci-engine-layout-signoff: $(ENGINE_FINAL)
-	signoff run signoff/ssd_engine.toml --only placement,macros,grid,routing,slack,ir -j $(THREADS) \
+	signoff run $(ENGINE_CONFIG) --only $(ENGINE_LAYOUT_CHECKS) -j $(THREADS) \
 	  --out $(BUILD_DIR)/signoff/ssd_engine.layout
 
 # withdrawn shape

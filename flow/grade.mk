@@ -4,8 +4,7 @@
 GRADE_NAMES ?= 1500mhz
 GRADE_SIGNOFF_DIR = $(RELEASE_BUILD_DIR)/signoff
 
-.PHONY: grade-files grade-files-bad release12-defs release12-defs-bad $(foreach grade,$(GRADE_NAMES),grade-$(grade)-layout \
-  grade-$(grade)-own-checks grade-$(grade)-handoff)
+.PHONY: grade-files grade-files-bad release12-defs release12-defs-bad
 
 # The grades' constraints, design files and sign-off configurations are written from the release's
 # by scripts/grade_files.py, and must match what it writes now.
@@ -49,11 +48,14 @@ GRADE_OWN_CHECKS = flat-timing scan-shift-engine scan-shift-top scan-shift-die r
 grade-%-own-checks:
 	@status=0; \
 	for target in $(GRADE_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory grade-check-$$target GRADE=$* || { echo "grade $*: $$target failed"; status=1; }; \
+	  $(MAKE) --no-print-directory grade-check-$$target GRADE=$* -o $(RELEASE_BUILD_DIR)/ssd_engine/final.def \
+	    -o $(RELEASE_BUILD_DIR)/ssd_top/final.def -o $(RELEASE_BUILD_DIR)/eco1/src/.done \
+	    || { echo "grade $*: $$target failed"; status=1; }; \
 	done; exit $$status
 
 grade-%-handoff:
-	$(MAKE) --no-print-directory handoff GRADE=$*
+	$(MAKE) --no-print-directory handoff GRADE=$* -o $(RELEASE_BUILD_DIR)/ssd_engine/final.def \
+	  -o $(RELEASE_BUILD_DIR)/ssd_top/final.def -o $(RELEASE_BUILD_DIR)/eco1/src/.done
 
 # the checks themselves, in the grade's own make (GRADE set)
 ifneq ($(strip $(GRADE)),)
@@ -93,3 +95,13 @@ grade-check-feed-points:
 grade-check-check-withdrawn:
 	$(MAKE) --no-print-directory check-withdrawn
 endif
+
+# The grade's study at the release's period (scripts/grade_files.py): the checks that run the
+# testbench, on the grade's RTL, netlists and layouts, with the cases' own period. The engine's
+# run is the one that the top's study reads for the engines' power.
+GRADE_STUDY_CHECKS = bench,coverage,mutants,gatesim,power,ir
+grade-%-study:
+	signoff run signoff/ssd_engine_$*.toml -D bench=$*-714ps -D timing=ssd_engine --only $(GRADE_STUDY_CHECKS) \
+	  -j $(THREADS) --out $(RELEASE_BUILD_DIR)/signoff/ssd_engine-$*-714ps
+	signoff run signoff/ssd_top_$*.toml -D bench=$*-714ps -D timing=ssd_top --only $(GRADE_STUDY_CHECKS) \
+	  -j $(THREADS) --out $(RELEASE_BUILD_DIR)/signoff/ssd_top-$*-714ps

@@ -161,7 +161,8 @@ TOP_ECO_ROUNDS          = 3
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key FORCE
 	$(call content_key,$(TOP_KEYS)/route.key $(FLOW_DIR)/eco_hold.tcl $(TOP_SHIFT_SDC) \
 	  $(TOP_DIR)/engine_clocks_eco.tcl, \
-	  $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT))
+	  $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT) \
+	  $(ECO_CLOSING_FUNC))
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_KEYS)/eco.key
 	$(call eco_stage,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_SETUP_MARGIN_PS), \
 	  $(TOP_ECO_ROUNDS),run_top_layout,$(TOP_SHIFT_SDC),$(TOP_DIR)/engine_clocks_eco.tcl)
@@ -227,8 +228,9 @@ ci-top-layout:
 
 # The top's drop is left to the whole run: it counts each engine with the power of the engine's
 # own whole run, and without one here it would count the engines as drawing nothing.
+TOP_CONFIG ?= signoff/ssd_top.toml
 ci-top-layout-signoff: $(TOP_FINAL)
-	signoff run signoff/ssd_top.toml --only placement,macros,grid,routing,slack -j $(THREADS) \
+	signoff run $(TOP_CONFIG) --only placement,macros,grid,routing,slack -j $(THREADS) \
 	  --out $(BUILD_DIR)/signoff/ssd_top.layout
 
 # outline and the top's own utilization: make top-utilization STAGE=2_floorplan

@@ -93,6 +93,45 @@ step eco1-layout-signoff "$check_threads" --needs eco1-layout --locks eco1 -- \
 step eco1-equiv 4 --needs eco1-layout --locks eco1 -- \
   make $built equiv-eco1 THREADS="$check_threads" EQUIV_CPUS=3-6
 
+# the 1.5 GHz grade: both levels through detailed routing in build/1500mhz, with the release's
+# pins, its layout, early and floorplan checks and the proofs of its last netlists. The grade
+# reads the release's final DEFs and the ECO's patched copy as built.
+grade="GRADE=1500mhz"
+grade_engine_results=build/1500mhz/ssd_engine/results/asap7/ssd_engine/base
+grade_top_results=build/1500mhz/ssd_top/results/asap7/ssd_top/base
+grade_inputs="-o kit -o build/ssd_engine/final.def -o build/ssd_top/final.def -o build/eco1/src/.done"
+grade_built="$grade_inputs -o build/1500mhz/ssd_engine/synth/ssd_engine.v -o $grade_engine_results/6_final.gds \
+-o $grade_top_results/6_final.gds"
+step grade-files 1 --after kit -- make grade-files grade-files-bad
+step grade-engine-layout "$engine_threads" --needs engine-layout -- \
+  make $grade_inputs ci-engine-layout $grade THREADS="$engine_threads"
+step grade-engine-views "$engine_threads" --needs grade-engine-layout -- \
+  make $grade_inputs engine-views $grade THREADS="$engine_threads"
+step grade-top-layout 4 --needs grade-engine-views,top-layout,eco1-src -- \
+  make $grade_inputs -o build/1500mhz/ssd_engine/synth/ssd_engine.v -o $grade_engine_results/6_final.gds \
+  top-final $grade THREADS="$engine_threads"
+step grade-engine-layout-signoff "$check_threads" --needs grade-engine-layout -- \
+  make $grade_built ci-engine-layout-signoff $grade THREADS="$check_threads"
+step grade-top-layout-signoff 6 --needs grade-top-layout -- \
+  make $grade_built ci-top-layout-signoff $grade THREADS=6
+step grade-engine-early 3 --needs grade-engine-layout -- \
+  make $grade_built signoff-early-ssd_engine_1500mhz $grade THREADS=3
+step grade-top-early 3 --needs grade-top-layout -- \
+  make $grade_built signoff-early-ssd_top_1500mhz $grade THREADS=3
+step grade-engine-floorplan 1 --needs grade-engine-layout -- make $grade_built check-floorplan-engine $grade
+step grade-top-floorplan 1 --needs grade-top-layout -- make $grade_built check-floorplan-top $grade
+step grade-engine-equiv 4 --needs grade-engine-layout --locks cores-11 -- \
+  make $grade_built equiv-engine $grade THREADS="$check_threads" EQUIV_CPUS=11-14
+step grade-top-equiv 4 --needs grade-top-layout --locks cores-7 -- \
+  make $grade_built equiv-top $grade EQUIV_RTL_ssd_top=eco/eco1/design.json THREADS="$check_threads" EQUIV_CPUS=7-10
+
+step grade-withdrawn 1 --needs grade-engine-layout --after grade-engine-views,grade-top-layout -- \
+  make $grade_built check-withdrawn $grade
+step grade-vt-mix 1 --needs grade-top-layout -- make $grade_built grade-check-vt-mix $grade
+
+# release 1.2's databases as the release made them
+step release12-defs 1 --needs eco1-layout -- make release12-defs release12-defs-bad
+
 # model and self-tests of the project's own checks
 step model-test 1 --after kit -- make model-test
 step withdrawn-selftest 1 --after kit -- make check-withdrawn-bad
@@ -112,9 +151,9 @@ step function-eco1 "$function_threads" --needs eco1-src --after top-layout -- \
 step eco1-sim 3 --needs eco1-src -- make $built eco1-sim-counters
 
 # equivalence of each level's last netlist with its RTL, each proof on cores of its own
-step engine-equiv 4 --needs engine-layout -- \
+step engine-equiv 4 --needs engine-layout --locks cores-11 -- \
   make $built equiv-engine THREADS="$check_threads" EQUIV_CPUS=11-14
-step top-equiv 4 --needs top-layout -- \
+step top-equiv 4 --needs top-layout --locks cores-7 -- \
   make $built equiv-top THREADS="$check_threads" EQUIV_CPUS=7-10
 
 # early sign-off and floorplan checks of each level

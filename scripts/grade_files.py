@@ -142,7 +142,7 @@ def top_config(text, source, grade, period_ps):
     text = text.replace('"build/ssd_engine/', f'"{build}/ssd_engine/')
     text = replace_once(text, f'gds = "{build}/ssd_engine/final.gds"\n',
                         f'gds = "{build}/ssd_engine/final.gds"\n'
-                        f'report = "build/signoff/ssd_engine-{grade}/report.json"\n', source)
+                        'report = "build/signoff/ssd_engine-$bench/report.json"\n', source)
     text = cut(text, "# The ECO's start is the release-1.1 top", "# end of removed cells", source)
     text = text[:text.index("# Targets of the ECO,")]
     return text.rstrip("\n") + "\n" + BENCH_VARS.format(grade=grade, release=RELEASE_PERIOD_PS, level="ssd_top") + \

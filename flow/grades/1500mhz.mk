@@ -34,4 +34,25 @@ $(GRADE_TOP_PINS): FORCE
 	$(MAKE) --no-print-directory top-final $(GRADE_RELEASE_CALL)
 
 # settings that only the layout flow reads
-PNR_VARS = ENGINE_PINS_FROM_DEF=$(abspath $(GRADE_ENGINE_PINS)) TOP_PINS_FROM_DEF=$(abspath $(GRADE_TOP_PINS))
+PNR_VARS = ENGINE_PINS_FROM_DEF=$(abspath $(GRADE_ENGINE_PINS)) TOP_PINS_FROM_DEF=$(abspath $(GRADE_TOP_PINS)) \
+  $(GRADE_TOP_SETTINGS)
+
+# top placement
+# The watch table's entry path stays in the strip's south half beside the flops that it
+# addresses (run top-1500-place-01: the write-back stage's entry register had moved 100 um north,
+# and the global route overflowed beside the south watch macros).
+GRADE_TOP_SETTINGS = TOP_WATCH_ENTRY_REGION=1
+
+# sign-off configurations, and the layout checks of CI
+# The drop needs the testbench's workload at the grade's period, which the locked cases cannot
+# give (Queanbeyan-SSD constraints, section Speed grades), so the grade's layout check leaves it out.
+ENGINE_CONFIG        = signoff/ssd_engine_1500mhz.toml
+TOP_CONFIG           = signoff/ssd_top_1500mhz.toml
+ENGINE_LAYOUT_CHECKS = placement,macros,grid,routing,slack
+EARLY_INPUT_ssd_engine_1500mhz = $(ENGINE_RESULTS)/3_place.odb.def
+EARLY_INPUT_ssd_top_1500mhz    = $(TOP_RESULTS)/3_place.odb.def
+
+# routed-database repair
+# A third pass times the functional constraints again after the shift mode's: on the grade's top
+# the shift pass's repairs left a watch-table path 38 ps short at 667 ps (run top-1500-route-01).
+ECO_CLOSING_FUNC = 1
