@@ -82,18 +82,15 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(SIGNOFF_GRADE) -o $(BUILD_DIR)
   -o $(BUILD_DIR)/ssd_top/final.def -o $(BUILD_DIR)/eco1/src/.done
 
 # two makes side by side: $(1) and $(2) are their command lines
-define side_by_side
-	( $(1) & first=$$!; $(2) & second=$$!; status=0; wait $$first || status=1; wait $$second || status=1; \
-	  exit $$status )
-endef
+side_by_side = ( $(1) & first=$$!; $(2) & second=$$!; status=0; wait $$first || status=1; wait $$second || status=1; exit $$status )
 
 signoff:
 	$(MAKE) --no-print-directory engine-final engine-views THREADS=$(THREADS)
-	$(call side_by_side,$(MAKE) --no-print-directory top-final top-views THREADS=$(THREADS), \
-	  $(GRADE_MAKE) engine-final engine-views THREADS=$(THREADS))
+	$(call side_by_side,$(MAKE) --no-print-directory -o kit top-final top-views THREADS=$(THREADS), \
+	  $(GRADE_MAKE) -o kit engine-final engine-views THREADS=$(THREADS))
 	$(MAKE) --no-print-directory eco1-src
-	$(call side_by_side,$(MAKE) --no-print-directory -o $(BUILD_DIR)/eco1/src/.done eco1-final THREADS=$(THREADS), \
-	  $(GRADE_MAKE) top-final top-views THREADS=$(THREADS))
+	$(call side_by_side,$(MAKE) --no-print-directory -o kit -o $(BUILD_DIR)/eco1/src/.done eco1-final THREADS=$(THREADS), \
+	  $(GRADE_MAKE) -o kit top-final top-views THREADS=$(THREADS))
 	mkdir -p $(BUILD_DIR)/signoff
 	cp runs/signoff.csv $(BUILD_DIR)/signoff/committed.csv
 	rm -f $(RECORDED_CSV)

@@ -319,6 +319,28 @@ the grade's RTL, netlists and layouts at 714 ps, with the release's
 constraints for the power's clock: ``-D bench=1500mhz-714ps -D timing=...``
 selects design files whose bench period is 714 ps and the release's SDC.
 
+The grade's top keeps the release's clock skew, 47.9 ps by the sign-off
+figure against 47.2 ps in release 1.2 (the grade's engine has 29.8 ps). The figure
+is the spread of the top's 10,273 registers, and it sits in the tails: on
+the placed tree, 98% of the registers arrive within 17.5 ps of each other,
+and the full spread is twice that. The earliest registers are the control
+port's counters under the north pins, the latest the watch table's stage 1
+and 2 registers. The tree has to be long, because the top's registers must
+arrive with the engines' registers, which lie 308 ps (slow corner) behind
+the engine's clock pin, so the top's tree is about 430 ps deep at the slow
+corner. We tried three changes on the grade's top, each judged at the tree
+builder's report after placement: a skew bound of 12 ps instead of 25 ps
+left the tree's own skew at 36.5 ps (36.8 ps before), a tree built without
+looking at the data paths had 42.6 ps, and evening out the placed tree
+made it worse and was taken back by the tool. A shorter tree would need a
+shorter one in the engine, and that moves the balance between the levels
+that the engine's port budgets rest on. So we keep it, and what it costs is
+already in the sign-off slack, which times every path with its own two
+clock arrivals: the grade meets 667 ps at +8.6 ps. On the two worst paths
+the capturing register is clocked about 33 ps before the launching one,
+after the common part of their clock paths is credited, which is the
+largest single gain that a better balanced tree could give.
+
 The drop at 1.5 GHz is an estimate from the study's figures. The static
 drop is proportional to the current, so we scale each level's power from
 714 ps to 667 ps: the dynamic part of the cells by 714/667, leakage not at

@@ -358,6 +358,37 @@ these models is therefore an estimate:
   stated 2.0, 4.5 and 1.5 mW a macro. Every drop figure in `Power`_ rests on
   it.
 
+The 1.5 GHz grade
+-----------------
+
+Release 1.3 adds a speed grade of release 1.2 with ``core_clk`` at 667 ps.
+Its function, die, macros, floorplan, pins and pin order are release 1.2's:
+each level of the grade places every signal pin where the release's final
+DEF has it, so the LEF footprints of both levels are the release's, pin for
+pin. The supply pins and the feed points are the same too. What differs for
+the chip:
+
+* The constraints: ``flow/constraints/ssd_engine-1500mhz.func.sdc``,
+  ``ssd_top-1500mhz.func.sdc`` and ``ssd_top-1500mhz.shift.sdc``, written
+  from the release's with the period and the crossings' bounds at 667 ps.
+  Every port budget above stays as it is.
+* The timing views, netlists, SPEF and GDS, which come from the grade's own
+  layouts. The hand-off set is ``make grade-1500mhz-handoff``, under
+  ``build/1500mhz/handoff``, with the same files and manifest as the
+  release's.
+* The insertion delays, from the grade's views (slow corner, mean and
+  range in ps): the engine 295.2 (282.0 to 310.0), the top's ``core_clk``
+  registers 424.1 (405.6 to 455.5) and its ``cfg_clk`` registers 67.1
+  (65.7 to 68.8). The release's are 286.9 and 420.1 at the same corner.
+* Power and drop, which grow with the frequency. They are estimates here
+  (release notes, release 1.3).
+
+The grade is not signed off: the checks that run the testbench cannot run
+at 667 ps with the locked cases, which are made for 714 ps, and stand open
+on the sign-off list. Every layout and timing check of both levels passes
+at 667 ps, and the grade's study passes the testbench on its netlists at
+714 ps.
+
 Open items
 ----------
 

@@ -1,6 +1,94 @@
 Queanbeyan-SSD release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the 1.5 GHz grade of release 1.2: ``core_clk`` at 667 ps,
+with release 1.2's function, die, pins and pin order, memories and
+floorplan. Release 1.2 itself is unchanged; its databases come out with the
+same DEF hashes (``make release12-defs``). The grade's two configurations,
+``ssd_engine-1500mhz`` and ``ssd_top-1500mhz``, give SIGNOFF OPEN and are
+not signed off, for the reason under Open items.
+
+What the grade took
+~~~~~~~~~~~~~~~~~~~
+
+The grade's constraints are the release's with the period and the
+crossings' bounds at 667 ps (constraints document, section Speed grades).
+Both levels are laid out anew from synthesis with the release's scripts,
+each level placing its pins where the release's final DEF has them. By path
+class, at the slow corner with scan flops, clock gates, OCV and uncertainty
+in:
+
+* Engine, SRAM read with its bank select, the forwarding loop, the
+  estimate, the source key and element hash fan-out and the estimates
+  gathered back: all met with the release's settings. The repair chose
+  faster cells inside the Vt budget (SLVT 8.0% to 15.1%), and the worst
+  class at global route became the descriptor ports at +10.6 ps (run
+  engine-1500-01).
+* Top, watch table: the first layout overflowed in global routing beside
+  the south watch macros, because the placer put the write-back stage's
+  entry register 100 um from the 2,560 flops that its 512 write enables
+  reach. A placement region now keeps the watch table's entry path in the
+  strip's south half (run top-1500-place-01): 21,683 tracks over capacity
+  became 351.
+* Top, after routing: the routed-database repair's shift pass had slowed
+  an entry-select path that the functional pass had closed (-35 ps at
+  sign-off). The repair now times the functional constraints once more
+  after the shift pass (run top-1500-route-01).
+* Port paths: the descriptor ports into the engines were the top's
+  closest class at global route (0.0 ps), and met after routing.
+* Clock skew: the top's tree keeps 47.9 ps. Three tree settings did not
+  lower it, and the constraints document derives why we keep it (section
+  Speed grades).
+
+No RTL was changed.
+
+=====================================  ==================  ==================
+Figure                                 release 1.2         1.5 GHz grade
+=====================================  ==================  ==================
+period                                 714 ps              667 ps
+engine setup at SS / hold at FF (ps)   +26.0 / +8.9        +18.2 / +9.3
+top setup at SS / hold at FF (ps)      +23.7 / +11.1       +8.6 / +12.3
+flat timing, func setup at SS (ps)     +23.9               +11.9
+flat timing, func hold at FF (ps)      +8.9                +9.6
+SLVT share, engine / top               8.0% / 9.1%         15.1% / 14.5%
+cells, engine (final netlist)          37,713              37,004
+cells, top's own (final netlist)       36,208              37,756
+utilization, engine / top              65.3% / 65.3%       65.4% / 66.3%
+clock skew, engine / top (ps)          32.4 / 47.2         29.8 / 47.9
+port skew, top (ps)                    31.7                30.8
+power, engine on the workload          127.0 mW            137.5 mW (estimate)
+static drop, engine                    0.56%               0.57% (estimate)
+power, die                             535.8 mW            see below
+static drop, top                       1.57%               see below
+=====================================  ==================  ==================
+
+The release-1.2 figures are run release-1.2's. The grade's come from run
+release-1.3, and its power and drop from the grade's study at 714 ps
+(``make grade-1500mhz-study``), scaled to 667 ps as the constraints
+document derives: at 714 ps the grade's engine draws 128.7 mW and drops
+0.54%.
+
+Open items
+~~~~~~~~~~
+
+* The grade is not signed off. The locked testbench runs a case only at the
+  core period that it was generated for, and the locked cases are made for
+  714 ps, so at 667 ps every run stops before its first cycle ("case
+  workload is generated for a 714 ps core clock, +period_ns gives 0.667000
+  ns"). The bench, coverage, mutants, gate-level, power and drop checks of
+  both levels, the top's levels check and the bench's goals stand on the
+  pending list. The bench, the model and the cases are left as they are.
+  The grade's study runs those checks at 714 ps on the grade's RTL,
+  netlists and layouts, where they pass. A bench that takes the period from
+  its cases, or cases made for 667 ps by the model, would close it.
+* The drop and power at 1.5 GHz are estimates, scaled from the study.
+* The third repair pass does not time the shift mode again; the sign-off
+  command's slack check times both modes and passed.
+* Release 1.2's open items below stand for the grade too.
+
 Release 1.2
 -----------
 
@@ -107,7 +195,8 @@ Nothing is on the sign-off command's pending list. Besides those of release
   command's bench holds at most twelve runs and cannot force a register of
   its flattened copy. The three mutants that survive its draw (bits 26 and 27
   of two counters' next count, and one counter's stop) show only near the
-  top, and ``counter_stop`` catches each of them.
+  top, and ``counter_stop`` catches each of them in both simulators (run
+  eco1-mutants-01, ``make eco1-mutants-counter-stop``).
 * The new runs sit beside the twelve in an extra bench, which the sign-off
   command uses for coverage and mutants but not for its bench and gate-level
   runs. A clear cut by a control reset is run at one phase only, and writes

@@ -4,6 +4,7 @@ Queanbeyan-SSD is the four-port superspreader detector of a 3.2 Tb/s network
 security monitor. It finds sources that contact unusually many destinations
 on four 800GbE ports. Each port has its own engine, a hardened partition
 (`ssd_engine`) that takes one descriptor every cycle of its 1.4 GHz clock
+(1.5 GHz in the speed grade of release 1.3)
 and returns a verdict (the source's smallest row estimate and an
 over-threshold flag) exactly 16 cycles later. Flagged sources go to a
 512-entry watch table in the top level (`ssd_top`), which merges them across
@@ -18,6 +19,44 @@ The die is 370.1 x 288.6 um: the four engines stacked in the west, each
 the report queues, the watch table and its macros, the alert queue and the
 control port (`make picture-die`; the engine alone: `doc/engine_layout.png`,
 `make picture-engine`).
+
+## Release 1.3: the 1.5 GHz grade
+
+Release 1.3 adds a speed grade of release 1.2 with `core_clk` at 1.5 GHz
+(667 ps): the same function (the release-1.1 RTL with ECO 1), die, pins and
+pin order, memories and floorplan, laid out anew at both levels in a build
+folder of its own (`make TARGET GRADE=1500mhz`, under `build/1500mhz`, with
+the settings of `flow/grades/1500mhz.mk`). Release 1.2 stays as it was: its
+configurations, scripts' results and databases are unchanged, and
+`make release12-defs` holds its three final DEFs to the hashes that its own
+`make signoff` wrote (`runs/release-1.2.sha256`). The release notes
+(`doc/release_notes.rst`) say what the grade took, path class by path
+class; the run records are `runs/engine-1500-01.rst`,
+`runs/top-1500-place-01.rst`, `runs/top-1500-route-01.rst` and
+`runs/release-1.3.rst`.
+
+| Configuration | Sign-off verdict | Run |
+|---|---|---|
+| `ssd_engine` (`signoff/ssd_engine.toml`) | **SIGNOFF PASS** | release-1.3 |
+| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **SIGNOFF PASS** | release-1.3 |
+| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | SIGNOFF OPEN: the checks that run the testbench | release-1.3 |
+| `ssd_top-1500mhz` (`signoff/ssd_top_1500mhz.toml`) | SIGNOFF OPEN: the same, and levels | release-1.3 |
+
+**The 1.5 GHz grade is not signed off.** Every layout, timing, electrical,
+DRC, LVS, equivalence and crossing check of both levels passes at 667 ps,
+and so does every check of the project's own. What stays open is every
+check that runs the testbench (bench, coverage, mutants, gate-level runs,
+and power and drop, which need its workload), and with them the top's
+levels check and the bench's two goals. The locked cases are generated for
+a 714 ps core clock, and the locked testbench stops any case whose period
+differs from that ("case workload is generated for a 714 ps core clock,
++period_ns gives 0.667000 ns"). The bench, the model and the cases are
+left as they are, and the rows stand in `signoff/pending`. The grade's
+study (`make grade-1500mhz-study`) runs those same checks on the grade's RTL,
+netlists and layouts with the cases' own period, 714 ps, and they pass there;
+its power gives the drop at 1.5 GHz as an estimate (constraints document,
+section Speed grades). For the same reason `signoff run --release` cannot
+pass on the grade's configurations.
 
 ## Release 1.2
 
@@ -208,7 +247,8 @@ committed.
   (`counter_stop`) force the count and run only by make on the RTL, because
   the sign-off command's bench holds at most twelve runs and cannot force a
   register of its flattened copy; the three mutants that survive the
-  command's draw show only there, and `counter_stop` catches them. The new
+  command's draw show only there, and `counter_stop` catches each of them
+  in both simulators (run eco1-mutants-01). The new
   runs sit in an extra bench that the command uses for coverage and mutants
   only. A clear cut by a control reset is run at one phase only.
 * ECO 1 keeps the start's instance names, so the counter bits carry the name
