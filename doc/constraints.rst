@@ -346,7 +346,11 @@ drop is proportional to the current, so we scale each level's power from
 714 ps to 667 ps: the dynamic part of the cells by 714/667, leakage not at
 all, and the SRAMs as the release's figures scaled by frequency, 2.14 mW a
 64x64 bank (the limits give 2.0 at 1.4 GHz), 4.82 mW a 256x128 and 1.61 mW a
-256x32 macro (4.5 and 1.5). The figures are in the release notes.
+256x32 macro (4.5 and 1.5). The top's study counts each engine only by its
+Liberty, because the sign-off command takes an engine's own power from a
+whole run that passes, so the top's estimate scales release 1.2's whole-die
+figures instead, with each engine at the grade's scaled power. The figures
+are in the release notes.
 
 Open points
 -----------

@@ -11,9 +11,11 @@ request/acknowledge port on the 100 MHz ``cfg_clk``. ``make handoff`` collects
 the GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF and SDC of both
 levels.
 
-Both levels are signed off as of release 1.1 (run release-1.1), and the
-sign-off pending list is empty (see `Open items`_). Every measured figure
-here names the run that gave it.
+Both levels are signed off as of release 1.1 (run release-1.1), and
+release 1.2's top, ECO 1, gave SIGNOFF PASS again in run release-1.3. The
+1.5 GHz grade of release 1.3 is handed over as a layout that is not signed
+off (`The 1.5 GHz grade`_, `Open items`_). Every measured figure here names
+the run that gave it.
 
 Outline and pins
 ----------------
@@ -392,8 +394,10 @@ at 667 ps, and the grade's study passes the testbench on its netlists at
 Open items
 ----------
 
-The sign-off pending list is empty. Both levels gave SIGNOFF PASS in one
-``make signoff`` from a clean checkout of the release commit, and under the
-release bars (run release-1.1). The release notes give the weaknesses that
-remain, among them the typical-only SRAM views above and the reset arcs of
-the top's Liberty view.
+For release 1.2 the sign-off pending list is empty: its engine and ECO 1's
+top gave SIGNOFF PASS in one ``make signoff`` from a clean checkout of the
+release commit (run release-1.3). The pending list holds only the 1.5 GHz
+grade's rows: the checks that run the testbench at 667 ps, whose cases are
+made for 714 ps. The release notes give the weaknesses that remain, among
+them the typical-only SRAM views above and the reset arcs of the top's
+Liberty view.

@@ -61,15 +61,21 @@ clock skew, engine / top (ps)          32.4 / 47.2         29.8 / 47.9
 port skew, top (ps)                    31.7                30.8
 power, engine on the workload          127.0 mW            137.5 mW (estimate)
 static drop, engine                    0.56%               0.57% (estimate)
-power, die                             535.8 mW            see below
-static drop, top                       1.57%               see below
+power, die                             535.8 mW            580 mW (estimate)
+static drop, top                       1.57%               1.70% (estimate)
 =====================================  ==================  ==================
 
 The release-1.2 figures are run release-1.2's. The grade's come from run
 release-1.3, and its power and drop from the grade's study at 714 ps
 (``make grade-1500mhz-study``), scaled to 667 ps as the constraints
 document derives: at 714 ps the grade's engine draws 128.7 mW and drops
-0.54%.
+0.54%. The top's study counts the engines only by their Liberty, since it
+takes an engine's own power only from a whole run that passes, so its
+0.85% leaves out most of the current. The top's figures at 1.5 GHz are
+therefore release 1.2's whole-die figures scaled by the grade's power:
+each engine at 137.5 mW instead of 127.0 mW and the top's own 28.5 mW (the
+study, watch macros included) scaled alike give 580 mW against 535.8 mW,
+and 1.57% x 580 / 535.8 gives 1.70% against the top's 2%.
 
 Open items
 ~~~~~~~~~~

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Write the files of a speed grade from the release's own.
 
-A speed grade keeps the release's constraints and design files and changes only what follows
-from the core clock's period: the period itself, and the crossings' bounds of one core period.
-The port budgets are the neighbours' absolute delays and stay as they are (Queanbeyan-SSD
-constraints, section Speed grades).
+A speed grade keeps the release's constraints, design files and sign-off configurations and
+changes only what follows from the core clock's period: the period itself, and the crossings'
+bounds of one core period. The port budgets are the neighbours' absolute delays and stay as they
+are. Each design file also has a study twin whose bench runs at the release's period
+(Queanbeyan-SSD constraints, section Speed grades).
 
     python3 scripts/grade_files.py            write the grade's files
     python3 scripts/grade_files.py --check    fail if a committed file differs from what it writes

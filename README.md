@@ -89,9 +89,38 @@ commit 3aa0773; the release-1.1 top keeps its configuration
 ## Targets and results
 
 Each figure comes from the run named, recorded in `runs/` (the whole
-sign-off runs' figures in `runs/signoff.csv`). Release-1.2 is `make signoff`
-from a clean checkout of 9cfd394. Its top is ECO 1 (`ssd_top-eco1`) and its
-engine is the release-1.1 engine, unchanged.
+sign-off runs' figures in `runs/signoff.csv`). Release-1.3 is `make signoff`
+from a clean checkout of the release-1.3 commit, which builds and signs off
+release 1.2 and the 1.5 GHz grade; release-1.2 is `make signoff` from a
+clean checkout of 9cfd394.
+
+### The 1.5 GHz grade (release 1.3)
+
+| Item | Target | Result | Run |
+|---|---|---|---|
+| Setup, `core_clk` | 667 ps at SS, 5% OCV, 21 ps uncertainty | engine +18.2 ps; top +8.6 ps at SS | release-1.3 (sign-off, extracted) |
+| Hold | SS and FF, 8 ps uncertainty | engine +9.3 ps; top +12.3 ps at FF | release-1.3 |
+| Scan shift | `cfg_clk` and the shift clock at 100 MHz | both levels pass setup and hold in `shift`; a pattern passes every chain of the engine, the top and the whole die | release-1.3 (sign-off; `make grade-1500mhz-own-checks`) |
+| Flat timing of the die | no negative slack at 667 ps, levels within 30 ps | func: setup +11.9 ps at SS, hold +9.6 ps at FF; shift passes; engines +0.6 to +8.1 ps (SS) and +13.5 to +18.1 ps (FF) from the top's registers | release-1.3 (`make grade-1500mhz-own-checks`) |
+| Vt mix | SLVT at most 32% of cells, LVT free | engine 15.1%, top 14.5% | release-1.3 |
+| Outline | release 1.2's die, engine, channels, pins and pin order | the same outline; every signal pin of both levels where release 1.2 has it | release-1.3 (floorplan checks; pins from release 1.2's DEF) |
+| Port delays | release 1.2's: descriptors 320 ps, verdicts 390 ps, alerts 357 ps, control port 5 ns | met at both levels | release-1.3 (sign-off slack) |
+| Static IR drop | 3% per rail, 1% engine and 2% top | estimates at 1.5 GHz: engine 0.57%, top 1.70%; engine 0.54% at 714 ps | grade study; release notes, release 1.3 |
+| Descriptor to verdict | 16 cycles at every port | 16 at every port | grade study (bench at 714 ps) |
+| Throughput | one descriptor a cycle at every port | 1000 verdicts per 1000 cycles at the slowest port | grade study (bench at 714 ps) |
+| Clock skew | the top's brought down, or derived | top 47.9 ps (release 1.2: 47.2), kept and derived in the constraints document; engine 29.8 ps | release-1.3 |
+| Power | | estimates at 1.5 GHz: engine 137.5 mW, die 580 mW | grade study, scaled |
+| Cells | | engine 28,970 after synthesis (37,004 placed); top's own 28,553 after synthesis (37,756 placed) | release-1.3 |
+| Utilization | | engine 65.4%, top 66.3% after routing | release-1.3 (floorplan checks) |
+
+Not signed off: bench, coverage, mutants, gate-level runs, power and drop
+of both levels, and the top's levels check, stand open because the locked
+testbench runs its cases only at 714 ps (Release 1.3 above).
+
+### Release 1.2 (1.4 GHz)
+
+Its top is ECO 1 (`ssd_top-eco1`) and its engine is the release-1.1 engine,
+unchanged.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -120,6 +149,18 @@ the die holds about 150,000 placed cells.
 
 ## What is closed and what is open
 
+Closed in release 1.3: the 1.5 GHz grade laid out and checked at both
+levels (the watch table's entry path held in place, run top-1500-place-01;
+a third repair pass on the routed database, run top-1500-route-01), and two
+findings of the review of release 1.2: the ECO's frozen reason now gives the
+removed-cell list by kind and count (137 gates and 3 repair buffers, no
+clock gate), checked against the list by `scripts/eco_frozen.py`, and the
+three mutants that survived the ECO's draw are run against `counter_stop`
+in both simulators, which catches all three (run eco1-mutants-01). Open in
+release 1.3: the grade's checks that run the testbench (Release 1.3 above),
+its drop and power, which are estimates, and its top's clock skew, which is
+kept.
+
 Closed in release 1.2: the counters cleared by a write (ECO 1, run
 top-eco1-01), and three findings of the review of release 1.1: the runs table
 gives area and overflow from the flow's reports (`scripts/run_figures.py`),
@@ -133,14 +174,16 @@ review of that change (design review, case WS9), hold inside the top, a bump
 on every M9 strap, `scan_en` timed in `shift` at both levels, and the clock
 balance between the levels.
 
-Open: nothing on the sign-off command's list. The weaknesses listed at the
-end stand.
+Open for release 1.2: nothing on the sign-off command's list. The
+weaknesses listed at the end stand.
 
 ## Layout of the repository
 
 | Folder | Holds |
 |---|---|
 | `rtl/` | the RTL of release 1.1, one module per file; `rtl/models/` simulation models of the SRAMs and the clock gate cell |
+| `flow/grades/` | the settings of each speed grade (`1500mhz.mk`), read with `GRADE=` |
+| `designs/` | the engine's design file and those of the grade, with its study's at 714 ps (generated by `scripts/grade_files.py`) |
 | `eco/eco1/` | ECO 1 of release 1.2: the patches to the RTL, the testbench and model, and the reset run, and the patched design's file list |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases |
 | `tests/scan/`, `tests/reset/` | scan shift simulation of every chain, four-state reset simulation |
@@ -161,11 +204,13 @@ It sets up the kit, runs the model's unit tests, the reset simulation and
 the self-tests of the project's checks, runs the sign-off command's lock,
 design, bench, coverage and mutant checks on the engine, the release-1.1 top
 and ECO 1, lays out both levels at full size through detailed routing and the
-timing ECO, runs ECO 1 on the top it built, runs the sign-off command's early
+timing ECO, runs ECO 1 on the top it built, lays out the 1.5 GHz grade's
+engine and top the same way, runs the sign-off command's early
 checks and layout checks (placement, macros, grid, routing, slack, the
 engine's drop, and for the ECO the frozen check) on them, holds them to the
-floorplan and scan targets, proves each level's and the ECO's last netlist
-equal to its RTL, runs the patched testbench's counter runs in both
+floorplan and scan targets, proves each level's, the ECO's and the grade's
+last netlists equal to their RTL, checks release 1.2's DEF hashes and the
+grade's generated files, runs the patched testbench's counter runs in both
 simulators, runs flat timing of the die (with its bad-input runs), shifts a
 pattern through every scan chain of each level and of the whole die, checks
 the Vt mix, and checks every netlist, LEF list and GDS, and the hand-off set
@@ -175,17 +220,32 @@ their inputs allow, within 15 threads at pinned counts
 a line `N passed, N failed`.
 
 `make signoff` is the release run: from a clean checkout it builds the
-engine, the release-1.1 top and ECO 1 to GDS, runs the sign-off command whole
-on the engine and on the ECO's configuration with their figures recorded,
-then flat timing, scan shift, the reset simulation, the floorplan, Vt mix and
-feed-point checks, the ECO's removed-cell list, the withdrawn-shape check and
-the hand-off set of release 1.2 from the ECO's database. Any failure fails
+engine, the release-1.1 top and ECO 1 to GDS, and the 1.5 GHz grade's engine
+and top (independent builds side by side), runs the sign-off command whole
+on the engine, on the ECO's configuration and on both configurations of the
+grade with their figures recorded, runs the grade's study at 714 ps, then on
+the ECO's and the grade's layouts flat timing, scan shift, the reset
+simulation, the floorplan, Vt mix and feed-point checks and the
+withdrawn-shape check, and the ECO's removed-cell list, release 1.2's DEF
+hashes and the grade's generated files, and writes the hand-off sets of
+release 1.2 (from the ECO's database) and of the grade. Any failure fails
 it. The recorded figures end up in `build/signoff/signoff.csv`, and the
 committed `runs/signoff.csv` is put back before the hand-off, so that the
 manifest names a clean commit. Copy the new file to `runs/signoff.csv` and
 commit it after the run. The top's drop is judged only in the whole run,
 because the top takes each engine's power from the engine's own whole run;
 CI's layout checks of the top leave it out.
+
+The grade is built by the same targets with `GRADE=1500mhz` (for example
+`make top-final GRADE=1500mhz`), in `build/1500mhz`. It reads release 1.2's
+final DEFs for its pins and ECO 1's patched copy for the top's RTL, and
+builds them first when they are missing. `make grade-1500mhz-own-checks`,
+`make grade-1500mhz-study` and `make grade-1500mhz-handoff` run its own
+checks, its study at 714 ps and its hand-off set (`build/1500mhz/handoff`);
+`make signoff-full-ssd_engine_1500mhz` and `make signoff-full-ssd_top_1500mhz`
+its whole sign-off runs, engine first. `make grade-files` checks the grade's
+generated files against `scripts/grade_files.py`, and `make release12-defs`
+release 1.2's DEF hashes.
 
 Other targets: `make engine-final top-final eco1-final` (layouts),
 `make handoff-eco1` (the hand-off set of release 1.2, below; `make handoff`
@@ -242,6 +302,22 @@ folder without a manifest is therefore not a hand-off. Nothing in the set is
 committed.
 
 ## Known weaknesses
+
+* The 1.5 GHz grade: the locked cases are made for a 714 ps core clock and
+  the locked testbench runs them at no other period, so the grade's
+  function, gate-level runs, coverage, mutants and power are checked only
+  at 714 ps (the grade's study), and its drop and power at 1.5 GHz are
+  estimates scaled from the study and from release 1.2. The top's study
+  counts the engines by their Liberty only, so its own drop figure (0.85%)
+  leaves out most of the current.
+* The grade's top keeps a clock skew of 47.9 ps; on its two worst paths the
+  capturing register is clocked about 33 ps before the launching one.
+* The grade's routed-database repair times the functional constraints
+  again after the shift pass but does not time the shift mode after that
+  third pass; the sign-off command's slack check covers both modes.
+* The grade's pins and the top's RTL come from release 1.2's build (its
+  final DEFs and ECO 1's patched copy), so the grade cannot be built
+  without building those first.
 
 * ECO 1: the counter runs that need a counter near 0xFFFFFFFF
   (`counter_stop`) force the count and run only by make on the RTL, because
