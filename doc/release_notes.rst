@@ -51,7 +51,7 @@ Figure                                 release 1.2         1.5 GHz grade
 period                                 714 ps              667 ps
 engine setup at SS / hold at FF (ps)   +26.0 / +8.9        +18.2 / +9.3
 top setup at SS / hold at FF (ps)      +23.7 / +11.1       +8.6 / +12.3
-flat timing, func setup at SS (ps)     +23.9               +11.9
+flat timing, func setup at SS (ps)     +23.9               +8.6
 flat timing, func hold at FF (ps)      +8.9                +9.6
 SLVT share, engine / top               8.0% / 9.1%         15.1% / 14.5%
 cells, engine (final netlist)          37,713              37,004

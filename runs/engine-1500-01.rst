@@ -54,15 +54,15 @@ Figure                                   placer's pins    release's pins
 setup at global route, ps (SS)           +7.3             +10.6
 setup after routing, ps (SS, flow)       +27.6            +19.7
 hold after routing, ps (FF, flow)        +8.9             +9.1
-setup, ps (SS, sign-off ``slack``)       +31.7            see release-1.3
-hold, ps (FF, sign-off)                  +8.7             see release-1.3
-clock skew, ps (sign-off)                19.4             see release-1.3
+setup, ps (SS, sign-off ``slack``)       +31.7            +18.2
+hold, ps (FF, sign-off)                  +8.7             +9.3
+clock skew, ps (sign-off)                19.4             29.8
 SLVT share after routing                 14.6%            15.1%
 =======================================  ===============  ===============
 
 The sign-off figures of the first layout come from a run of the timing
 checks alone (``--only slack,clocks,electrical,sdc,constrained``), which
-passed. A whole run on it failed only on the checks that run the testbench,
+passed; those of the second from run release-1.3. A whole run on it failed only on the checks that run the testbench,
 which is the subject of the grade's open points (release record
 release-1.3). The engine needed no setting of its own, so the grade's
 engine is the release's flow at the grade's period and with the release's

@@ -48,7 +48,11 @@ top-eco1-01,2026-12-26,ssd_top,ECO 1 on the release-1.1 top (flow figures),15.15
 release-1.2,2026-12-26,ssd_engine,make signoff (clean checkout of 9cfd394),25.96,0.00,8.93,42,0,13288
 release-1.2,2026-12-26,ssd_top-eco1,make signoff (clean checkout of 9cfd394),23.72,0.00,11.09,4,0,10080
 engine-1500-01,2026-12-26,ssd_engine,global route at 667 ps (placer's pins),7.30,0.00,23.47,n/a,n/a,n/a
-engine-1500-01,2026-12-26,ssd_engine,detailed route and ECO at 667 ps (release's pins; flow figures),19.65,0.00,10.09,22,0,13307
+engine-1500-01,2026-12-26,ssd_engine,detailed route and ECO at 667 ps (release's pins; flow figures),19.65,0.00,10.09,22,0,13309
 top-1500-place-01,2026-12-26,ssd_top,global route at 667 ps (stopped: GRT-0232),-47.44,n/a,n/a,21683,n/a,n/a
 top-1500-place-01,2026-12-26,ssd_top,global route at 667 ps (entry-path region),-8.25,-22.77,4.23,351,n/a,10239
 top-1500-route-01,2026-12-26,ssd_top,detailed route and ECO at 667 ps (three passes; flow figures),10.04,0.00,11.69,351,0,10240
+release-1.3,2026-12-26,ssd_engine,make signoff (clean checkout of ed4cced),25.96,0.00,8.93,42,0,13288
+release-1.3,2026-12-26,ssd_top-eco1,make signoff (clean checkout of ed4cced),23.72,0.00,11.09,4,0,10080
+release-1.3,2026-12-26,ssd_engine-1500mhz,make signoff (clean checkout of ed4cced),18.25,0.00,9.29,22,0,13309
+release-1.3,2026-12-26,ssd_top-1500mhz,make signoff (clean checkout of ed4cced),8.61,0.00,12.32,351,0,10240
