@@ -50,3 +50,42 @@ Single steps take longer side by side, because they share the cores and the
 function checks run at 3 threads instead of 8, but the chain that sets the
 wall time (engine layout, top layout, its checks, flat timing) now runs while
 the function checks do. The steps of under 10 s are left out of the table.
+
+Release 1.3
+-----------
+
+Release 1.3 adds 15 steps for the 1.5 GHz grade: both levels through
+detailed routing, their layout and early checks, their floorplan checks,
+the proofs of both last netlists, the grade's Vt mix and withdrawn-shape
+check, the check of the grade's generated files, and release 1.2's DEF
+hashes. The grade's engine starts once the release's engine is laid out,
+since it takes the release's pins, and its top once the release's top and
+the ECO's patched copy exist. A clean-clone trial of commit a1912ce with an
+empty HOME passed all 52 steps in 1,782 s, against 1,234 s for the 37 steps
+of release 1.2 (commit 93d4bf5). For its first ten minutes the trial shared
+the machine with the end of run release-1.3, so the release's own steps
+there took longer than alone.
+
+===========================  ======  ======
+Step                         1.2     1.3
+===========================  ======  ======
+function-top                 787     756
+engine-layout                258     175
+engine-layout-signoff        546     628
+top-layout                   272     305
+top-layout-signoff           286     332
+eco1-layout-signoff          355     345
+flat-timing                  224     205
+grade-engine-layout          --      163
+grade-engine-layout-signoff  --      225
+grade-top-layout             --      295
+grade-top-layout-signoff     --      252
+grade-engine-early           --      146
+grade-top-early              --      177
+grade-engine-equiv           --      111
+grade-top-equiv              --      68
+total wall time              1,234   1,782
+===========================  ======  ======
+
+The chain that sets the wall time now runs through the grade: the
+release's engine, the grade's engine, its top and that top's layout check.
