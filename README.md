@@ -27,7 +27,8 @@ Release 1.3 adds a speed grade of release 1.2 with `core_clk` at 1.5 GHz
 pin order, memories and floorplan, laid out anew at both levels in a build
 folder of its own (`make TARGET GRADE=1500mhz`, under `build/1500mhz`, with
 the settings of `flow/grades/1500mhz.mk`). Release 1.2 stays as it was: its
-configurations, scripts' results and databases are unchanged, and
+configurations (but for the ECO's frozen reason, now worded from its
+removed-cell list), scripts' results and databases are unchanged, and
 `make release12-defs` holds its three final DEFs to the hashes that its own
 `make signoff` wrote (`runs/release-1.2.sha256`). The release notes
 (`doc/release_notes.rst`) say what the grade took, path class by path
