@@ -19,7 +19,7 @@ include flow/flow.mk
 LEVELS = ssd_engine ssd_top
 RECORDED_CSV = $(RELEASE_BUILD_DIR)/signoff/signoff.csv
 
-.PHONY: help ci model-test cases signoff signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die signoff-function-% signoff-early-% signoff-full-%
+.PHONY: help ci model-test cases signoff signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die picture-die-1500mhz signoff-function-% signoff-early-% signoff-full-%
 
 help:
 	@echo "make ci                 what CI runs (see the README)"
@@ -60,6 +60,11 @@ picture-engine:
 picture-die:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/die_picture.py -rd layout=$(BUILD_DIR)/eco1/final.gds \
 	  -rd out=doc/die_layout.png
+
+# the die of the 1.5 GHz grade
+picture-die-1500mhz:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/die_picture.py -rd layout=$(BUILD_DIR)/1500mhz/ssd_top/final.gds \
+	  -rd out=doc/die_layout_1500mhz.png
 
 # whole sign-off of release 1.2 and of its 1.5 GHz grade: every level rebuilt to GDS (the
 # release's engine, the release-1.1 top as the ECO's start and ECO 1 on it, the grade's engine and

@@ -36,6 +36,10 @@ class; the run records are `runs/engine-1500-01.rst`,
 `runs/top-1500-place-01.rst`, `runs/top-1500-route-01.rst` and
 `runs/release-1.3.rst`.
 
+![The whole die of the 1.5 GHz grade, routed (release-1.3): the same outline, engines and macros as release 1.2's; M1 to M3](doc/die_layout_1500mhz.png)
+
+The picture is made by `make picture-die-1500mhz` from the grade's GDS.
+
 | Configuration | Sign-off verdict | Run |
 |---|---|---|
 | `ssd_engine` (`signoff/ssd_engine.toml`) | **SIGNOFF PASS** | release-1.3 |
