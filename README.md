@@ -51,8 +51,8 @@ One `make signoff` from a clean checkout of commit ed4cced (run release-1.3,
 92 minutes, exit 0) gave these four verdicts, and every check of the
 project's own passed on the ECO's and the grade's layouts. Release 1.2's
 three DEFs came out with its own hashes, and its figures equal run
-release-1.2's. The commits after ed4cced change documents, run records and
-comments only.
+release-1.2's. The commits after ed4cced change documents, run records,
+comments and a picture target only.
 
 **The 1.5 GHz grade is not signed off.** Every layout, timing, electrical,
 DRC, LVS, equivalence and crossing check of both levels passes at 667 ps,
