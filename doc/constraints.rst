@@ -326,11 +326,12 @@ the placed tree, 98% of the registers arrive within 17.5 ps of each other,
 and the full spread is twice that. The earliest registers are the control
 port's counters under the north pins, the latest the watch table's stage 1
 and 2 registers. The tree has to be long, because the top's registers must
-arrive with the engines' registers, which lie 308 ps (slow corner) behind
+arrive with the engines' registers, which lie 295 ps (slow corner) behind
 the engine's clock pin, so the top's tree is about 430 ps deep at the slow
 corner. We tried three changes on the grade's top, each judged at the tree
-builder's report after placement: a skew bound of 12 ps instead of 25 ps
-left the tree's own skew at 36.5 ps (36.8 ps before), a tree built without
+builder's report after placement (run top-1500-cts-01): a skew bound of
+12 ps instead of 25 ps left the tree's own skew at 36.5 ps (36.8 ps
+before), a tree built without
 looking at the data paths had 42.6 ps, and evening out the placed tree
 made it worse and was taken back by the tool. A shorter tree would need a
 shorter one in the engine, and that moves the balance between the levels

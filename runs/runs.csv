@@ -56,3 +56,4 @@ release-1.3,2026-12-26,ssd_engine,make signoff (clean checkout of ed4cced),25.96
 release-1.3,2026-12-26,ssd_top-eco1,make signoff (clean checkout of ed4cced),23.72,0.00,11.09,4,0,10080
 release-1.3,2026-12-26,ssd_engine-1500mhz,make signoff (clean checkout of ed4cced),18.25,0.00,9.29,22,0,13309
 release-1.3,2026-12-26,ssd_top-1500mhz,make signoff (clean checkout of ed4cced),8.61,0.00,12.32,351,0,10240
+top-1500-cts-01,2026-12-26,ssd_top,clock tree at 667 ps (three tree settings; tree builder's figures),n/a,n/a,n/a,n/a,n/a,n/a
