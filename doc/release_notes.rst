@@ -40,8 +40,8 @@ in:
 * Port paths: the descriptor ports into the engines were the top's
   closest class at global route (0.0 ps), and met after routing.
 * Clock skew: the top's tree keeps 47.9 ps. Three tree settings did not
-  lower it, and the constraints document derives why we keep it (section
-  Speed grades).
+  lower it (run top-1500-cts-01), and the constraints document derives why
+  we keep it (section Speed grades).
 
 No RTL was changed.
 

@@ -33,8 +33,8 @@ removed-cell list), scripts' results and databases are unchanged, and
 `make signoff` wrote (`runs/release-1.2.sha256`). The release notes
 (`doc/release_notes.rst`) say what the grade took, path class by path
 class; the run records are `runs/engine-1500-01.rst`,
-`runs/top-1500-place-01.rst`, `runs/top-1500-route-01.rst` and
-`runs/release-1.3.rst`.
+`runs/top-1500-place-01.rst`, `runs/top-1500-route-01.rst`,
+`runs/top-1500-cts-01.rst` and `runs/release-1.3.rst`.
 
 ![The whole die of the 1.5 GHz grade, routed (release-1.3): the same outline, engines and macros as release 1.2's; M1 to M3](doc/die_layout_1500mhz.png)
 
