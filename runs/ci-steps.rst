@@ -64,7 +64,9 @@ the ECO's patched copy exist. A clean-clone trial of commit a1912ce with an
 empty HOME passed all 52 steps in 1,782 s, against 1,234 s for the 37 steps
 of release 1.2 (commit 93d4bf5). For its first ten minutes the trial shared
 the machine with the end of run release-1.3, so the release's own steps
-there took longer than alone.
+there took longer than alone; the table gives that trial's times. A second
+trial, of commit 87730be and alone on the machine, passed all 52 steps in
+1,617 s.
 
 ===========================  ======  ======
 Step                         1.2     1.3
