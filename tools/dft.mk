@@ -29,6 +29,7 @@ DFT_SIM   = $(POPPY) sim --timescale 1ns/1ps --threads $(DFT_THREADS) --build-th
 DFT_CHAIN = $(PYTHON) tests/scan/chain_lengths.py
 DFT_SCAN_BENCH  = tests/scan/scan_shift_tb.sv
 DFT_RESET_BENCH = tests/reset/reset_x_tb.sv
+DFT_RESET_ARGS ?=
 DFT_RTL = $(shell grep '^rtl/' tb/files.f)
 
 # A run passes only when the simulator exits 0 and the bench's last line is its pass line.
@@ -120,7 +121,7 @@ scan-shift-selftest: dft-kit
 reset-x:
 	@mkdir -p $(DFT_DIR)/reset
 	@date +%s > $(DFT_DIR)/reset/start
-	$(DFT_SIM) --seed 1 $(DFT_RTL) $(DFT_RESET_BENCH) --top reset_x_tb > $(DFT_DIR)/reset/reset_x.log 2>&1; \
+	$(DFT_SIM) --seed 1 $(DFT_RTL) $(DFT_RESET_BENCH) --top reset_x_tb $(DFT_RESET_ARGS) > $(DFT_DIR)/reset/reset_x.log 2>&1; \
 	  echo $$? > $(DFT_DIR)/reset/status
 	$(call dft_verdict,$(DFT_DIR)/reset,reset_x.log,RESET X PASS,reset x)
 

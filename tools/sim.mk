@@ -9,10 +9,12 @@ SIM_FILELIST ?= tb/files.f
 SIM_TOP      ?= ssd_tb
 SIM_DUT      ?= ssd_top
 SIM_PERIOD   ?= 0.714
+SIM_CASES_DIR ?=
 SIM_SEED     ?= 1
 SIM_THREADS  ?= 3
 SIM_RUNS     ?= workload bursts epoch_wrap epoch_bits merge watch_sweep threshold overflow core_reset cfg_reset both_resets key_writes
 RUN          ?= workload
+SIM_PLUSARGS  = +test=$(RUN) +period_ns=$(SIM_PERIOD) $(if $(SIM_CASES_DIR),+cases=$(SIM_CASES_DIR))
 
 SIM_FILES  := $(shell grep -v '^//' $(SIM_FILELIST))
 SIM_RTL    := $(filter rtl/%,$(SIM_FILES))
@@ -43,13 +45,13 @@ $(SIM_BINARY): $(SIM_FILES) $(SIM_FILELIST)
 	  || { tail -40 $(SIM_DIR)/verilator_build.log; exit 1; }
 
 sim-verilator: $(SIM_BINARY) $(SIM_CASES)
-	$(SIM_BINARY) +verilator+quiet +test=$(RUN) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/verilator_$(RUN).log 2>&1 || true
+	$(SIM_BINARY) +verilator+quiet $(SIM_PLUSARGS) > $(SIM_DIR)/verilator_$(RUN).log 2>&1 || true
 	$(call sim_verdict,$(SIM_DIR)/verilator_$(RUN).log,verilator $(RUN))
 
 sim-poppy: $(SIM_FILES) $(SIM_CASES)
 	@mkdir -p $(SIM_DIR)
 	$(POPPY) sim -f $(SIM_FILELIST) --top $(SIM_TOP) --seed $(SIM_SEED) \
-	  +test=$(RUN) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy_$(RUN).log 2>&1 || true
+	  $(SIM_PLUSARGS) > $(SIM_DIR)/poppy_$(RUN).log 2>&1 || true
 	$(call sim_verdict,$(SIM_DIR)/poppy_$(RUN).log,poppy $(RUN))
 
 # The design starts from a random state instead of X; resets must clear it.
@@ -57,7 +59,7 @@ sim-poppy-random: $(SIM_FILES) $(SIM_CASES)
 	@mkdir -p $(SIM_DIR)
 	$(POPPY) sim -f $(SIM_FILELIST) --top $(SIM_TOP) --seed $(SIM_SEED) \
 	  --two-state=random:$(SIM_SEED) --two-state-module $(SIM_DUT) \
-	  +test=$(RUN) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy_random_$(RUN).log 2>&1 || true
+	  $(SIM_PLUSARGS) > $(SIM_DIR)/poppy_random_$(RUN).log 2>&1 || true
 	$(call sim_verdict,$(SIM_DIR)/poppy_random_$(RUN).log,poppy random start $(RUN))
 
 sim-all: $(SIM_BINARY)
@@ -88,21 +90,21 @@ $(ECO1_SIM_BINARY): $(ECO1_SIM_SRC)/.done
 	  > $(ECO1_SIM_LOGS)/verilator_build.log 2>&1 || { tail -40 $(ECO1_SIM_LOGS)/verilator_build.log; exit 1; }
 
 eco1-sim-verilator: $(ECO1_SIM_BINARY)
-	cd $(ECO1_SIM_SRC) && $(abspath $(ECO1_SIM_BINARY)) +verilator+quiet +test=$(RUN) +period_ns=$(SIM_PERIOD) \
+	cd $(ECO1_SIM_SRC) && $(abspath $(ECO1_SIM_BINARY)) +verilator+quiet $(SIM_PLUSARGS) \
 	  > $(ECO1_SIM_LOGS)/verilator_$(RUN).log 2>&1 || true
 	$(call sim_verdict,$(ECO1_SIM_LOGS)/verilator_$(RUN).log,eco1 verilator $(RUN))
 
 eco1-sim-poppy: $(ECO1_SIM_SRC)/.done
 	@mkdir -p $(ECO1_SIM_DIR)
 	cd $(ECO1_SIM_SRC) && $(POPPY) sim -f tb/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
-	  +define+COUNTER_PRESETS +test=$(RUN) +period_ns=$(SIM_PERIOD) > $(ECO1_SIM_LOGS)/poppy_$(RUN).log 2>&1 || true
+	  +define+COUNTER_PRESETS $(SIM_PLUSARGS) > $(ECO1_SIM_LOGS)/poppy_$(RUN).log 2>&1 || true
 	$(call sim_verdict,$(ECO1_SIM_LOGS)/poppy_$(RUN).log,eco1 poppy $(RUN))
 
 eco1-sim-poppy-random: $(ECO1_SIM_SRC)/.done
 	@mkdir -p $(ECO1_SIM_DIR)
 	cd $(ECO1_SIM_SRC) && $(POPPY) sim -f tb/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
 	  --two-state=random:$(SIM_SEED) --two-state-module $(SIM_DUT) +define+COUNTER_PRESETS \
-	  +test=$(RUN) +period_ns=$(SIM_PERIOD) > $(ECO1_SIM_LOGS)/poppy_random_$(RUN).log 2>&1 || true
+	  $(SIM_PLUSARGS) > $(ECO1_SIM_LOGS)/poppy_random_$(RUN).log 2>&1 || true
 	$(call sim_verdict,$(ECO1_SIM_LOGS)/poppy_random_$(RUN).log,eco1 poppy random start $(RUN))
 
 eco1-sim-all: $(ECO1_SIM_BINARY)
