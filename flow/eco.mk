@@ -15,6 +15,7 @@ ECO1_BUILD   = $(BUILD_DIR)/eco1
 ECO1_SRC     = $(ECO1_BUILD)/src
 ECO1_KEYS    = $(ECO1_BUILD)/keys
 ECO1_PATCHES = $(wildcard eco/eco1/*.patch)
+ECO1_CASE_JOBS ?= 4
 ECO1_INPUTS := $(RTL_FILES) $(wildcard rtl/models/*.v) $(wildcard tb/*) $(wildcard model/*.py) \
   $(wildcard tests/cases/*.rst) $(wildcard tests/reset/*) $(ECO1_PATCHES)
 
@@ -31,7 +32,7 @@ $(ECO1_SRC)/.done: $(ECO1_KEYS)/src.key
 	for patch in $(ECO1_PATCHES); do \
 	  patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	cd $(ECO1_SRC) && $(PYTHON) model/gen_cases.py > $(abspath $(ECO1_BUILD))/gen_cases.log 2>&1 \
+	cd $(ECO1_SRC) && $(PYTHON) model/gen_cases.py --jobs $(ECO1_CASE_JOBS) > $(abspath $(ECO1_BUILD))/gen_cases.log 2>&1 \
 	  || { tail -20 $(abspath $(ECO1_BUILD))/gen_cases.log; exit 1; }
 	touch $@
 eco1-src: $(ECO1_SRC)/.done

@@ -15,10 +15,71 @@ grade-files-bad:
 	@mkdir -p $(RELEASE_BUILD_DIR)/checks
 	@rm -rf $(RELEASE_BUILD_DIR)/checks/grade_files && mkdir -p $(RELEASE_BUILD_DIR)/checks/grade_files
 	@cp -r scripts flow designs signoff eco $(RELEASE_BUILD_DIR)/checks/grade_files/
-	sed -i 's/-period 667/-period 700/' $(RELEASE_BUILD_DIR)/checks/grade_files/flow/constraints/ssd_engine-1500mhz.func.sdc
+	sed -i 's/-period 666/-period 700/' $(RELEASE_BUILD_DIR)/checks/grade_files/flow/constraints/ssd_engine-1500mhz.func.sdc
 	@if $(PYTHON) $(RELEASE_BUILD_DIR)/checks/grade_files/scripts/grade_files.py --check; then \
 	  echo "grade-files-bad: the edited grade file was NOT caught"; exit 1; \
 	else echo "grade-files-bad: the edited grade file was caught"; fi
+
+# The grades' cases: the release's generator at the grade's period, committed in
+# tests/cases-GRADE, and ECO 1's, made from its patched copy in the release's build. The
+# committed ones must match what the generator writes now.
+grade_period = $(shell sed -n 's/^GRADE_PERIOD_PS *= *//p' flow/grades/$(1).mk)
+grade_period_ns = $(shell awk 'BEGIN { print $(call grade_period,$(1)) / 1000 }')
+GRADE_CASE_JOBS ?= $(THREADS)
+GRADE_ECO1_SRC = $(RELEASE_BUILD_DIR)/eco1/src
+
+grade-%-cases:
+	$(PYTHON) model/gen_cases.py --jobs $(GRADE_CASE_JOBS) --core-period-ps $(call grade_period,$*) --out tests/cases-$*
+
+grade-%-cases-check:
+	rm -rf $(RELEASE_BUILD_DIR)/checks/cases-$* && mkdir -p $(RELEASE_BUILD_DIR)/checks/cases-$*
+	$(PYTHON) model/gen_cases.py --jobs $(GRADE_CASE_JOBS) --core-period-ps $(call grade_period,$*) \
+	  --out $(RELEASE_BUILD_DIR)/checks/cases-$* > $(RELEASE_BUILD_DIR)/checks/cases-$*.log 2>&1 \
+	  || { tail -20 $(RELEASE_BUILD_DIR)/checks/cases-$*.log; exit 1; }
+	diff -r -x README.rst tests/cases-$* $(RELEASE_BUILD_DIR)/checks/cases-$*
+	@echo "grade-$*-cases-check: tests/cases-$* is what the generator writes at $(call grade_period,$*) ps"
+
+# one committed case file changed by a character, against the cases that the check above wrote
+grade-%-cases-bad:
+	rm -rf $(RELEASE_BUILD_DIR)/checks/cases-$*-bad && cp -r tests/cases-$* $(RELEASE_BUILD_DIR)/checks/cases-$*-bad
+	sed -i '2{s/^0/1/;t;s/^./0/}' $(RELEASE_BUILD_DIR)/checks/cases-$*-bad/workload/desc.hex
+	@if diff -r -q -x README.rst $(RELEASE_BUILD_DIR)/checks/cases-$*-bad $(RELEASE_BUILD_DIR)/checks/cases-$*; then \
+	  echo "grade-$*-cases-bad: the changed case was NOT caught"; exit 1; \
+	else echo "grade-$*-cases-bad: the changed case was caught"; fi
+
+.PRECIOUS: $(GRADE_ECO1_SRC)/tests/cases-%/.done
+$(GRADE_ECO1_SRC)/tests/cases-%/.done: $(GRADE_ECO1_SRC)/.done
+	rm -rf $(@D) && mkdir -p $(@D)
+	cd $(GRADE_ECO1_SRC) && $(PYTHON) model/gen_cases.py --jobs $(GRADE_CASE_JOBS) --core-period-ps $(call grade_period,$*) \
+	  --out tests/cases-$* > $(abspath $(RELEASE_BUILD_DIR))/eco1/gen_cases-$*.log 2>&1 \
+	  || { tail -20 $(abspath $(RELEASE_BUILD_DIR))/eco1/gen_cases-$*.log; exit 1; }
+	touch $@
+grade-%-cases-eco1: $(GRADE_ECO1_SRC)/tests/cases-%/.done
+	@echo "grade-$*-cases-eco1: ECO 1's cases at $(call grade_period,$*) ps in $(<D)"
+
+# ECO 1's counter runs at the grade's period, on the RTL of its patched copy
+grade-%-eco1-sim: $(GRADE_ECO1_SRC)/tests/cases-%/.done
+	$(MAKE) --no-print-directory -o $(GRADE_ECO1_SRC)/.done eco1-sim-counters SIM_PERIOD=$(call grade_period_ns,$*) \
+	  SIM_CASES_DIR=tests/cases-$* ECO1_SIM_DIR=$(RELEASE_BUILD_DIR)/eco1/sim-$*
+
+# The release's cases at the release's period, and ECO 1's from its patched copy, against their
+# sums before the generator took a period setting (tests/case_sums.sha256). The bad-input run
+# changes one character of one case.
+CASE_SUMS_DIR = $(RELEASE_BUILD_DIR)/checks/case_sums
+.PHONY: case-sums case-sums-bad
+case-sums: $(GRADE_ECO1_SRC)/.done
+	rm -rf $(CASE_SUMS_DIR) && mkdir -p $(CASE_SUMS_DIR)
+	$(PYTHON) model/gen_cases.py --jobs $(GRADE_CASE_JOBS) --out $(CASE_SUMS_DIR)/cases > $(CASE_SUMS_DIR)/gen_cases.log 2>&1 \
+	  || { tail -20 $(CASE_SUMS_DIR)/gen_cases.log; exit 1; }
+	$(PYTHON) scripts/case_sums.py --cases $(CASE_SUMS_DIR)/cases --eco1 $(GRADE_ECO1_SRC) --check tests/case_sums.sha256
+
+case-sums-bad:
+	rm -rf $(CASE_SUMS_DIR)-bad && mkdir -p $(CASE_SUMS_DIR)-bad
+	cp -r tests/cases $(CASE_SUMS_DIR)-bad/cases
+	sed -i '2{s/^0/1/;t;s/^./0/}' $(CASE_SUMS_DIR)-bad/cases/merge/verdict.hex
+	@if $(PYTHON) scripts/case_sums.py --cases $(CASE_SUMS_DIR)-bad/cases --eco1 $(GRADE_ECO1_SRC) \
+	  --check tests/case_sums.sha256; then echo "case-sums-bad: the changed case was NOT caught"; exit 1; \
+	else echo "case-sums-bad: the changed case was caught"; fi
 
 # Release 1.2's final DEFs, as its make signoff wrote them (run release-1.2), must come out the
 # same whenever make rebuilds them.
@@ -78,7 +139,8 @@ grade-check-scan-shift-die:
 grade-check-reset-x: $(GRADE_TOP_SRC)/.done
 	$(MAKE) --no-print-directory reset-x DFT_DIR=$(BUILD_DIR)/dft \
 	  'DFT_RTL=$(addprefix $(GRADE_TOP_SRC)/,$(shell grep '^rtl/' tb/files.f))' \
-	  DFT_RESET_BENCH=$(GRADE_TOP_SRC)/tests/reset/reset_x_tb.sv
+	  DFT_RESET_BENCH=$(GRADE_TOP_SRC)/tests/reset/reset_x_tb.sv \
+	  DFT_RESET_ARGS=+core_half_ns=$(shell awk 'BEGIN { print $(GRADE_PERIOD_PS) / 2000 }')
 
 grade-check-check-floorplan-engine:
 	$(MAKE) --no-print-directory check-floorplan-engine
@@ -95,13 +157,3 @@ grade-check-feed-points:
 grade-check-check-withdrawn:
 	$(MAKE) --no-print-directory check-withdrawn
 endif
-
-# The grade's study at the release's period (scripts/grade_files.py): the checks that run the
-# testbench, on the grade's RTL, netlists and layouts, with the cases' own period. The engine's
-# run is the one that the top's study reads for the engines' power.
-GRADE_STUDY_CHECKS = bench,coverage,mutants,gatesim,power,ir
-grade-%-study:
-	signoff run signoff/ssd_engine_$*.toml -D bench=$*-714ps -D timing=ssd_engine --only $(GRADE_STUDY_CHECKS) \
-	  -j $(THREADS) --out $(RELEASE_BUILD_DIR)/signoff/ssd_engine-$*-714ps
-	signoff run signoff/ssd_top_$*.toml -D bench=$*-714ps -D timing=ssd_top --only $(GRADE_STUDY_CHECKS) \
-	  -j $(THREADS) --out $(RELEASE_BUILD_DIR)/signoff/ssd_top-$*-714ps

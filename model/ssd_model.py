@@ -21,6 +21,8 @@ STALE_REPORTS = 0x0014
 ALERT_DROPS = 0x0015
 ALERT_COUNT = 0x0016
 
+# core_clk's period when a stimulus names none (release 1.2, 1.4 GHz); a speed grade's stimulus
+# names its own. cfg_clk's period is fixed.
 CORE_PERIOD_PS = 714
 CFG_PERIOD_PS = 10000
 
@@ -342,14 +344,16 @@ def engine_reference(slots, rows=ROWS, fault=()):
 class Stimulus:
     """Everything the testbench drives in one run.
 
-    Core edges are numbered from 1; edge e is at 714 e - 357 ps. cfg_clk
-    edges are numbered from 0; edge j is at cfg_phase_ps + 10000 j ps, and
-    the master acts at the falling edge after rising edge j.
+    Core edges are numbered from 1; edge e is at P e - P/2 ps, P being
+    core_period_ps (714 unless given; P/2 rounded down). cfg_clk edges are
+    numbered from 0; edge j is at cfg_phase_ps + 10000 j ps, and the master
+    acts at the falling edge after rising edge j.
     """
 
-    def __init__(self, cycles, cfg_phase_ps=2468):
+    def __init__(self, cycles, cfg_phase_ps=2468, core_period_ps=CORE_PERIOD_PS):
         self.cycles = cycles
         self.cfg_phase_ps = cfg_phase_ps
+        self.core_period_ps = core_period_ps
         self.desc = {}            # edge -> [desc or None] * 4
         self.ready = {}           # edge -> alert_ready sampled at edge (default 1)
         self.ready_default = 1
@@ -545,9 +549,10 @@ class Top:
 
         # event list in ps
         events = []
-        last_time = cycles * CORE_PERIOD_PS
+        period = stim.core_period_ps
+        last_time = cycles * period
         for e in range(1, cycles + 1):
-            events.append((e * CORE_PERIOD_PS - CORE_PERIOD_PS // 2, 0, e))
+            events.append((e * period - period // 2, 0, e))
         j = 0
         while True:
             t = stim.cfg_phase_ps + j * CFG_PERIOD_PS

@@ -220,9 +220,10 @@ class EngineSemantics(unittest.TestCase):
 
 
 class TopTiming(unittest.TestCase):
+    period_ps = m.CORE_PERIOD_PS
 
     def power_up(self, cycles):
-        stim = m.Stimulus(cycles)
+        stim = m.Stimulus(cycles, core_period_ps=self.period_ps)
         stim.core_reset = [(1, 0), (20, 1)]
         stim.cfg_reset = [(0, 0), (4, 1)]
         return stim
@@ -241,7 +242,9 @@ class TopTiming(unittest.TestCase):
         top = m.run(stim)
         landing = top.landings[0]
         taken = top.master_log[0]["taken"][0]
-        first_core_edge = next(e for e in range(1, 400) if 714 * e - 357 > stim.cfg_phase_ps + 10000 * taken)
+        period = self.period_ps
+        first_core_edge = next(e for e in range(1, 400)
+                               if period * e - period // 2 > stim.cfg_phase_ps + 10000 * taken)
         self.assertEqual(landing["W"], first_core_edge + 2)
         log = top.master_log[0]
         self.assertEqual(log["ack_seen"] - log["raised"], 4)
@@ -272,6 +275,32 @@ class TopTiming(unittest.TestCase):
         self.assertEqual(top.alerts[0]["append_edge"], cycle + 8)
         self.assertEqual(top.alerts[0]["ports"], 1 << 3)
         self.assertEqual(top.final_registers[m.ALERT_COUNT], 1)
+
+
+class GradeTiming(TopTiming):
+    """The same runs with core_clk at the 1.5 GHz grade's 666 ps."""
+    period_ps = 666
+
+    def test_clock_edges(self):
+        # At 666 ps every core edge is on an odd picosecond and every cfg_clk
+        # edge on an even one, so no two meet; at 667 ps some do.
+        self.assertEqual(m.run(self.power_up(7000)).cfg_edges, 466)
+        stim = self.power_up(7000)
+        stim.core_period_ps = 667
+        with self.assertRaisesRegex(AssertionError, "clock edges coincide"):
+            m.run(stim)
+
+    def test_period_in_the_events(self):
+        # the landing of a write moves with the core period, since the
+        # handshake is counted in cfg_clk edges
+        release = m.Stimulus(400)
+        grade = m.Stimulus(400, core_period_ps=self.period_ps)
+        for stim in (release, grade):
+            stim.core_reset = [(1, 0), (20, 1)]
+            stim.cfg_reset = [(0, 0), (4, 1)]
+            stim.add_transfer(6, 1, m.VRD_THRESHOLD, 0)
+        self.assertEqual(release.core_period_ps, 714)
+        self.assertGreater(m.run(grade).landings[0]["W"], m.run(release).landings[0]["W"])
 
 
 if __name__ == "__main__":

@@ -29,7 +29,13 @@ module reset_x_tb;
   logic core_rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
 
-  always #(CORE_HALF) core_clk = ~core_clk;
+  // +core_half_ns=T sets core_clk's half period, for a speed grade
+  real core_half;
+  initial begin
+    if (!$value$plusargs("core_half_ns=%f", core_half))
+      core_half = CORE_HALF;
+    forever #(core_half) core_clk = ~core_clk;
+  end
   initial begin
     #1.3;
     forever #(CFG_HALF) cfg_clk = ~cfg_clk;
