@@ -19,7 +19,7 @@ include flow/flow.mk
 LEVELS = ssd_engine ssd_top
 RECORDED_CSV = $(RELEASE_BUILD_DIR)/signoff/signoff.csv
 
-.PHONY: help ci model-test cases signoff signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die picture-die-1500mhz signoff-function-% signoff-early-% signoff-full-%
+.PHONY: help ci model-test cases signoff signoff-bench-% signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die picture-die-1500mhz signoff-function-% signoff-early-% signoff-full-%
 
 help:
 	@echo "make ci                 what CI runs (see the README)"
@@ -39,6 +39,9 @@ cases:
 # sign-off command, by group
 signoff-function-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/$*.function
+
+signoff-bench-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only bench --out $(BUILD_DIR)/signoff/$*.bench
 
 signoff-early-%:
 	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/$*.early
@@ -68,9 +71,9 @@ picture-die-1500mhz:
 
 # whole sign-off of release 1.2 and of its 1.5 GHz grade: every level rebuilt to GDS (the
 # release's engine, the release-1.1 top as the ECO's start and ECO 1 on it, the grade's engine and
-# top), the sign-off command on the release's engine and ECO and on both levels of the grade, the
-# grade's study at the release's period, then the project's own checks on the ECO's and the
-# grade's layouts and both hand-off sets. Independent builds and runs go side by side at pinned
+# top), ECO 1's cases at the grade's period, the sign-off command on the release's engine and ECO
+# and on both levels of the grade, then the project's own checks on the ECO's and the grade's
+# layouts and both hand-off sets. Independent builds and runs go side by side at pinned
 # thread counts: the release's top beside the grade's engine, the ECO beside the grade's top, the
 # two engines' sign-off runs, then the two tops'. Each step runs even when one before it failed,
 # and any failure fails. The release-1.1 top keeps its configuration (signoff/ssd_top.toml), which
@@ -82,7 +85,7 @@ SIGNOFF_GRADE = 1500mhz
 SIGNOFF_THREADS_SIDE = 7
 SIGNOFF_OWN_CHECKS = eco1-flat-timing scan-shift-engine eco1-scan-shift-top eco1-scan-shift-die eco1-reset-x \
   check-floorplan-engine eco1-check-floorplan engine-vt-mix eco1-vt-mix feed-points eco1-feed-points \
-  eco1-frozen-list check-withdrawn release12-defs grade-files handoff-eco1
+  eco1-frozen-list check-withdrawn release12-defs grade-files case-sums grade-$(SIGNOFF_GRADE)-cases-check handoff-eco1
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(SIGNOFF_GRADE) -o $(BUILD_DIR)/ssd_engine/final.def \
   -o $(BUILD_DIR)/ssd_top/final.def -o $(BUILD_DIR)/eco1/src/.done
 
@@ -94,6 +97,7 @@ signoff:
 	$(call side_by_side,$(MAKE) --no-print-directory -o kit top-final top-views THREADS=$(THREADS), \
 	  $(GRADE_MAKE) -o kit engine-final engine-views THREADS=$(THREADS))
 	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory -o $(BUILD_DIR)/eco1/src/.done grade-$(SIGNOFF_GRADE)-cases-eco1 THREADS=$(THREADS)
 	$(call side_by_side,$(MAKE) --no-print-directory -o kit -o $(BUILD_DIR)/eco1/src/.done eco1-final THREADS=$(THREADS), \
 	  $(GRADE_MAKE) -o kit top-final top-views THREADS=$(THREADS))
 	mkdir -p $(BUILD_DIR)/signoff
@@ -107,7 +111,6 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_GRADE) THREADS=$(SIGNOFF_THREADS_SIDE)) \
 	  || { echo "signoff: a top's run failed"; status=1; }; \
 	mv runs/signoff.csv $(RECORDED_CSV) && cp $(BUILD_DIR)/signoff/committed.csv runs/signoff.csv || exit 1; \
-	$(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-study THREADS=$(THREADS) || { echo "signoff: the grade's study failed"; status=1; }; \
 	$(call side_by_side,$(MAKE) --no-print-directory signoff-own-checks, \
 	  $(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-own-checks) || status=1; \
 	$(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-handoff || { echo "signoff: the grade's hand-off failed"; status=1; }; \

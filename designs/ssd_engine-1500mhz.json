@@ -16,8 +16,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.667,
-      "target_ns": 0.667
+      "period_ns": 0.666,
+      "target_ns": 0.666
     }
   ],
   "reset": {
@@ -46,21 +46,21 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases-1500mhz"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=bursts",
-      "+test=epoch_wrap",
-      "+test=merge",
-      "+test=threshold",
-      "+test=overflow",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=both_resets",
-      "+test=epoch_bits",
-      "+test=watch_sweep",
-      "+test=key_writes"
+      "+test=workload +cases=tests/cases-1500mhz",
+      "+test=bursts +cases=tests/cases-1500mhz",
+      "+test=epoch_wrap +cases=tests/cases-1500mhz",
+      "+test=merge +cases=tests/cases-1500mhz",
+      "+test=threshold +cases=tests/cases-1500mhz",
+      "+test=overflow +cases=tests/cases-1500mhz",
+      "+test=core_reset +cases=tests/cases-1500mhz",
+      "+test=cfg_reset +cases=tests/cases-1500mhz",
+      "+test=both_resets +cases=tests/cases-1500mhz",
+      "+test=epoch_bits +cases=tests/cases-1500mhz",
+      "+test=watch_sweep +cases=tests/cases-1500mhz",
+      "+test=key_writes +cases=tests/cases-1500mhz"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.667,
-      "target_ns": 0.667
+      "period_ns": 0.666,
+      "target_ns": 0.666
     },
     {
       "port": "cfg_clk",
@@ -57,21 +57,21 @@
     ],
     "inc": [],
     "data": [
-      "build/eco1/src/tests/cases"
+      "build/eco1/src/tests/cases-1500mhz"
     ],
     "plusargs": [
-      "+test=workload +cases=build/eco1/src/tests/cases",
-      "+test=bursts +cases=build/eco1/src/tests/cases",
-      "+test=epoch_wrap +cases=build/eco1/src/tests/cases",
-      "+test=merge +cases=build/eco1/src/tests/cases",
-      "+test=threshold +cases=build/eco1/src/tests/cases",
-      "+test=overflow +cases=build/eco1/src/tests/cases",
-      "+test=core_reset +cases=build/eco1/src/tests/cases",
-      "+test=cfg_reset +cases=build/eco1/src/tests/cases",
-      "+test=both_resets +cases=build/eco1/src/tests/cases",
-      "+test=epoch_bits +cases=build/eco1/src/tests/cases",
-      "+test=watch_sweep +cases=build/eco1/src/tests/cases",
-      "+test=key_writes +cases=build/eco1/src/tests/cases"
+      "+test=workload +cases=build/eco1/src/tests/cases-1500mhz",
+      "+test=bursts +cases=build/eco1/src/tests/cases-1500mhz",
+      "+test=epoch_wrap +cases=build/eco1/src/tests/cases-1500mhz",
+      "+test=merge +cases=build/eco1/src/tests/cases-1500mhz",
+      "+test=threshold +cases=build/eco1/src/tests/cases-1500mhz",
+      "+test=overflow +cases=build/eco1/src/tests/cases-1500mhz",
+      "+test=core_reset +cases=build/eco1/src/tests/cases-1500mhz",
+      "+test=cfg_reset +cases=build/eco1/src/tests/cases-1500mhz",
+      "+test=both_resets +cases=build/eco1/src/tests/cases-1500mhz",
+      "+test=epoch_bits +cases=build/eco1/src/tests/cases-1500mhz",
+      "+test=watch_sweep +cases=build/eco1/src/tests/cases-1500mhz",
+      "+test=key_writes +cases=build/eco1/src/tests/cases-1500mhz"
     ]
   },
   "spec": "doc/plan.rst",

@@ -85,7 +85,7 @@ step flat-balance-selftest 1 --needs top-layout --after engine-layout-signoff,to
 
 # ECO 1 of release 1.2, on the top's routed database and a patched copy of the sources
 # The ECO's layout check and proof may both recompute the ECO's keys, so they take turns.
-step eco1-src 1 --after kit -- make -o kit eco1-src
+step eco1-src 4 --after kit -- make -o kit eco1-src ECO1_CASE_JOBS=4
 step eco1-layout 4 --needs top-layout,eco1-src -- \
   make $built ci-eco1-layout
 step eco1-layout-signoff "$check_threads" --needs eco1-layout --locks eco1 -- \
@@ -103,6 +103,22 @@ grade_inputs="-o kit -o build/ssd_engine/final.def -o build/ssd_top/final.def -o
 grade_built="$grade_inputs -o build/1500mhz/ssd_engine/synth/ssd_engine.v -o $grade_engine_results/6_final.gds \
 -o $grade_top_results/6_final.gds"
 step grade-files 1 --after kit -- make grade-files grade-files-bad
+
+# the grade's cases and testbench at its own period, on the RTL of both levels: the committed
+# cases against the generator, ECO 1's made from its patched copy, the sign-off command's bench
+# of each level, and ECO 1's counter runs in the project's own simulations
+step grade-cases 3 --after kit -- make grade-1500mhz-cases-check grade-1500mhz-cases-bad GRADE_CASE_JOBS=3
+step grade-eco1-cases 3 --needs eco1-src -- make -o kit -o build/eco1/src/.done grade-1500mhz-cases-eco1 GRADE_CASE_JOBS=3
+step grade-bench-engine "$function_threads" --after kit -- \
+  make signoff-bench-ssd_engine_1500mhz THREADS="$function_threads"
+step grade-bench-top "$function_threads" --needs grade-eco1-cases -- \
+  make signoff-bench-ssd_top_1500mhz THREADS="$function_threads"
+step grade-eco1-sim 3 --needs grade-eco1-cases -- \
+  make -o kit -o build/eco1/src/.done -o build/eco1/src/tests/cases-1500mhz/.done grade-1500mhz-eco1-sim
+
+# the release's cases and ECO 1's at the release's period, byte for byte as before the generator
+# took a period setting
+step case-sums 3 --needs eco1-src -- make -o kit -o build/eco1/src/.done case-sums case-sums-bad GRADE_CASE_JOBS=3
 step grade-engine-layout "$engine_threads" --needs engine-layout -- \
   make $grade_inputs ci-engine-layout $grade THREADS="$engine_threads"
 step grade-engine-views "$engine_threads" --needs grade-engine-layout -- \

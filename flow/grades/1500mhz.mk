@@ -1,9 +1,9 @@
-# Speed grade 1500mhz of release 1.2: core_clk at 667 ps, same function, die, pins, memories and
+# Speed grade 1500mhz of release 1.2: core_clk at 666 ps, same function, die, pins, memories and
 # floorplan (Queanbeyan-SSD constraints, section Speed grades). Read by flow/flow.mk when
 # GRADE=1500mhz; every build product goes under $(BUILD_DIR), which is then build/1500mhz.
 # The release's settings stand wherever this file sets nothing.
 
-GRADE_PERIOD_PS = 667
+GRADE_PERIOD_PS = 666
 
 # constraints: the release's, written at the grade's period by scripts/grade_files.py
 ENGINE_SDC    = $(FLOW_DIR)/constraints/ssd_engine-1500mhz.func.sdc
@@ -40,8 +40,10 @@ PNR_VARS = ENGINE_PINS_FROM_DEF=$(abspath $(GRADE_ENGINE_PINS)) TOP_PINS_FROM_DE
 # top placement
 # The watch table's entry path stays in the strip's south half beside the flops that it
 # addresses (run top-1500-place-01: the write-back stage's entry register had moved 100 um north,
-# and the global route overflowed beside the south watch macros).
-GRADE_TOP_SETTINGS = TOP_WATCH_ENTRY_REGION=1
+# and the global route overflowed beside the south watch macros). The source key's pipeline joins
+# it there (run top-1500-route-02: at 666 ps the key registers piled up on the alert queue's
+# north edge, and detailed routing left 158 violations there).
+GRADE_TOP_SETTINGS = TOP_WATCH_ENTRY_REGION=1 TOP_WATCH_SOURCE_REGION=1
 
 # sign-off configurations, and the layout checks of CI
 # The drop needs the testbench's workload at the grade's period, which the locked cases cannot

@@ -34,6 +34,11 @@ proc region_of {name} {
       $name]} {
     return watch
   }
+  # With TOP_WATCH_SOURCE_REGION set, the source key's registers through the pipeline join it.
+  if {[info exists ::env(TOP_WATCH_SOURCE_REGION)] && [regexp \
+      {^u_watch_table\.(s1_src|s2_src|s3_src|carry_src)\\?\[} $name]} {
+    return watch
+  }
   return ""
 }
 
