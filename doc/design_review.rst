@@ -476,3 +476,111 @@ each case.
      - None needed.
      - ``counter_clear`` (an epoch write while alerts and stale reports
        count); the write at exactly edge c+8 of an alert is not run
+
+Cases of the 1.5 GHz grade
+--------------------------
+
+The grade runs ``core_clk`` at 666 ps, and the testbench needs cases made for
+that period. The case generator and the model were given the core period as
+a setting, and four runs were re-timed at the grade's period (see the README
+of ``tests/cases-1500mhz``). The diff of the generator, the model, their unit
+tests and ECO 1's bench patch, and each re-timed run against the
+specification, were read by a reviewer who had no part in the change. Every
+finding was worked with a concrete case in a copy of the sources. The
+reviewer confirmed that the 714 ps cases come out byte for byte (also from an
+ECO 1 copy made from the sources before the change, without the recorded
+sums), that no check of the generator was removed or loosened, that each
+re-timed run stops with the quoted message when its re-timing is undone, and
+that all twelve runs at 666 ps pass the testbench on the release RTL. Not read
+in that review: ECO 1's fifteen runs on its patched RTL and the four-state
+reset run at 666 ps, which were run afterwards (the release notes, release
+1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An odd core period, for example 675 ps. The model keeps the period
+       exact, but the testbench makes the clock from a half period in whole
+       picoseconds, so it runs at 674 or 676 ps and drifts a picosecond a
+       cycle from the model. The generator wrote ``threshold`` at 675 ps
+       without complaint, and the release RTL then failed it at edge 605.
+     - minor
+     - The generator refuses an odd period before it makes any case. Edges
+       that coincide were already refused by the model.
+     - unit test ``GeneratorTiming.test_odd_period_refused``
+   * - G2
+     - ``make grade-1500mhz-cases-bad`` alone on a clean build: the folder
+       that it compares with is missing, ``diff`` exits 2, and the target
+       said "caught". ``case-sums-bad`` without ECO 1's copy: a traceback,
+       also taken as "caught".
+     - minor
+     - Each bad-input target now depends on what it compares with and
+       accepts only the expected failure (``diff`` exit 1, or the checker's
+       exit 1 with the changed file named).
+     - the two targets, run in CI
+   * - G3
+     - At the commit that added the generator's setting, the grade's
+       settings still gave 667 ps, so its new case targets stopped on
+       coincident edges at that commit alone.
+     - minor
+     - None on the current tree: the next commit moved the grade to 666 ps.
+       That one commit does not build the grade's cases.
+     - ``make grade-1500mhz-cases-check`` on later commits
+   * - G4
+     - A worker of ``--jobs`` killed by a signal left the run waiting for
+       ever, with nothing on standard error. A ``SystemExit`` with no text
+       would have counted as success.
+     - note
+     - The workers run in a process pool that breaks, and stops the run,
+       when one dies. Every stop of a case counts as a failure.
+     - read; the killed-worker run was made in the review's copy only
+   * - G5
+     - Every 666 ps file named the command that writes 714 ps cases, and the
+       grade's README did not say where core edge 1 is.
+     - note
+     - The header names ``--core-period-ps 666`` at any period other than
+       714 ps (the 714 ps files are unchanged), and the README gives edge 1
+       at 0.333 ns.
+     - unit test ``GeneratorTiming.test_header_names_the_period``;
+       ``make grade-1500mhz-cases-check``
+   * - G6
+     - The comment on ECO 1's power-up counted from the wrong edge. The
+       order itself meets the interface specification (section Both
+       resets) at both periods: the core reset is released at core edge 64
+       (45.3 ns) at 714 ps and 69 (45.6 ns) at 666 ps, after ``cfg_clk``
+       edge 3 (32.5 ns).
+     - note
+     - The comment now says that the core reset stays low until 4 core
+       cycles after the control reset rises at ``cfg_clk`` edge 4.
+     - read
+   * - G7
+     - Nothing tested the generator's own clock arithmetic at 666 ps, and
+       the test that the landing moves with the period checks only that it
+       is later.
+     - note
+     - Unit tests of the generator's edge arithmetic at both periods were
+       added. The landing test still checks only the direction.
+     - ``GeneratorTiming.test_edges``
+   * - G8
+     - At 714 ps, ``both_resets`` still has a first-cycle source that shares
+       a row-1 bucket with a traffic source (pair 1, port 2). No verdict
+       depends on it, which the generator's synchronizer check confirms.
+     - note
+     - None: the 714 ps case must stay byte for byte, and the generator's
+       check guards it.
+     - the generator's reset-synchronizer check
+   * - G9
+     - One ``watch_sweep`` source (ports 1, 2 and 3) raises alerts for its
+       install and reinstall but not for its merge, at both periods. The
+       release's README says that every install and merge raises an alert.
+     - note
+     - None in this change: it comes from the seed and predates it. Listed
+       as a weakness.
+     - not covered

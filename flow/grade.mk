@@ -39,13 +39,14 @@ grade-%-cases-check:
 	diff -r -x README.rst tests/cases-$* $(RELEASE_BUILD_DIR)/checks/cases-$*
 	@echo "grade-$*-cases-check: tests/cases-$* is what the generator writes at $(call grade_period,$*) ps"
 
-# one committed case file changed by a character, against the cases that the check above wrote
-grade-%-cases-bad:
+# one committed case file changed by a character, against the cases that the check above wrote;
+# only a difference counts as caught, not a missing folder
+grade-%-cases-bad: grade-%-cases-check
 	rm -rf $(RELEASE_BUILD_DIR)/checks/cases-$*-bad && cp -r tests/cases-$* $(RELEASE_BUILD_DIR)/checks/cases-$*-bad
 	sed -i '2{s/^0/1/;t;s/^./0/}' $(RELEASE_BUILD_DIR)/checks/cases-$*-bad/workload/desc.hex
-	@if diff -r -q -x README.rst $(RELEASE_BUILD_DIR)/checks/cases-$*-bad $(RELEASE_BUILD_DIR)/checks/cases-$*; then \
-	  echo "grade-$*-cases-bad: the changed case was NOT caught"; exit 1; \
-	else echo "grade-$*-cases-bad: the changed case was caught"; fi
+	@diff -r -q -x README.rst $(RELEASE_BUILD_DIR)/checks/cases-$*-bad $(RELEASE_BUILD_DIR)/checks/cases-$*; status=$$?; \
+	if [ $$status = 1 ]; then echo "grade-$*-cases-bad: the changed case was caught"; \
+	else echo "grade-$*-cases-bad: the changed case was NOT caught (diff exit $$status)"; exit 1; fi
 
 .PRECIOUS: $(GRADE_ECO1_SRC)/tests/cases-%/.done
 $(GRADE_ECO1_SRC)/tests/cases-%/.done: $(GRADE_ECO1_SRC)/.done
@@ -73,13 +74,15 @@ case-sums: $(GRADE_ECO1_SRC)/.done
 	  || { tail -20 $(CASE_SUMS_DIR)/gen_cases.log; exit 1; }
 	$(PYTHON) scripts/case_sums.py --cases $(CASE_SUMS_DIR)/cases --eco1 $(GRADE_ECO1_SRC) --check tests/case_sums.sha256
 
-case-sums-bad:
+case-sums-bad: $(GRADE_ECO1_SRC)/.done
 	rm -rf $(CASE_SUMS_DIR)-bad && mkdir -p $(CASE_SUMS_DIR)-bad
 	cp -r tests/cases $(CASE_SUMS_DIR)-bad/cases
 	sed -i '2{s/^0/1/;t;s/^./0/}' $(CASE_SUMS_DIR)-bad/cases/merge/verdict.hex
-	@if $(PYTHON) scripts/case_sums.py --cases $(CASE_SUMS_DIR)-bad/cases --eco1 $(GRADE_ECO1_SRC) \
-	  --check tests/case_sums.sha256; then echo "case-sums-bad: the changed case was NOT caught"; exit 1; \
-	else echo "case-sums-bad: the changed case was caught"; fi
+	@$(PYTHON) scripts/case_sums.py --cases $(CASE_SUMS_DIR)-bad/cases --eco1 $(GRADE_ECO1_SRC) \
+	  --check tests/case_sums.sha256 > $(CASE_SUMS_DIR)-bad/check.log 2>&1; status=$$?; cat $(CASE_SUMS_DIR)-bad/check.log; \
+	if [ $$status = 1 ] && grep -qx 'case_sums: changed: tests/cases/merge/verdict.hex' $(CASE_SUMS_DIR)-bad/check.log; then \
+	  echo "case-sums-bad: the changed case was caught"; \
+	else echo "case-sums-bad: the changed case was NOT caught (exit $$status)"; exit 1; fi
 
 # Release 1.2's final DEFs, as its make signoff wrote them (run release-1.2), must come out the
 # same whenever make rebuilds them.

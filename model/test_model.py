@@ -303,5 +303,36 @@ class GradeTiming(TopTiming):
         self.assertGreater(m.run(grade).landings[0]["W"], m.run(release).landings[0]["W"])
 
 
+class GeneratorTiming(unittest.TestCase):
+    """The case generator's clock arithmetic at the release's and the grade's period."""
+
+    def setUp(self):
+        import gen_cases
+        self.gen = gen_cases
+        self.saved = gen_cases.CORE_PERIOD_PS
+
+    def tearDown(self):
+        self.gen.CORE_PERIOD_PS = self.saved
+
+    def test_edges(self):
+        for period, first, after_cfg_4 in ((714, 357, 60), (666, 333, 65)):
+            self.gen.CORE_PERIOD_PS = period
+            self.assertEqual(self.gen.core_time(1), first)
+            self.assertEqual(self.gen.core_edge_after_time(self.gen.cfg_time(4)), after_cfg_4)
+            edge = self.gen.core_edge_after_time(self.gen.cfg_time(4))
+            self.assertEqual(self.gen.cfg_edge_after(edge - 1), 4)
+
+    def test_header_names_the_period(self):
+        self.gen.CORE_PERIOD_PS = 714
+        self.assertNotIn("--core-period-ps", self.gen.header())
+        self.gen.CORE_PERIOD_PS = 666
+        self.assertIn("--core-period-ps 666", self.gen.header())
+
+    def test_odd_period_refused(self):
+        self.gen.check_period(666)
+        with self.assertRaises(SystemExit):
+            self.gen.check_period(667)
+
+
 if __name__ == "__main__":
     unittest.main()
