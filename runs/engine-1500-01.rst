@@ -1,6 +1,10 @@
 engine-1500-01: the engine at 667 ps with the release's settings
 =================================================================
 
+This run was made at 667 ps. The grade has since moved to 666 ps, the period
+at which its testbench cases can be made (constraints document, section
+Speed grades); its figures here are history.
+
 The first layout of the 1.5 GHz grade's engine changed nothing but the
 period. The grade's constraints are the release's with ``core_clk`` at
 667 ps (``scripts/grade_files.py``), synthesis and every layout setting are

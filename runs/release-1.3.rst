@@ -1,6 +1,10 @@
 release-1.3: make signoff from a clean checkout of ed4cced
 ==========================================================
 
+This run was made at 667 ps. The grade has since moved to 666 ps, the period
+at which its testbench cases can be made (constraints document, section
+Speed grades); its figures here are history.
+
 ``make signoff THREADS=8`` ran from a fresh clone of commit ed4cced in an
 empty build folder, in 5,535 s, and ended with exit 0. It built release 1.2
 (the engine, the release-1.1 top and ECO 1 on it) and the 1.5 GHz grade

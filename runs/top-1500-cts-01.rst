@@ -1,6 +1,10 @@
 top-1500-cts-01: three tries at the grade's top clock skew
 ==========================================================
 
+This run was made at 667 ps. The grade has since moved to 666 ps, the period
+at which its testbench cases can be made (constraints document, section
+Speed grades); its figures here are history.
+
 The grade's top has a clock skew of 47.9 ps by the sign-off figure, as
 release 1.2's had 47.2 ps, which is 7% of the 667 ps period. We read where
 it comes from and tried three changes to the tree, each on the grade's

@@ -1,6 +1,10 @@
 top-1500-place-01: the grade's top overflows beside the south watch macros
 =========================================================================
 
+This run was made at 667 ps. The grade has since moved to 666 ps, the period
+at which its testbench cases can be made (constraints document, section
+Speed grades); its figures here are history.
+
 The first layout of the 1.5 GHz grade's top, synthesized from ECO 1's
 patched RTL with ``core_clk`` at 667 ps and otherwise the release's
 settings, stopped in global routing::

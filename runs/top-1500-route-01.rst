@@ -1,6 +1,10 @@
 top-1500-route-01: the grade's top routed, and a third repair pass
 ===================================================================
 
+This run was made at 667 ps. The grade has since moved to 666 ps, the period
+at which its testbench cases can be made (constraints document, section
+Speed grades); its figures here are history.
+
 With the entry-path region of top-1500-place-01 the grade's top went
 through detailed routing with no router violation, and the repair on the
 routed wires closed it in the flow's own reading::
@@ -31,7 +35,7 @@ left a stronger tree).
 The routed-database repair can now take a third pass that times the
 functional constraints again after the shift pass (``ECO_CLOSING_FUNC``,
 set by the grade; the release's layouts are made without it). On the same
-routed database it added three cells::
+routed database it resized three cells and added none::
 
   func again
   routed   slow  setup   -38.30 ps  hold    23.84 ps      0 endpoints below the hold margin
@@ -48,9 +52,17 @@ Figure                                   two passes    three passes
 setup, ps (SS, flow after the ECO)       -38.3         +10.0
 hold, ps (FF, flow after the ECO)        +11.7         +11.7
 router violations                        0             0
-cells, top's own (final netlist)         37,756        37,756
+cells, top's own (each pass's netlist)   37,756        37,756
 SLVT share                               14.5%         14.5%
 =======================================  ============  ============
+
+Each column's cells are counted by ``flow/cell_mix.sh`` on its own netlist.
+The two-pass netlist is not kept by the flow, so it was made again by running
+the shift pass alone on run release-1.3's database after the first pass and
+writing its netlist. Against the three-pass netlist it differs in three
+cells, each resized (``load_slew17346`` BUFx2 RVT to LVT, ``rebuffer2658``
+BUFx2 LVT to SLVT, ``rebuffer2905`` BUFx6f SLVT to BUFx5 RVT), and in fill
+cells. The count and the SLVT share are the same.
 
 Not checked here: the third pass does not time the shift mode again, so a
 hold miss that it might cause in shift is left to the sign-off command's
