@@ -188,8 +188,8 @@ ECO1_OWN_CHECKS = eco1-flat-timing eco1-scan-shift-top eco1-scan-shift-die eco1-
 
 eco1-flat-timing: $(ECO1_FINAL)
 	$(MAKE) --no-print-directory -j 4 flat-timing FLAT_TOP_BUILD=$(ECO1_BUILD) FLAT_DIR=$(BUILD_DIR)/flat-eco1 \
-	  'FLAT_SPEF_CANDIDATES_top=$(wildcard $(BUILD_DIR)/signoff/ssd_top-eco1*/parasitics/SS.spef \
-	  $(BUILD_DIR)/signoff/ssd_top_eco1*/parasitics/SS.spef) $(ECO1_RESULTS)/6_final.spef'
+	  'FLAT_SPEF_CANDIDATES_top=$(wildcard $(call flat_spef_runs,ssd_top-eco1 ssd_top_eco1.layout)) \
+	  $(ECO1_RESULTS)/6_final.spef'
 
 eco1-scan-shift-top: $(ECO1_FINAL)
 	$(MAKE) --no-print-directory scan-shift-top DFT_TOP_CANDIDATES=$(ECO1_BUILD)/final.v DFT_DIR=$(BUILD_DIR)/dft-eco1

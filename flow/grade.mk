@@ -126,10 +126,10 @@ ifneq ($(strip $(GRADE)),)
 .PHONY: $(addprefix grade-check-,$(GRADE_OWN_CHECKS))
 grade-check-flat-timing:
 	$(MAKE) --no-print-directory -j 4 flat-timing \
-	  'FLAT_SPEF_CANDIDATES_engine=$(wildcard $(GRADE_SIGNOFF_DIR)/ssd_engine-$(GRADE)*/parasitics/SS.spef) \
-	  $(ENGINE_RESULTS)/6_final.spef' \
-	  'FLAT_SPEF_CANDIDATES_top=$(wildcard $(GRADE_SIGNOFF_DIR)/ssd_top-$(GRADE)*/parasitics/SS.spef) \
-	  $(TOP_RESULTS)/6_final.spef'
+	  'FLAT_SPEF_CANDIDATES_engine=$(wildcard $(GRADE_SIGNOFF_DIR)/ssd_engine-$(GRADE)/parasitics/SS.spef \
+	  $(call flat_spef_runs,ssd_engine.layout)) $(ENGINE_RESULTS)/6_final.spef' \
+	  'FLAT_SPEF_CANDIDATES_top=$(wildcard $(GRADE_SIGNOFF_DIR)/ssd_top-$(GRADE)/parasitics/SS.spef \
+	  $(call flat_spef_runs,ssd_top.layout)) $(TOP_RESULTS)/6_final.spef'
 
 GRADE_DFT = DFT_DIR=$(BUILD_DIR)/dft DFT_ENGINE_NETLIST=$(ENGINE_BUILD)/final.v DFT_TOP_CANDIDATES=$(TOP_BUILD)/final.v
 grade-check-scan-shift-engine:

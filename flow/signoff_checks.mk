@@ -51,10 +51,13 @@ FLAT_DEF_top     = $(FLAT_TOP_DEF)
 FLAT_RCX_RULES  ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # A level's SPEF is the newest one that the flow or the sign-off command wrote after its final
-# DEF. ASAP7 has one set of extraction rules, so one file serves both corners.
-FLAT_SPEF_CANDIDATES_engine = $(wildcard $(BUILD_DIR)/signoff/ssd_engine*/parasitics/SS.spef \
+# DEF. ASAP7 has one set of extraction rules, so one file serves both corners. Only the runs of
+# this level's own configuration count: the sign-off folder also holds the ECO's and the speed
+# grade's runs, whose layouts differ.
+flat_spef_runs = $(addsuffix /parasitics/SS.spef,$(addprefix $(BUILD_DIR)/signoff/,$(1)))
+FLAT_SPEF_CANDIDATES_engine = $(wildcard $(call flat_spef_runs,ssd_engine ssd_engine.layout) \
   $(FLAT_ENGINE_BUILD)/results/asap7/ssd_engine/base/6_final.spef)
-FLAT_SPEF_CANDIDATES_top = $(wildcard $(BUILD_DIR)/signoff/ssd_top*/parasitics/SS.spef \
+FLAT_SPEF_CANDIDATES_top = $(wildcard $(call flat_spef_runs,ssd_top ssd_top.layout) \
   $(FLAT_TOP_BUILD)/results/asap7/ssd_top/base/6_final.spef)
 
 .PHONY: flat-timing flat-timing-bad flat-timing-balance-bad flat-spef FLAT_FORCE

@@ -57,3 +57,4 @@ release-1.3,2026-12-26,ssd_top-eco1,make signoff (clean checkout of ed4cced),23.
 release-1.3,2026-12-26,ssd_engine-1500mhz,make signoff (clean checkout of ed4cced),18.25,0.00,9.29,22,0,13309
 release-1.3,2026-12-26,ssd_top-1500mhz,make signoff (clean checkout of ed4cced),8.61,0.00,12.32,351,0,10240
 top-1500-cts-01,2026-12-26,ssd_top,clock tree at 667 ps (three tree settings; tree builder's figures),n/a,n/a,n/a,n/a,n/a,n/a
+top-1500-route-02,2026-12-27,ssd_top,detailed route and ECO at 666 ps (source key in the entry region; flow figures),3.92,0.00,10.45,876,0,10103
