@@ -91,3 +91,39 @@ total wall time              1,234   1,782
 
 The chain that sets the wall time now runs through the grade: the
 release's engine, the grade's engine, its top and that top's layout check.
+
+The 1.5 GHz grade at 666 ps
+---------------------------
+
+The grade's own cases add six steps: the committed cases against the
+generator and its bad-input run (grade-cases), ECO 1's cases at 666 ps
+(grade-eco1-cases), the sign-off command's bench of each grade level on the
+RTL at 666 ps (grade-bench-engine, grade-bench-top), ECO 1's counter runs at
+666 ps in both simulators (grade-eco1-sim), and the release's and ECO 1's
+cases at 714 ps against their sums with its bad-input run (case-sums). The
+case generator now makes its cases side by side, and ECO 1's patched copy
+takes 4 threads for it (eco1-src, 104 s). A clean-clone trial of commit 9056506 with an empty
+HOME passed all 58 steps in 2,758 s. It shared the machine with a whole
+sign-off run at 8 threads for its whole length, so every step took longer
+than alone; it was not repeated alone. The new steps all end in the first
+six minutes and are off the chain that sets the wall time, which still runs
+through the grade's engine and top and the top's layout check.
+
+=========================  ======  ============
+Step                       1.3     1.3, 666 ps
+=========================  ======  ============
+grade-cases                --      104
+grade-eco1-cases           --      105
+grade-bench-engine         --      37
+grade-bench-top            --      34
+grade-eco1-sim             --      44
+case-sums                  --      106
+engine-layout              175     238
+grade-engine-layout        163     223
+grade-top-layout           295     774
+grade-top-layout-signoff   252     443
+function-top               756     918
+total wall time            1,617   2,758
+=========================  ======  ============
+
+The 1.3 column is the trial of commit 87730be, alone on the machine.

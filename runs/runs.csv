@@ -58,3 +58,7 @@ release-1.3,2026-12-26,ssd_engine-1500mhz,make signoff (clean checkout of ed4cce
 release-1.3,2026-12-26,ssd_top-1500mhz,make signoff (clean checkout of ed4cced),8.61,0.00,12.32,351,0,10240
 top-1500-cts-01,2026-12-26,ssd_top,clock tree at 667 ps (three tree settings; tree builder's figures),n/a,n/a,n/a,n/a,n/a,n/a
 top-1500-route-02,2026-12-27,ssd_top,detailed route and ECO at 666 ps (source key in the entry region; flow figures),3.92,0.00,10.45,876,0,10103
+release-1.3-666,2026-12-27,ssd_engine,make signoff (clean checkout of 3b7f4b3),25.96,0.00,8.93,42,0,13288
+release-1.3-666,2026-12-27,ssd_top-eco1,make signoff (clean checkout of 3b7f4b3),23.72,0.00,11.09,4,0,10080
+release-1.3-666,2026-12-27,ssd_engine-1500mhz,make signoff (clean checkout of 3b7f4b3),14.07,0.00,9.09,11,0,13302
+release-1.3-666,2026-12-27,ssd_top-1500mhz,make signoff (clean checkout of 3b7f4b3),2.66,0.00,9.95,876,0,10103

@@ -13,17 +13,20 @@ ssd_engine,setup_slack_ns,0.025961
 ssd_engine,synth_cells,29731
 ssd_engine,timed_endpoints,43763
 ssd_engine,wire_length_um,307364
-ssd_engine-1500mhz,cell_area_um2,5683.37
+ssd_engine-1500mhz,bench_latency_cycles,16
+ssd_engine-1500mhz,bench_throughput_per_kcycle,1000
+ssd_engine-1500mhz,cell_area_um2,5676.55
 ssd_engine-1500mhz,core_area_um2,20362.2
 ssd_engine-1500mhz,die_area_um2,21190.1
 ssd_engine-1500mhz,excepted_endpoints,0
 ssd_engine-1500mhz,exceptions,1
-ssd_engine-1500mhz,hold_slack_ns,0.009294
-ssd_engine-1500mhz,period_ns,0.667
-ssd_engine-1500mhz,setup_slack_ns,0.018247
-ssd_engine-1500mhz,synth_cells,28970
+ssd_engine-1500mhz,hold_slack_ns,0.009093
+ssd_engine-1500mhz,period_ns,0.666
+ssd_engine-1500mhz,power_mw,131.047
+ssd_engine-1500mhz,setup_slack_ns,0.01407
+ssd_engine-1500mhz,synth_cells,28983
 ssd_engine-1500mhz,timed_endpoints,43733
-ssd_engine-1500mhz,wire_length_um,310411
+ssd_engine-1500mhz,wire_length_um,308029
 ssd_top,bench_latency_cycles,16
 ssd_top,bench_throughput_per_kcycle,1000
 ssd_top,cell_area_um2,6336.82
@@ -39,18 +42,21 @@ ssd_top,setup_slack_ns,0.02159
 ssd_top,synth_cells,27659
 ssd_top,timed_endpoints,55645
 ssd_top,wire_length_um,379176
-ssd_top-1500mhz,cell_area_um2,6545.52
+ssd_top-1500mhz,bench_latency_cycles,16
+ssd_top-1500mhz,bench_throughput_per_kcycle,1000
+ssd_top-1500mhz,cell_area_um2,6408.42
 ssd_top-1500mhz,core_area_um2,105408
 ssd_top-1500mhz,die_area_um2,106827
 ssd_top-1500mhz,excepted_endpoints,3420
 ssd_top-1500mhz,exceptions,25
-ssd_top-1500mhz,hold_slack_ns,0.012316
-ssd_top-1500mhz,max_delays_ns,0.667
-ssd_top-1500mhz,period_ns,0.667
-ssd_top-1500mhz,setup_slack_ns,0.008612
-ssd_top-1500mhz,synth_cells,28553
+ssd_top-1500mhz,hold_slack_ns,0.00995
+ssd_top-1500mhz,max_delays_ns,0.666
+ssd_top-1500mhz,period_ns,0.666
+ssd_top-1500mhz,power_mw,553.709
+ssd_top-1500mhz,setup_slack_ns,0.002659
+ssd_top-1500mhz,synth_cells,28276
 ssd_top-1500mhz,timed_endpoints,55645
-ssd_top-1500mhz,wire_length_um,351065
+ssd_top-1500mhz,wire_length_um,376550
 ssd_top-eco1,bench_latency_cycles,16
 ssd_top-eco1,bench_throughput_per_kcycle,1000
 ssd_top-eco1,cell_area_um2,6385.49
