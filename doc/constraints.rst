@@ -278,28 +278,29 @@ Speed grades
 
 The 1.5 GHz grade of release 1.2 (``GRADE=1500mhz``, built under
 ``build/1500mhz``) is timed by the release's constraints with ``core_clk``
-at 667 ps. Its files are written from the release's by
-``scripts/grade_files.py`` and checked against them by ``make
+at 666 ps (1.5015 GHz). Its files are written from the release's by
+``scripts/grade_files.py``, which takes the period from
+``flow/grades/1500mhz.mk``, and checked against them by ``make
 grade-files``: ``ssd_engine-1500mhz.func.sdc``, ``ssd_top-1500mhz.func.sdc``
 and ``ssd_top-1500mhz.shift.sdc``, the design files ``designs/*-1500mhz.json``
 and the sign-off configurations ``signoff/*_1500mhz.toml``. The engine's
 ``shift`` file has no core period in it and is read as it is. Only two
 things change: the period, and the crossings' bounds of one core period,
-which become 667 ps. The uncertainties (21 ps setup, 8 ps hold), the
+which become 666 ps. The uncertainties (21 ps setup, 8 ps hold), the
 derates and every port budget stay. The top's budgets are the neighbours'
 absolute delays, and the engine's are derived from the top's, so neither
-moves with the period. What they leave inside the engine's 646 ps setup
-window (667 ps less 21 ps) is:
+moves with the period. What they leave inside the engine's 645 ps setup
+window (666 ps less 21 ps) is:
 
 =========================  ========  ===========================================
-Ports                      Budget    Left at 667 ps
+Ports                      Budget    Left at 666 ps
 =========================  ========  ===========================================
-``desc_*`` (engine)        380 ps    266 ps to the west input register
-``threshold``, ``epoch``   120 ps    526 ps
-``vrd_*``, ``rpt_*``       100 ps    546 ps from the east output register
-``descp_*`` (top)          320 ps    326 ps to the engine's pin and port buffer
-``vrdp_*`` (top)           390 ps    256 ps from the verdict output registers
-``alert_*`` (top)          357 ps    289 ps
+``desc_*`` (engine)        380 ps    265 ps to the west input register
+``threshold``, ``epoch``   120 ps    525 ps
+``vrd_*``, ``rpt_*``       100 ps    545 ps from the east output register
+``descp_*`` (top)          320 ps    325 ps to the engine's pin and port buffer
+``vrdp_*`` (top)           390 ps    255 ps from the verdict output registers
+``alert_*`` (top)          357 ps    288 ps
 =========================  ========  ===========================================
 
 The scan ports keep their functional budgets (357 ps at the engine, 330 ps
@@ -308,50 +309,72 @@ at the top). In ``func`` a scan flop's scan input is not timed with
 
 The balance between the levels keeps its allowance of 30 ps: it is the
 engine's port budgets' own term, and it is below the sign-off command's
-5% of the period for port registers (33 ps at 667 ps).
+5% of the period for port registers (33 ps at 666 ps).
 
-The locked testbench runs each case only at the core period that it was
-generated for, 714 ps, and stops at any other. So at the grade's own period
-no check that runs the bench can pass (bench, coverage, mutants, gatesim,
-and power and drop, which need the workload), and they stand on the pending
-list. The grade's study (``make grade-1500mhz-study``) runs those checks on
-the grade's RTL, netlists and layouts at 714 ps, with the release's
-constraints for the power's clock: ``-D bench=1500mhz-714ps -D timing=...``
-selects design files whose bench period is 714 ps and the release's SDC.
+Why 666 ps
+~~~~~~~~~~
 
-The grade's top keeps the release's clock skew, 47.9 ps by the sign-off
-figure against 47.2 ps in release 1.2 (the grade's engine has 29.8 ps). The figure
-is the spread of the top's 10,273 registers, and it sits in the tails: on
-the placed tree, 98% of the registers arrive within 17.5 ps of each other,
-and the full spread is twice that. The earliest registers are the control
+The target is 1.5 GHz, a period of at most 667 ps, and the sign-off
+configurations bind ``period_ns`` to at most 0.667. The grade runs one
+picosecond faster because its testbench needs cases made for its own period,
+and the cases cannot be made at 667 ps. The model predicts every crossing
+between ``core_clk`` and ``cfg_clk`` (10 ns, first edge at 2,468 ps), so it
+stops a run in which a core edge and a ``cfg_clk`` edge fall on the same
+picosecond, since the design's answer would then depend on which clock wins.
+At 667 ps some core edge meets a ``cfg_clk`` edge once in every 5,000 core
+cycles, whatever the phase, and the longest case runs 6,677 cycles. At
+666 ps every core edge falls on an odd picosecond (666 e - 333) and every
+``cfg_clk`` edge on an even one (2,468 + 5,000 k), so they never meet. An odd
+period would not serve either: the testbench makes the clock from a half
+period in whole picoseconds.
+
+The grade's cases are in ``tests/cases-1500mhz``, made by the release's
+generator with ``--core-period-ps 666``, and its README says case by case
+what differs from the 714 ps cases. ECO 1's cases at 666 ps are made by
+``make grade-1500mhz-cases-eco1`` from its patched copy. At 714 ps the
+generator still writes the release's cases and ECO 1's byte for byte
+(``make case-sums``). The testbench itself is the release's.
+
+Clock skew
+~~~~~~~~~~
+
+The grade's top keeps a clock skew of about 48 ps by the sign-off figure
+(49.1 ps in run release-1.3-666, 47.2 ps in release 1.2; the grade's engine has
+23.5 ps). The figure is the spread of the top's registers, and it sits in
+the tails: on the placed tree of the 667 ps layout, 98% of the registers
+arrived within 17.5 ps of each other. The earliest registers are the control
 port's counters under the north pins, the latest the watch table's stage 1
 and 2 registers. The tree has to be long, because the top's registers must
-arrive with the engines' registers, which lie 295 ps (slow corner) behind
-the engine's clock pin, so the top's tree is about 430 ps deep at the slow
-corner. We tried three changes on the grade's top, each judged at the tree
-builder's report after placement (run top-1500-cts-01): a skew bound of
-12 ps instead of 25 ps left the tree's own skew at 36.5 ps (36.8 ps
-before), a tree built without
-looking at the data paths had 42.6 ps, and evening out the placed tree
-made it worse and was taken back by the tool. A shorter tree would need a
-shorter one in the engine, and that moves the balance between the levels
-that the engine's port budgets rest on. So we keep it, and what it costs is
-already in the sign-off slack, which times every path with its own two
-clock arrivals: the grade meets 667 ps at +8.6 ps. On the two worst paths
-the capturing register is clocked about 33 ps before the launching one,
-after the common part of their clock paths is credited, which is the
-largest single gain that a better balanced tree could give.
+arrive with the engines' registers, which lie about 290 ps (slow corner)
+behind the engine's clock pin, so the top's tree is about 430 ps deep at the
+slow corner. We tried three changes on the grade's top at 667 ps, each
+judged at the tree builder's report after placement (run top-1500-cts-01):
+a skew bound of 12 ps instead of 25 ps left the tree's own skew at 36.5 ps
+(36.8 ps before), a tree built without looking at the data paths had
+42.6 ps, and evening out the placed tree made it worse and was taken back by
+the tool. A shorter tree would need a shorter one in the engine, and that
+moves the balance between the levels that the engine's port budgets rest
+on. So we keep it, and what it costs is already in the sign-off slack, which
+times every path with its own two clock arrivals.
 
-The drop at 1.5 GHz is an estimate from the study's figures. The static
-drop is proportional to the current, so we scale each level's power from
-714 ps to 667 ps: the dynamic part of the cells by 714/667, leakage not at
-all, and the SRAMs as the release's figures scaled by frequency, 2.14 mW a
-64x64 bank (the limits give 2.0 at 1.4 GHz), 4.82 mW a 256x128 and 1.61 mW a
-256x32 macro (4.5 and 1.5). The top's study counts each engine only by its
-Liberty, because the sign-off command takes an engine's own power from a
-whole run that passes, so the top's estimate scales release 1.2's whole-die
-figures instead, with each engine at the grade's scaled power. The figures
-are in the release notes.
+Power and drop
+~~~~~~~~~~~~~~
+
+The grade's power and drop come from its own workload: the ``workload`` case
+at 666 ps, run on each level's netlist. The sign-off command adds each SRAM's
+power from the limits (``macro_mw``), which is the 1.4 GHz figure: 2.0 mW a
+64x64 bank, 4.5 mW a 256x128 and 1.5 mW a 256x32 macro. That part of the
+current does not follow the period, so we also give the drop with the SRAMs
+scaled to 666 ps by frequency, 2.14 mW, 4.82 mW and 1.61 mW (714/666 of the
+limits). The static drop is proportional to the current, so the scaled drop
+is the command's drop times the scaled power over the command's power. For
+the engine that is 0.546% x (131.05 + 32 x 0.144) / 131.05 = 0.565%
+(run release-1.3-666: 131.05 mW, of which 64.0 mW is the 32 banks' limit figure).
+For the top the command takes each engine's power from the engine's own
+run, so the die draws 553.7 mW, of which 268.0 mW is the SRAMs' limit figures
+(128 banks and the four watch macros), and drops 1.63% on VDD and 1.12% on
+VSS. With the SRAMs scaled the die draws 573.0 mW, and the drop on VDD is
+1.63% x 573.0 / 553.7 = 1.69%, against the top's 2%.
 
 Open points
 -----------

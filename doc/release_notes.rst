@@ -4,95 +4,137 @@ Queanbeyan-SSD release notes
 Release 1.3
 -----------
 
-Release 1.3 adds the 1.5 GHz grade of release 1.2: ``core_clk`` at 667 ps,
-with release 1.2's function, die, pins and pin order, memories and
-floorplan. Release 1.2 itself is unchanged; its databases come out with the
-same DEF hashes (``make release12-defs``). The grade's two configurations,
-``ssd_engine-1500mhz`` and ``ssd_top-1500mhz``, give SIGNOFF OPEN and are
-not signed off, for the reason under Open items.
+Release 1.3 adds the 1.5 GHz grade of release 1.2: ``core_clk`` at 666 ps
+(1.5015 GHz), with release 1.2's function, die, pins and pin order,
+memories and floorplan. Release 1.2 itself is unchanged; its databases come
+out with the same DEF hashes (``make release12-defs``). The grade's two configurations,
+``ssd_engine-1500mhz`` and ``ssd_top-1500mhz``, give SIGNOFF PASS at
+666 ps with the testbench run on the grade's own cases (run
+release-1.3-666), and pass ``signoff run --release`` too. One check of the project's own, the balance between the
+levels in flat timing of the grade's die, misses its allowance at one
+engine (Open items).
+
+The grade's period and its cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target is 1.5 GHz, so the configurations bind ``period_ns`` to at most
+0.667. The grade runs at 666 ps because its testbench needs cases made for
+its own period, and the model cannot make them at 667 ps, where a core edge
+meets a ``cfg_clk`` edge once in every 5,000 cycles (constraints document,
+section Speed grades). The testbench is the release's, unchanged.
+
+The case generator and the model take the core period as a setting
+(``--core-period-ps``, 714 ps when none is given); ``cfg_clk`` keeps its
+period and phase. At 714 ps they still write the release's cases and ECO 1's
+byte for byte, and ECO 1's patched testbench is release 1.2's, against sums
+taken before the change (``make case-sums``, in CI). At 666 ps eight of the
+twelve runs came out as they are. Four stopped on the generator's own
+checks that a run still reaches what it was made for, and are re-timed at
+the grade's period only, with no check removed or loosened:
+
+* ``overflow`` and ``key_writes`` started 15 cycles later, so every report
+  met the other phase of the arbiter's watch banks and the probes missed
+  occupancy 7. They now start an odd number of cycles after the last top
+  reset edge, as at 714 ps, and are the 714 ps cases moved by 16 cycles.
+  ``overflow`` also checks its own intent now.
+* ``both_resets`` drew other keys over its longer spans, and a first-cycle
+  descriptor that the engines take only with the nominal reset synchronizer
+  shared a bucket with the traffic. Its first-cycle sources are now drawn
+  clear of the traffic's buckets.
+* ``watch_sweep``: with a ``cfg_clk`` cycle of 15 core cycles, the second
+  epoch write could no longer be aimed at a grant of port 0's waiting
+  report. The search also moves the start of port 0's fill.
+
+ECO 1's power-up holds the core reset until 4 core cycles after the control
+reset rises, which is core edge 64 at 714 ps as before and 69 at 666 ps. The
+model's unit tests of the top's timing, of the counter clears and of the
+generator's clock arithmetic run at both periods. The grade's cases are
+``tests/cases-1500mhz``, with a README that says case by case what differs;
+ECO 1's are made by ``make grade-1500mhz-cases-eco1``. A review of the change
+by a reader who had no part in it found no serious fault; its findings and
+fixes are cases G1 to G9 of the design review. All twelve runs pass on the
+release RTL at 666 ps, and all fifteen of ECO 1's on its patched RTL, so no
+finding of the design came out of the new ratio of the clocks. The
+four-state reset run passes at 666 ps too.
 
 What the grade took
 ~~~~~~~~~~~~~~~~~~~
 
 The grade's constraints are the release's with the period and the
-crossings' bounds at 667 ps (constraints document, section Speed grades).
-Both levels are laid out anew from synthesis with the release's scripts,
-each level placing its pins where the release's final DEF has them. By path
-class, at the slow corner with scan flops, clock gates, OCV and uncertainty
-in:
+crossings' bounds at 666 ps. Both levels are laid out anew from synthesis
+with release 1.3's settings, each level placing its pins where the release's
+final DEF has them. By path class, at the slow corner with scan flops, clock
+gates, OCV and uncertainty in:
 
-* Engine, SRAM read with its bank select, the forwarding loop, the
-  estimate, the source key and element hash fan-out and the estimates
-  gathered back: all met with the release's settings. The repair chose
-  faster cells inside the Vt budget (SLVT 8.0% to 15.1%), and the worst
-  class at global route became the descriptor ports at +10.6 ps (run
-  engine-1500-01).
-* Top, watch table: the first layout overflowed in global routing beside
-  the south watch macros, because the placer put the write-back stage's
-  entry register 100 um from the 2,560 flops that its 512 write enables
-  reach. A placement region now keeps the watch table's entry path in the
-  strip's south half (run top-1500-place-01): 21,683 tracks over capacity
-  became 351.
-* Top, after routing: the routed-database repair's shift pass had slowed
-  an entry-select path that the functional pass had closed (-35 ps at
-  sign-off). The repair now times the functional constraints once more
-  after the shift pass (run top-1500-route-01).
-* Port paths: the descriptor ports into the engines were the top's
-  closest class at global route (0.0 ps), and met after routing.
-* Clock skew: the top's tree keeps 47.9 ps. Three tree settings did not
-  lower it (run top-1500-cts-01), and the constraints document derives why
-  we keep it (section Speed grades).
+* Engine: every class met with the release's settings, as at 667 ps. At
+  global route the closest were the descriptor tag port (+7.6 ps), the
+  forwarding loop into the estimator's counts (+9.3 ps) and the estimate
+  (+13.2 ps). The SRAM read with its bank select was at +18.6 ps. SLVT
+  went from 8.0% to 11.8% (runs engine-1500-01, release-1.3-666).
+* Top, watch table: a placement region keeps the entry path in the strip's
+  south half (run top-1500-place-01). At 666 ps the source key's pipeline
+  then piled up on the alert queue's north edge, between the entry path and
+  the word macros, and detailed routing left 158 violations there. The
+  key's registers now join the entry path's region (run top-1500-route-02).
+* Top, after routing: the third repair pass times the functional
+  constraints again after the shift pass (run top-1500-route-01). The
+  closest classes at global route, the report queue's read index into its
+  head and the watch table's carry stage into stage 1, met after the
+  repair.
+* Port paths: the descriptor ports into the engines were at -3 to -7 ps at
+  global route, and met after routing.
+* Clock skew: the top's tree keeps about 48 ps (49.1 ps), derived in the
+  constraints document (section Speed grades).
 
 No RTL was changed.
 
 =====================================  ==================  ==================
 Figure                                 release 1.2         1.5 GHz grade
 =====================================  ==================  ==================
-period                                 714 ps              667 ps
-engine setup at SS / hold at FF (ps)   +26.0 / +8.9        +18.2 / +9.3
-top setup at SS / hold at FF (ps)      +23.7 / +11.1       +8.6 / +12.3
-flat timing, func setup at SS (ps)     +23.9               +8.6
-flat timing, func hold at FF (ps)      +8.9                +9.6
-SLVT share, engine / top               8.0% / 9.1%         15.1% / 14.5%
-cells, engine (final netlist)          37,713              37,004
-cells, top's own (final netlist)       36,208              37,756
-utilization, engine / top              65.3% / 65.3%       65.4% / 66.3%
-clock skew, engine / top (ps)          32.4 / 47.2         29.8 / 47.9
-port skew, top (ps)                    31.7                30.8
-power, engine on the workload          127.0 mW            137.5 mW (estimate)
-static drop, engine                    0.56%               0.57% (estimate)
-power, die                             535.8 mW            580 mW (estimate)
-static drop, top                       1.57%               1.70% (estimate)
+period                                 714 ps              666 ps
+engine setup at SS / hold at FF (ps)   +26.0 / +8.9        +14.1 / +9.1
+top setup at SS / hold at FF (ps)      +23.7 / +11.1       +2.7 / +9.9
+flat timing, func setup at SS (ps)     +23.9               +6.2
+flat timing, func hold at FF (ps)      +8.9                +9.1
+SLVT share, engine / top               8.0% / 9.1%         11.8% / 18.7%
+cells, engine (final netlist)          37,713              37,017
+cells, top's own (final netlist)       36,208              36,422
+utilization, engine / top              65.3% / 65.3%       65.3% / 65.4%
+clock skew, engine / top (ps)          32.4 / 47.2         23.5 / 49.1
+port skew, top (ps)                    31.7                26.6
+power, engine on the workload          127.0 mW            131.0 mW
+static drop, engine                    0.56%               0.55% (0.56% scaled)
+power, die                             535.8 mW            553.7 mW
+static drop, top (VDD)                 1.57%               1.63% (1.69% scaled)
 =====================================  ==================  ==================
 
-The release-1.2 figures are run release-1.2's. The grade's come from run
-release-1.3, and its power and drop from the grade's study at 714 ps
-(``make grade-1500mhz-study``), scaled to 667 ps as the constraints
-document derives: at 714 ps the grade's engine draws 128.7 mW and drops
-0.54%. The top's study counts the engines only by their Liberty, since it
-takes an engine's own power only from a whole run that passes, so its
-0.85% leaves out most of the current. The top's figures at 1.5 GHz are
-therefore release 1.2's whole-die figures scaled by the grade's power:
-each engine at 137.5 mW instead of 127.0 mW and the top's own 28.5 mW (the
-study, watch macros included) scaled alike give 580 mW against 535.8 mW,
-and 1.57% x 580 / 535.8 gives 1.70% against the top's 2%.
+The release-1.2 figures are run release-1.2's, the grade's run
+release-1.3-666's. The grade's power and drop come from its own workload at
+666 ps. The sign-off command adds each SRAM's power from the limits, which
+is the 1.4 GHz figure, so the scaled drops take the SRAMs at 714/666 of it
+(2.14 mW a 64x64 bank, 4.82 mW a 256x128, 1.61 mW a 256x32 macro), as the
+constraints document derives. Both are inside their 1% and 2%.
 
 Open items
 ~~~~~~~~~~
 
-* The grade is not signed off. The locked testbench runs a case only at the
-  core period that it was generated for, and the locked cases are made for
-  714 ps, so at 667 ps every run stops before its first cycle ("case
-  workload is generated for a 714 ps core clock, +period_ns gives 0.667000
-  ns"). The bench, coverage, mutants, gate-level, power and drop checks of
-  both levels, the top's levels check and the bench's goals stand on the
-  pending list. The bench, the model and the cases are left as they are.
-  The grade's study runs those checks at 714 ps on the grade's RTL,
-  netlists and layouts, where they pass. A bench that takes the period from
-  its cases, or cases made for 667 ps by the model, would close it.
-* The drop and power at 1.5 GHz are estimates, scaled from the study.
+* Flat timing of the grade's die meets 666 ps on every path, but its balance
+  between the levels misses the 30 ps allowance at engine 2: the engine's
+  port registers are clocked 32.3 ps before the top's registers that trade
+  data with them at the slow corner (-7.7 ps at the fast corner). The ECO's
+  clock trim read -18.7 ps there on its own estimate and added no delay
+  cell, because one cell would have overshot at the fast corner. No fix was
+  tried in this release. A finer trim than a BUFx2 beyond the report-queue
+  column would be the first.
+* The top's setup slack at 666 ps is small (+2.7 ps at SS); the repair on
+  the routed wires stops 6 ps short of its own 10 ps margin.
+* The drop with the SRAMs at 1.5 GHz is an estimate, scaled from the sign-off
+  command's figures; the command's own drop uses the limits' 1.4 GHz SRAM
+  power.
 * The third repair pass does not time the shift mode again; the sign-off
   command's slack check times both modes and passed.
+* One ``watch_sweep`` source's merge raises no alert, at either period
+  (design review, G9).
 * Release 1.2's open items below stand for the grade too.
 
 Release 1.2
@@ -157,8 +199,8 @@ static drop, VDD                   1.57%            1.57%
 power on the workload (mW)         535.8            535.8
 clock skew (ps)                    47.4             47.2
 cells of the top's own logic       27,659           28,254
-flat timing, func setup at SS (ps) +23.0            +23.9
-flat timing, func hold at FF (ps)  +8.9             +8.9
+flat timing, setup at SS (ps)      +23.0            +23.9
+flat timing, hold at FF (ps)       +8.9             +8.9
 =================================  ===============  =================
 
 The figures are those of the sign-off command's whole runs, release-1.1 and

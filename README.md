@@ -23,52 +23,66 @@ control port (`make picture-die`; the engine alone: `doc/engine_layout.png`,
 ## Release 1.3: the 1.5 GHz grade
 
 Release 1.3 adds a speed grade of release 1.2 with `core_clk` at 1.5 GHz
-(667 ps): the same function (the release-1.1 RTL with ECO 1), die, pins and
+(666 ps): the same function (the release-1.1 RTL with ECO 1), die, pins and
 pin order, memories and floorplan, laid out anew at both levels in a build
 folder of its own (`make TARGET GRADE=1500mhz`, under `build/1500mhz`, with
-the settings of `flow/grades/1500mhz.mk`). Release 1.2 stays as it was: its
-configurations (but for the ECO's frozen reason, now worded from its
-removed-cell list), scripts' results and databases are unchanged, and
-`make release12-defs` holds its three final DEFs to the hashes that its own
-`make signoff` wrote (`runs/release-1.2.sha256`). The release notes
-(`doc/release_notes.rst`) say what the grade took, path class by path
+the settings of `flow/grades/1500mhz.mk`). It runs at 666 ps rather than
+667 ps because its testbench needs cases made for its own period, and the
+model can make them at 666 ps but not at 667 ps, where the core clock and
+`cfg_clk` have edges at the same time (constraints document, section Speed
+grades). The grade's cases are `tests/cases-1500mhz`, made by the release's
+generator with `--core-period-ps 666` (their README says case by case what
+differs from the 714 ps cases), and ECO 1's are made from its patched copy
+by `make grade-1500mhz-cases-eco1`. The testbench is the release's. Release
+1.2 stays as it was: its configurations, scripts' results and databases are
+unchanged, `make release12-defs` holds its three final DEFs to the hashes
+that its own `make signoff` wrote (`runs/release-1.2.sha256`), and
+`make case-sums` holds its cases and ECO 1's to their bytes. The release
+notes (`doc/release_notes.rst`) say what the grade took, path class by path
 class; the run records are `runs/engine-1500-01.rst`,
 `runs/top-1500-place-01.rst`, `runs/top-1500-route-01.rst`,
-`runs/top-1500-cts-01.rst` and `runs/release-1.3.rst`.
+`runs/top-1500-cts-01.rst` and `runs/release-1.3.rst` at 667 ps, and
+`runs/top-1500-route-02.rst` and `runs/release-1.3-666.rst` at 666 ps.
 
-![The whole die of the 1.5 GHz grade, routed (release-1.3): the same outline, engines and macros as release 1.2's; M1 to M3](doc/die_layout_1500mhz.png)
+![The whole die of the 1.5 GHz grade, routed (release-1.3-666): the same outline, engines and macros as release 1.2's; M1 to M3](doc/die_layout_1500mhz.png)
 
 The picture is made by `make picture-die-1500mhz` from the grade's GDS.
 
 | Configuration | Sign-off verdict | Run |
 |---|---|---|
-| `ssd_engine` (`signoff/ssd_engine.toml`) | **SIGNOFF PASS** | release-1.3 |
-| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **SIGNOFF PASS** | release-1.3 |
-| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | SIGNOFF OPEN: the checks that run the testbench | release-1.3 |
-| `ssd_top-1500mhz` (`signoff/ssd_top_1500mhz.toml`) | SIGNOFF OPEN: the same, and levels | release-1.3 |
+| `ssd_engine` (`signoff/ssd_engine.toml`) | **SIGNOFF PASS** | release-1.3-666 |
+| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **SIGNOFF PASS** | release-1.3-666 |
+| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.3-666 |
+| `ssd_top-1500mhz` (`signoff/ssd_top_1500mhz.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.3-666 |
 
-One `make signoff` from a clean checkout of commit ed4cced (run release-1.3,
-92 minutes, exit 0) gave these four verdicts, and every check of the
-project's own passed on the ECO's and the grade's layouts. Release 1.2's
-three DEFs came out with its own hashes, and its figures equal run
-release-1.2's. The commits after ed4cced change documents, run records,
-comments and a picture target only.
+Release 1.3 is commit 3b7f4b3 (releases 1.2, 1.1 and 1.0 are 9cfd394,
+cf60656 and 3aa0773). One `make signoff` from a clean checkout of it (run
+release-1.3-666, 89 minutes) gave these four verdicts, with the pending list
+empty, and release 1.2's three DEFs came out with its own hashes and its
+figures equal to run release-1.2's. It ended with exit 2, because two of the
+project's own checks failed:
 
-**The 1.5 GHz grade is not signed off.** Every layout, timing, electrical,
-DRC, LVS, equivalence and crossing check of both levels passes at 667 ps,
-and so does every check of the project's own. What stays open is every
-check that runs the testbench (bench, coverage, mutants, gate-level runs,
-and power and drop, which need its workload), and with them the top's
-levels check and the bench's two goals. The locked cases are generated for
-a 714 ps core clock, and the locked testbench stops any case whose period
-differs from that ("case workload is generated for a 714 ps core clock,
-+period_ns gives 0.667000 ns"). The bench, the model and the cases are
-left as they are, and the rows stand in `signoff/pending`. The grade's
-study (`make grade-1500mhz-study`) runs those same checks on the grade's RTL,
-netlists and layouts with the cases' own period, 714 ps, and they pass there;
-its power gives the drop at 1.5 GHz as an estimate (constraints document,
-section Speed grades). For the same reason `signoff run --release` cannot
-pass on the grade's configurations.
+* Flat timing of release 1.2's ECO read the grade engine's extraction
+  against the release engine's netlist, since it took the newest engine
+  extraction in the sign-off folder and the grade's had finished last.
+  Commit 9056506 makes each flat-timing run read its own configuration's
+  extraction only; run again on the same build from that commit, it
+  passes with release 1.2's figures (setup +23.9 ps, hold +8.9 ps).
+* Flat timing of the grade: every path meets 666 ps (setup +6.2 ps at SS,
+  hold +9.1 ps at FF, shift passes), but the balance between the levels
+  misses its 30 ps allowance at engine 2, whose port registers are clocked
+  32.3 ps before the top's registers that trade data with them at the slow
+  corner (-7.7 ps at the fast corner). The ECO's clock trim judged engine 2
+  at -18.7 ps and left it, because one delay cell would have overshot at
+  the fast corner.
+
+Every other check of the project's own passed on release 1.2's and the
+grade's layouts.
+The commits after 3b7f4b3 change that check's choice of extraction,
+documents and run records, and no built file.
+**The grade is signed off by the sign-off command at 666 ps, and the
+project's balance check of its die stays open** (What is closed and what is
+open, below).
 
 ## Release 1.2
 
@@ -101,33 +115,31 @@ commit 3aa0773; the release-1.1 top keeps its configuration
 ## Targets and results
 
 Each figure comes from the run named, recorded in `runs/` (the whole
-sign-off runs' figures in `runs/signoff.csv`). Release-1.3 is `make signoff`
-from a clean checkout of the release-1.3 commit, which builds and signs off
-release 1.2 and the 1.5 GHz grade; release-1.2 is `make signoff` from a
-clean checkout of 9cfd394.
+sign-off runs' figures in `runs/signoff.csv`). Release-1.3-666 is `make signoff`
+from a clean checkout of 3b7f4b3, which builds and signs off release 1.2 and
+the 1.5 GHz grade at 666 ps (release-1.3, of ed4cced, was the grade at
+667 ps); release-1.2 is `make signoff` from a clean checkout of 9cfd394.
 
 ### The 1.5 GHz grade (release 1.3)
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Setup, `core_clk` | 667 ps at SS, 5% OCV, 21 ps uncertainty | engine +18.2 ps; top +8.6 ps at SS | release-1.3 (sign-off, extracted) |
-| Hold | SS and FF, 8 ps uncertainty | engine +9.3 ps; top +12.3 ps at FF | release-1.3 |
-| Scan shift | `cfg_clk` and the shift clock at 100 MHz | both levels pass setup and hold in `shift`; a pattern passes every chain of the engine, the top and the whole die | release-1.3 (sign-off; `make grade-1500mhz-own-checks`) |
-| Flat timing of the die | no negative slack at 667 ps, levels within 30 ps | func: setup +8.6 ps at SS, hold +9.6 ps at FF; shift passes; engines -5.3 to -1.1 ps (SS) and +4.6 to +12.3 ps (FF) from the top's registers | release-1.3 (`make grade-1500mhz-own-checks`, on the sign-off extraction) |
-| Vt mix | SLVT at most 32% of cells, LVT free | engine 15.1%, top 14.5% | release-1.3 |
-| Outline | release 1.2's die, engine, channels, pins and pin order | the same outline; every signal pin of both levels where release 1.2 has it | release-1.3 (floorplan checks; pins from release 1.2's DEF) |
-| Port delays | release 1.2's: descriptors 320 ps, verdicts 390 ps, alerts 357 ps, control port 5 ns | met at both levels | release-1.3 (sign-off slack) |
-| Static IR drop | 3% per rail, 1% engine and 2% top | estimates at 1.5 GHz: engine 0.57%, top 1.70%; engine 0.54% at 714 ps | grade study; release notes, release 1.3 |
-| Descriptor to verdict | 16 cycles at every port | 16 at every port | grade study (bench at 714 ps) |
-| Throughput | one descriptor a cycle at every port | 1000 verdicts per 1000 cycles at the slowest port | grade study (bench at 714 ps) |
-| Clock skew | the top's brought down, or derived | top 47.9 ps (release 1.2: 47.2), kept and derived in the constraints document; engine 29.8 ps | release-1.3 |
-| Power | | estimates at 1.5 GHz: engine 137.5 mW, die 580 mW | grade study, scaled |
-| Cells | | engine 28,970 after synthesis (37,004 placed); top's own 28,553 after synthesis (37,756 placed) | release-1.3 |
-| Utilization | | engine 65.4%, top 66.3% after routing | release-1.3 (floorplan checks) |
-
-Not signed off: bench, coverage, mutants, gate-level runs, power and drop
-of both levels, and the top's levels check, stand open because the locked
-testbench runs its cases only at 714 ps (Release 1.3 above).
+| Period | 1.5 GHz, `period_ns` at most 0.667 | 666 ps (1.5015 GHz) | release-1.3-666 |
+| Setup, `core_clk` | 666 ps at SS, 5% OCV, 21 ps uncertainty | engine +14.1 ps; top +2.7 ps at SS | release-1.3-666 (sign-off, extracted) |
+| Hold | SS and FF, 8 ps uncertainty | engine +9.1 ps; top +9.9 ps at FF | release-1.3-666 |
+| Scan shift | `cfg_clk` and the shift clock at 100 MHz | both levels pass setup and hold in `shift`; a pattern passes every chain of the engine, the top and the whole die | release-1.3-666 (sign-off; `make grade-1500mhz-own-checks`) |
+| Flat timing of the die | no negative slack at 666 ps, levels within 30 ps | func: setup +6.2 ps at SS, hold +9.1 ps at FF; shift passes; engines -32.3 to +6.0 ps (SS) and -7.7 to +15.8 ps (FF) from the top's registers: engine 2 misses the 30 ps allowance by 2.3 ps at SS | release-1.3-666 (`make grade-1500mhz-own-checks`, on the sign-off extraction) |
+| Vt mix | SLVT at most 32% of cells, LVT free | engine 11.8%, top 18.7% | release-1.3-666 |
+| Outline | release 1.2's die, engine, channels, pins and pin order | the same outline; every signal pin of both levels where release 1.2 has it | release-1.3-666 (floorplan checks; pins from release 1.2's DEF) |
+| Port delays | release 1.2's: descriptors 320 ps, verdicts 390 ps, alerts 357 ps, control port 5 ns | met at both levels | release-1.3-666 (sign-off slack) |
+| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.55%, top 1.63% (VDD) on the grade's workload; 0.56% and 1.69% with the SRAMs' power scaled to 666 ps | release-1.3-666 (sign-off; scaling in the constraints document) |
+| Descriptor to verdict | 16 cycles at every port | 16 at every port, in RTL and in every gate-level run of both final netlists | release-1.3-666 (bench and gatesim at 666 ps) |
+| Throughput | one descriptor a cycle at every port | 1000 verdicts per 1000 cycles at the slowest port | release-1.3-666 (`workload` at 666 ps) |
+| Counter clear | as release 1.2 | `counter_clear` and `clear_resets` in the sign-off bench, `counter_stop` in both simulators, at 666 ps | release-1.3-666; CI step grade-eco1-sim |
+| Clock skew | the top's brought down, or derived | top 49.1 ps (release 1.2: 47.2), kept and derived in the constraints document; engine 23.5 ps | release-1.3-666 |
+| Power | | engine 131.0 mW, die 553.7 mW on the grade's workload | release-1.3-666 (sign-off power check) |
+| Cells | | engine 28,983 after synthesis (37,017 placed); top's own 28,276 after synthesis (36,422 placed) | release-1.3-666 |
+| Utilization | | engine 65.3%, top 65.4% after routing | release-1.3-666 (floorplan checks) |
 
 ### Release 1.2 (1.4 GHz)
 
@@ -162,16 +174,21 @@ the die holds about 150,000 placed cells.
 ## What is closed and what is open
 
 Closed in release 1.3: the 1.5 GHz grade laid out and checked at both
-levels (the watch table's entry path held in place, run top-1500-place-01;
-a third repair pass on the routed database, run top-1500-route-01), and two
-findings of the review of release 1.2: the ECO's frozen reason now gives the
-removed-cell list by kind and count (137 gates and 3 repair buffers, no
-clock gate), checked against the list by `scripts/eco_frozen.py`, and the
-three mutants that survived the ECO's draw are run against `counter_stop`
-in both simulators, which catches all three (run eco1-mutants-01). Open in
-release 1.3: the grade's checks that run the testbench (Release 1.3 above),
-its drop and power, which are estimates, and its top's clock skew, which is
-kept.
+levels at 666 ps (the watch table's entry path held in place, run
+top-1500-place-01; a third repair pass on the routed database, run
+top-1500-route-01; the source key's registers beside the entry path, run
+top-1500-route-02), the grade's own testbench cases, with the generator and
+the model taking the core period as a setting, and the grade's function,
+gate-level runs, coverage, mutants, power and drop judged at its own period.
+The grade's study at 714 ps, which stood in while the bench could not run
+at the grade's period, is gone. Also two findings of the review of release
+1.2: the ECO's frozen reason gives the removed-cell list by kind and count,
+checked by `scripts/eco_frozen.py`, and the three mutants that survived the
+ECO's draw are run against `counter_stop` in both simulators (run
+eco1-mutants-01). Open in release 1.3: the balance of the grade's die at engine 2
+(32.3 ps against the 30 ps allowance at the slow corner; every path meets
+666 ps), the top's small setup slack at 666 ps, its clock skew, which is
+kept, and the drop with the SRAMs at 1.5 GHz, which is an estimate.
 
 Closed in release 1.2: the counters cleared by a write (ECO 1, run
 top-eco1-01), and three findings of the review of release 1.1: the runs table
@@ -195,11 +212,12 @@ weaknesses listed at the end stand.
 |---|---|
 | `rtl/` | the RTL of release 1.1, one module per file; `rtl/models/` simulation models of the SRAMs and the clock gate cell |
 | `flow/grades/` | the settings of each speed grade (`1500mhz.mk`), read with `GRADE=` |
-| `designs/` | the engine's design file and those of the grade, with its study's at 714 ps (generated by `scripts/grade_files.py`) |
+| `designs/` | the engine's design file and those of the grade (generated by `scripts/grade_files.py`) |
 | `eco/eco1/` | ECO 1 of release 1.2: the patches to the RTL, the testbench and model, and the reset run, and the patched design's file list |
-| `tb/`, `tests/cases/` | the self-checking testbench and its generated cases |
+| `tb/`, `tests/cases/` | the self-checking testbench and its generated cases at 714 ps; `tests/case_sums.sha256` their sums and ECO 1's |
+| `tests/cases-1500mhz/` | the grade's cases at 666 ps, generated, with a README of what differs |
 | `tests/scan/`, `tests/reset/` | scan shift simulation of every chain, four-state reset simulation |
-| `model/` | the bit-exact reference model and the case generator |
+| `model/` | the bit-exact reference model and the case generator, both with the core period as a setting |
 | `flow/` | kit set-up, constraints, floorplan, grid, clock and scan scripts of each level, the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
@@ -226,7 +244,12 @@ grade's generated files, runs the patched testbench's counter runs in both
 simulators, runs flat timing of the die (with its bad-input runs), shifts a
 pattern through every scan chain of each level and of the whole die, checks
 the Vt mix, and checks every netlist, LEF list and GDS, and the hand-off set
-as handed over, for the withdrawn 128x64 shape. The steps run side by side as
+as handed over, for the withdrawn 128x64 shape. For the grade's function it
+checks the committed grade cases against the generator and the release's and
+ECO 1's cases at 714 ps against their sums (each with a bad-input run),
+makes ECO 1's cases at 666 ps, runs the sign-off command's bench of both
+grade levels on the RTL at 666 ps, and ECO 1's counter runs at 666 ps in
+both simulators. The steps run side by side as
 their inputs allow, within 15 threads at pinned counts
 (`scripts/ci_steps.sh`), and each writes its log to `build/ci/`. It ends with
 a line `N passed, N failed`.
@@ -235,11 +258,12 @@ a line `N passed, N failed`.
 engine, the release-1.1 top and ECO 1 to GDS, and the 1.5 GHz grade's engine
 and top (independent builds side by side), runs the sign-off command whole
 on the engine, on the ECO's configuration and on both configurations of the
-grade with their figures recorded, runs the grade's study at 714 ps, then on
-the ECO's and the grade's layouts flat timing, scan shift, the reset
-simulation, the floorplan, Vt mix and feed-point checks and the
-withdrawn-shape check, and the ECO's removed-cell list, release 1.2's DEF
-hashes and the grade's generated files, and writes the hand-off sets of
+grade with their figures recorded (ECO 1's cases at 666 ps are made first),
+then on the ECO's and the grade's layouts flat timing, scan shift, the reset
+simulation (at 666 ps for the grade), the floorplan, Vt mix and feed-point
+checks and the withdrawn-shape check, and the ECO's removed-cell list,
+release 1.2's DEF hashes, the grade's generated files, the cases' sums at
+714 ps and the grade's cases against the generator, and writes the hand-off sets of
 release 1.2 (from the ECO's database) and of the grade. Any failure fails
 it. The recorded figures end up in `build/signoff/signoff.csv`, and the
 committed `runs/signoff.csv` is put back before the hand-off, so that the
@@ -251,9 +275,15 @@ CI's layout checks of the top leave it out.
 The grade is built by the same targets with `GRADE=1500mhz` (for example
 `make top-final GRADE=1500mhz`), in `build/1500mhz`. It reads release 1.2's
 final DEFs for its pins and ECO 1's patched copy for the top's RTL, and
-builds them first when they are missing. `make grade-1500mhz-own-checks`,
-`make grade-1500mhz-study` and `make grade-1500mhz-handoff` run its own
-checks, its study at 714 ps and its hand-off set (`build/1500mhz/handoff`);
+builds them first when they are missing. `make grade-1500mhz-own-checks` and
+`make grade-1500mhz-handoff` run its own checks and its hand-off set
+(`build/1500mhz/handoff`); `make grade-1500mhz-cases` writes its cases,
+`make grade-1500mhz-cases-check` compares them with the generator,
+`make grade-1500mhz-cases-eco1` makes ECO 1's at 666 ps,
+`make grade-1500mhz-eco1-sim` runs ECO 1's counter runs at 666 ps,
+`make case-sums` checks the 714 ps cases' bytes, and
+`make signoff-bench-ssd_engine_1500mhz` (or `_top_`) runs the sign-off
+command's bench alone;
 `make signoff-full-ssd_engine_1500mhz` and `make signoff-full-ssd_top_1500mhz`
 its whole sign-off runs, engine first. `make grade-files` checks the grade's
 generated files against `scripts/grade_files.py`, and `make release12-defs`
@@ -315,15 +345,20 @@ committed.
 
 ## Known weaknesses
 
-* The 1.5 GHz grade: the locked cases are made for a 714 ps core clock and
-  the locked testbench runs them at no other period, so the grade's
-  function, gate-level runs, coverage, mutants and power are checked only
-  at 714 ps (the grade's study), and its drop and power at 1.5 GHz are
-  estimates scaled from the study and from release 1.2. The top's study
-  counts the engines by their Liberty only, so its own drop figure (0.85%)
-  leaves out most of the current.
-* The grade's top keeps a clock skew of 47.9 ps; on its two worst paths the
-  capturing register is clocked about 33 ps before the launching one.
+* The 1.5 GHz grade runs at 666 ps, not 667 ps, because its cases cannot be
+  made at 667 ps; the configurations bind the period to at most 0.667 ns.
+  Its top's setup slack is small (+2.7 ps at SS), and the repair on the
+  routed wires stops 6 ps short of its own margin.
+* The grade's drop with the SRAMs at 1.5 GHz is an estimate: the sign-off
+  command takes the SRAMs' power from the limits, which is the 1.4 GHz
+  figure, and the documents scale it (constraints document, section Speed
+  grades).
+* The grade's top keeps a clock skew of 49.1 ps.
+* Four of the grade's cases are re-timed at 666 ps (`tests/cases-1500mhz`);
+  at 714 ps, `both_resets` still has a first-cycle source that shares a
+  bucket with the traffic, which the generator's own check shows harmless,
+  and one `watch_sweep` source's merge raises no alert at either period
+  (design review, G8 and G9).
 * The grade's routed-database repair times the functional constraints
   again after the shift pass but does not time the shift mode after that
   third pass; the sign-off command's slack check covers both modes.
