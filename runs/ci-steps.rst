@@ -127,3 +127,15 @@ total wall time            1,617   2,758
 =========================  ======  ============
 
 The 1.3 column is the trial of commit 87730be, alone on the machine.
+
+A second trial, of commit c99e89e and alone on the machine, passed all 58
+steps in 2,575 s, against 1,617 s for release 1.3's 52 steps: CI is now
+about 43 minutes, over the 30 that it aims at. The grade's engine layout
+waits for its 8 threads: the release's engine layout ended at 280 s, but the
+grade's engine started only at 1,264 s, after the release's layout checks
+and flat timing had let their threads go, and the grade's top and its checks
+followed (grade-top-layout 557 s, from 1,497 s). The new case steps take
+their threads in the first minutes, just when the grade's engine becomes
+ready, and come before it in the step order. Moving them after the grade's
+layouts in the order, at fewer threads, is the change to try next; it was
+not made or measured here.
