@@ -158,11 +158,22 @@ top-route: $(TOP_RESULTS)/5_3_fillcell.odb
 TOP_ECO_HOLD_MARGIN_PS  = 10
 TOP_ECO_SETUP_MARGIN_PS = 10
 TOP_ECO_ROUNDS          = 3
+# The engines' clock pins are trimmed against the top's registers that trade data with them,
+# measured as the release measures them (queues) or as flat timing's balance check does (flat);
+# see flow/ssd_top/engine_clocks_eco.tcl.
+# The flat measure also takes the offset that an engine may keep untrimmed and the cells to try
+# (TOP_ENGINE_TRIM_TARGET_PS, TOP_ENGINE_TRIM_CELLS).
+TOP_ENGINE_TRIM_MEASURE   ?= queues
+TOP_ENGINE_TRIM_TARGET_PS ?=
+TOP_ENGINE_TRIM_CELLS     ?=
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/route.key FORCE
 	$(call content_key,$(TOP_KEYS)/route.key $(FLOW_DIR)/eco_hold.tcl $(TOP_SHIFT_SDC) \
 	  $(TOP_DIR)/engine_clocks_eco.tcl, \
 	  $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_ROUNDS) $(ECO_SLEW_MARGIN_PCT) \
-	  $(ECO_CLOSING_FUNC))
+	  $(ECO_CLOSING_FUNC) $(TOP_ENGINE_TRIM_MEASURE) $(TOP_ENGINE_TRIM_TARGET_PS) $(TOP_ENGINE_TRIM_CELLS))
+$(TOP_RESULTS)/5_route.odb: export TOP_ENGINE_TRIM_MEASURE := $(TOP_ENGINE_TRIM_MEASURE)
+$(TOP_RESULTS)/5_route.odb: export TOP_ENGINE_TRIM_TARGET_PS := $(TOP_ENGINE_TRIM_TARGET_PS)
+$(TOP_RESULTS)/5_route.odb: export TOP_ENGINE_TRIM_CELLS := $(TOP_ENGINE_TRIM_CELLS)
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_KEYS)/eco.key
 	$(call eco_stage,$(TOP_BUILD),$(TOP_RESULTS),$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_SETUP_MARGIN_PS), \
 	  $(TOP_ECO_ROUNDS),run_top_layout,$(TOP_SHIFT_SDC),$(TOP_DIR)/engine_clocks_eco.tcl)

@@ -58,3 +58,16 @@ EARLY_INPUT_ssd_top_1500mhz    = $(TOP_RESULTS)/3_place.odb.def
 # A third pass times the functional constraints again after the shift mode's: on the grade's top
 # the shift pass's repairs left a watch-table path 38 ps short at 667 ps (run top-1500-route-01).
 ECO_CLOSING_FUNC = 1
+
+# The top's ECO trims each engine's clock pin as flat timing's balance check of the die measures
+# it: with the engine's late insertion against the top's mean arrivals, the ECO found engine 2
+# 18.6 ps early at SS and 0.0 ps at FF and left it, and flat timing then found its port flops
+# 32.3 ps before the top's flops that trade data with them (run release-1.3-666).
+# An engine is trimmed only where one corner is more than 24 ps off (the check allows 30; the
+# measure read engine 0 2.6 ps earlier than flat timing did), and with the cell that delays it
+# least while it brings both corners within 24 ps, since the paths out of the engine lose what
+# its clock gains: one BUFx2 of the release's on each of engines 1 to 3 (37 ps at SS) left the
+# path from engine 3's report valid to its drop counter's clock gate 11.9 ps short.
+TOP_ENGINE_TRIM_MEASURE   = flat
+TOP_ENGINE_TRIM_TARGET_PS = 24
+TOP_ENGINE_TRIM_CELLS     = BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
