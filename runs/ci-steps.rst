@@ -139,3 +139,16 @@ their threads in the first minutes, just when the grade's engine becomes
 ready, and come before it in the step order. Moving them after the grade's
 layouts in the order, at fewer threads, is the change to try next; it was
 not made or measured here.
+
+Start order by chain length
+---------------------------
+
+The scheduler now tries the steps on the longest chains first (a start
+order in ``scripts/ci_steps.sh``: the chain length of each step from the
+step times of the trial of commit c99e89e above), and the rest in the
+registry's order, so that the case steps no longer take the threads that
+the grade's engine layout waits for. A model of the scheduler, fed with that
+trial's step times, put the wall time at 2,329 s in the new order against
+2,575 s in the old; the thread counts are unchanged. The model reads times
+measured side by side, so it is a guide only; the trial below gives the
+measured figure.

@@ -30,7 +30,7 @@ built="-o kit -o build/ssd_engine/synth/ssd_engine.v -o $engine_results/6_final.
 #   --needs  runs once these passed, and is not run (a failure) when one of them failed
 #   --after  runs once these ended, passed or not
 #   --locks  runs while no other step holds one of these
-# Steps start in the order given here as their threads fit, so the longest chain comes first.
+# Steps start in the start order below as their threads fit.
 names=()
 declare -A command threads needs after locks state started step_of holder
 
@@ -193,6 +193,26 @@ step withdrawn 1 --needs engine-layout --after engine-views,top-layout,eco1-layo
 step vt-mix 1 --needs top-layout -- make vt-mix
 step handoff 4 --needs top-layout -- make $built handoff THREADS="$engine_threads"
 
+# start order
+# Steps on the longest chains start first as their threads fit, longest chain first (the chain's
+# length from the step times of the trial of commit c99e89e, in runs/ci-steps.rst), and the rest
+# follow in the order of the registry above. A model of the scheduler with that trial's step
+# times put the wall time at 2,329 s in this order, against 2,575 s in the registry's order.
+first=(kit engine-layout engine-views top-layout grade-engine-layout engine-layout-signoff eco1-src
+  function-top grade-engine-views grade-top-layout top-layout-signoff eco1-layout function-engine
+  eco1-layout-signoff grade-engine-layout-signoff grade-top-layout-signoff flat-balance-selftest
+  flat-timing flat-timing-selftest top-early grade-top-early grade-engine-early)
+order=()
+declare -A ordered
+for name in "${first[@]}"; do
+  [ -n "${state[$name]:-}" ] || { echo "ci: $name in the start order is no step" >&2; exit 2; }
+  order+=("$name")
+  ordered[$name]=1
+done
+for name in "${names[@]}"; do
+  [ -n "${ordered[$name]:-}" ] || order+=("$name")
+done
+
 for name in "${names[@]}"; do
   for other in ${needs[$name]} ${after[$name]}; do
     [ -n "${state[$other]:-}" ] || { echo "ci: step $name waits for $other, which is no step" >&2; exit 2; }
@@ -313,7 +333,7 @@ while :; do
   while [ $changed -eq 1 ]; do
     changed=0
     reserved=0
-    for name in "${names[@]}"; do
+    for name in "${order[@]}"; do
       [ "${state[$name]}" = waiting ] || continue
       startable "$name"
       case $? in
