@@ -339,7 +339,7 @@ Clock skew
 ~~~~~~~~~~
 
 The grade's top keeps a clock skew of about 48 ps by the sign-off figure
-(49.1 ps in run release-1.3-666, 47.2 ps in release 1.2; the grade's engine has
+(47.8 ps in run release-1.3-666-02, 47.2 ps in release 1.2; the grade's engine has
 23.5 ps). The figure is the spread of the top's registers, and it sits in
 the tails: on the placed tree of the 667 ps layout, 98% of the registers
 arrived within 17.5 ps of each other. The earliest registers are the control

@@ -169,6 +169,20 @@ top-route-10 the engines' port flops sat -15.6 to +8.9 ps from their top
 partners at SS and +17.7 to +20.6 ps at FF. A chip that reuses the engine
 views elsewhere must meet the same balance.
 
+The published insertion is the late arrival, which carries the engine's 5%
+late derate, while the top's side is the mean of the early and late edge, so
+that measure puts each engine 8 to 14 ps later against the top than flat
+timing finds it. The 1.5 GHz grade's top therefore measures as flat timing
+does (``TOP_ENGINE_TRIM_MEASURE = flat``): the top's flops at either end of
+the paths through the engine's ports, against the insertion taken back to
+the mean of the early and late edge by the derates of the engine's view
+constraints. It trims only an engine more than 24 ps off, with the cell that
+delays it least while bringing both corners within 24 ps (a BUFx4f SLVT on
+engines 1 and 2, about 25 ps at SS), since the paths out of the engine lose
+what its clock gains. A chip team that balances to the engine's views should
+take the mean insertion in the same way (the late figure over 1.05, at each
+corner).
+
 Reset
 -----
 

@@ -9,10 +9,10 @@ Release 1.3 adds the 1.5 GHz grade of release 1.2: ``core_clk`` at 666 ps
 memories and floorplan. Release 1.2 itself is unchanged; its databases come
 out with the same DEF hashes (``make release12-defs``). The grade's two configurations,
 ``ssd_engine-1500mhz`` and ``ssd_top-1500mhz``, give SIGNOFF PASS at
-666 ps with the testbench run on the grade's own cases (run
-release-1.3-666), and pass ``signoff run --release`` too. One check of the project's own, the balance between the
-levels in flat timing of the grade's die, misses its allowance at one
-engine (Open items).
+666 ps with the testbench run on the grade's own cases, and pass
+``signoff run --release`` too; every check of the project's own passes on
+release 1.2's and the grade's layouts (run release-1.3-666-02, ``make
+signoff`` from a clean checkout of 37d06c3, exit 0).
 
 The grade's period and its cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -83,7 +83,21 @@ gates, OCV and uncertainty in:
   repair.
 * Port paths: the descriptor ports into the engines were at -3 to -7 ps at
   global route, and met after routing.
-* Clock skew: the top's tree keeps about 48 ps (49.1 ps), derived in the
+* Clock balance between the levels: the top's ECO trims each engine's clock
+  pin against the top's registers that trade data with it. It had measured
+  the engine by its published insertion, the late arrival with the 5% late
+  derate in it, against the mean of the top's early and late arrivals, so
+  it read each engine 8 to 14 ps later than flat timing does; it left
+  engine 2 untrimmed, and flat timing found it 32.3 ps early at SS against
+  the 30 ps allowance (run release-1.3-666). The grade's ECO now measures as
+  flat timing does, trims only an engine more than 24 ps off, and tries a
+  short list of cells for the one that delays it least while bringing both
+  corners within 24 ps, since the paths out of the engine lose what its
+  clock gains (a BUFx2 of the release's on three engines left one such path
+  11.9 ps short). Engines 1 and 2 take a BUFx4f SLVT each; flat timing puts
+  the engines at -20.6 to -9.9 ps at SS and +1.7 to +9.5 ps at FF (run
+  release-1.3-666-02).
+* Clock skew: the top's tree keeps about 48 ps (47.8 ps), derived in the
   constraints document (section Speed grades).
 
 No RTL was changed.
@@ -93,15 +107,17 @@ Figure                                 release 1.2         1.5 GHz grade
 =====================================  ==================  ==================
 period                                 714 ps              666 ps
 engine setup at SS / hold at FF (ps)   +26.0 / +8.9        +14.1 / +9.1
-top setup at SS / hold at FF (ps)      +23.7 / +11.1       +2.7 / +9.9
-flat timing, func setup at SS (ps)     +23.9               +6.2
+top setup at SS / hold at FF (ps)      +23.7 / +11.1       +3.1 / +10.0
+flat timing, func setup at SS (ps)     +23.9               +9.1
 flat timing, func hold at FF (ps)      +8.9                +9.1
 SLVT share, engine / top               8.0% / 9.1%         11.8% / 18.7%
 cells, engine (final netlist)          37,713              37,017
-cells, top's own (final netlist)       36,208              36,422
+cells, top's own (final netlist)       36,208              36,427
 utilization, engine / top              65.3% / 65.3%       65.3% / 65.4%
-clock skew, engine / top (ps)          32.4 / 47.2         23.5 / 49.1
-port skew, top (ps)                    31.7                26.6
+clock skew, engine / top (ps)          32.4 / 47.2         23.5 / 47.8
+port skew, top (ps)                    31.7                25.4
+engines' port flops from the top's,    -12.0 to +0.7 /     -20.6 to -9.9 /
+SS / FF (ps)                           +9.7 to +15.0       +1.7 to +9.5
 power, engine on the workload          127.0 mW            131.0 mW
 static drop, engine                    0.56%               0.55% (0.56% scaled)
 power, die                             535.8 mW            553.7 mW
@@ -109,7 +125,8 @@ static drop, top (VDD)                 1.57%               1.63% (1.69% scaled)
 =====================================  ==================  ==================
 
 The release-1.2 figures are run release-1.2's, the grade's run
-release-1.3-666's. The grade's power and drop come from its own workload at
+release-1.3-666-02's (its engine is built as in release-1.3-666, with the
+same figures). The grade's power and drop come from its own workload at
 666 ps. The sign-off command adds each SRAM's power from the limits, which
 is the 1.4 GHz figure, so the scaled drops take the SRAMs at 714/666 of it
 (2.14 mW a 64x64 bank, 4.82 mW a 256x128, 1.61 mW a 256x32 macro), as the
@@ -118,16 +135,13 @@ constraints document derives. Both are inside their 1% and 2%.
 Open items
 ~~~~~~~~~~
 
-* Flat timing of the grade's die meets 666 ps on every path, but its balance
-  between the levels misses the 30 ps allowance at engine 2: the engine's
-  port registers are clocked 32.3 ps before the top's registers that trade
-  data with them at the slow corner (-7.7 ps at the fast corner). The ECO's
-  clock trim read -18.7 ps there on its own estimate and added no delay
-  cell, because one cell would have overshot at the fast corner. No fix was
-  tried in this release. A finer trim than a BUFx2 beyond the report-queue
-  column would be the first.
-* The top's setup slack at 666 ps is small (+2.7 ps at SS); the repair on
-  the routed wires stops 6 ps short of its own 10 ps margin.
+* The top's setup slack at 666 ps is small (+3.1 ps at SS); the repair on
+  the routed wires stops 5.6 ps short of its own 10 ps margin.
+* The ECO's clock trim reads the engine's insertion back to the mean of its
+  early and late arrival by one factor of the derates, so the engine's port
+  flops (3 ps earlier than its mean register at SS) are not measured as
+  such; the trim keeps 6 ps of its 30 ps allowance for that and for the
+  difference between its extraction and the sign-off command's.
 * The drop with the SRAMs at 1.5 GHz is an estimate, scaled from the sign-off
   command's figures; the command's own drop uses the limits' 1.4 GHz SRAM
   power.

@@ -117,3 +117,7 @@ Not done: ``make signoff`` was not run again from a clean checkout after
 the flat-timing fix, so no single run shows every project check passing on
 release 1.2's layouts, and none could on the grade's while its balance
 misses.
+
+Both misses are closed in run release-1.3-666-02 (``make signoff`` from a
+clean checkout of 37d06c3, exit 0), with the engine clock trim of the
+grade's top ECO measured as flat timing measures it.

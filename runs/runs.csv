@@ -62,3 +62,7 @@ release-1.3-666,2026-12-27,ssd_engine,make signoff (clean checkout of 3b7f4b3),2
 release-1.3-666,2026-12-27,ssd_top-eco1,make signoff (clean checkout of 3b7f4b3),23.72,0.00,11.09,4,0,10080
 release-1.3-666,2026-12-27,ssd_engine-1500mhz,make signoff (clean checkout of 3b7f4b3),14.07,0.00,9.09,11,0,13302
 release-1.3-666,2026-12-27,ssd_top-1500mhz,make signoff (clean checkout of 3b7f4b3),2.66,0.00,9.95,876,0,10103
+release-1.3-666-02,2026-12-27,ssd_engine,make signoff (clean checkout of 37d06c3),25.96,0.00,8.93,42,0,13288
+release-1.3-666-02,2026-12-27,ssd_top-eco1,make signoff (clean checkout of 37d06c3),23.72,0.00,11.09,4,0,10080
+release-1.3-666-02,2026-12-27,ssd_engine-1500mhz,make signoff (clean checkout of 37d06c3),14.07,0.00,9.09,11,0,13302
+release-1.3-666-02,2026-12-27,ssd_top-1500mhz,make signoff (clean checkout of 37d06c3),3.11,0.00,10.04,876,0,10101

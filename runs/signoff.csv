@@ -44,19 +44,19 @@ ssd_top,timed_endpoints,55645
 ssd_top,wire_length_um,379176
 ssd_top-1500mhz,bench_latency_cycles,16
 ssd_top-1500mhz,bench_throughput_per_kcycle,1000
-ssd_top-1500mhz,cell_area_um2,6408.42
+ssd_top-1500mhz,cell_area_um2,6405.8
 ssd_top-1500mhz,core_area_um2,105408
 ssd_top-1500mhz,die_area_um2,106827
 ssd_top-1500mhz,excepted_endpoints,3420
 ssd_top-1500mhz,exceptions,25
-ssd_top-1500mhz,hold_slack_ns,0.00995
+ssd_top-1500mhz,hold_slack_ns,0.010042
 ssd_top-1500mhz,max_delays_ns,0.666
 ssd_top-1500mhz,period_ns,0.666
-ssd_top-1500mhz,power_mw,553.709
-ssd_top-1500mhz,setup_slack_ns,0.002659
+ssd_top-1500mhz,power_mw,553.712
+ssd_top-1500mhz,setup_slack_ns,0.003109
 ssd_top-1500mhz,synth_cells,28276
 ssd_top-1500mhz,timed_endpoints,55645
-ssd_top-1500mhz,wire_length_um,376550
+ssd_top-1500mhz,wire_length_um,376432
 ssd_top-eco1,bench_latency_cycles,16
 ssd_top-eco1,bench_throughput_per_kcycle,1000
 ssd_top-eco1,cell_area_um2,6385.49

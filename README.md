@@ -42,47 +42,39 @@ notes (`doc/release_notes.rst`) say what the grade took, path class by path
 class; the run records are `runs/engine-1500-01.rst`,
 `runs/top-1500-place-01.rst`, `runs/top-1500-route-01.rst`,
 `runs/top-1500-cts-01.rst` and `runs/release-1.3.rst` at 667 ps, and
-`runs/top-1500-route-02.rst` and `runs/release-1.3-666.rst` at 666 ps.
+`runs/top-1500-route-02.rst`, `runs/release-1.3-666.rst` and
+`runs/release-1.3-666-02.rst` at 666 ps.
 
-![The whole die of the 1.5 GHz grade, routed (release-1.3-666): the same outline, engines and macros as release 1.2's; M1 to M3](doc/die_layout_1500mhz.png)
+![The whole die of the 1.5 GHz grade, routed (release-1.3-666-02): the same outline, engines and macros as release 1.2's; M1 to M3](doc/die_layout_1500mhz.png)
 
 The picture is made by `make picture-die-1500mhz` from the grade's GDS.
 
 | Configuration | Sign-off verdict | Run |
 |---|---|---|
-| `ssd_engine` (`signoff/ssd_engine.toml`) | **SIGNOFF PASS** | release-1.3-666 |
-| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **SIGNOFF PASS** | release-1.3-666 |
-| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.3-666 |
-| `ssd_top-1500mhz` (`signoff/ssd_top_1500mhz.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.3-666 |
+| `ssd_engine` (`signoff/ssd_engine.toml`) | **SIGNOFF PASS** | release-1.3-666-02 |
+| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **SIGNOFF PASS** | release-1.3-666-02 |
+| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.3-666-02 |
+| `ssd_top-1500mhz` (`signoff/ssd_top_1500mhz.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.3-666-02 |
 
-Release 1.3 is commit 3b7f4b3 (releases 1.2, 1.1 and 1.0 are 9cfd394,
+Release 1.3 is commit 37d06c3 (releases 1.2, 1.1 and 1.0 are 9cfd394,
 cf60656 and 3aa0773). One `make signoff` from a clean checkout of it (run
-release-1.3-666, 89 minutes) gave these four verdicts, with the pending list
-empty, and release 1.2's three DEFs came out with its own hashes and its
-figures equal to run release-1.2's. It ended with exit 2, because two of the
-project's own checks failed:
+release-1.3-666-02, 100 minutes) gave these four verdicts with the pending
+list empty, every check of the project's own passed on release 1.2's and
+the grade's layouts, release 1.2's three DEFs came out with its own hashes
+and its figures equal to run release-1.2's, and the run ended with exit 0.
+`signoff run --release` passed on both of the grade's configurations on
+that build, with that run's figures in `runs/signoff.csv`.
 
-* Flat timing of release 1.2's ECO read the grade engine's extraction
-  against the release engine's netlist, since it took the newest engine
-  extraction in the sign-off folder and the grade's had finished last.
-  Commit 9056506 makes each flat-timing run read its own configuration's
-  extraction only; run again on the same build from that commit, it
-  passes with release 1.2's figures (setup +23.9 ps, hold +8.9 ps).
-* Flat timing of the grade: every path meets 666 ps (setup +6.2 ps at SS,
-  hold +9.1 ps at FF, shift passes), but the balance between the levels
-  misses its 30 ps allowance at engine 2, whose port registers are clocked
-  32.3 ps before the top's registers that trade data with them at the slow
-  corner (-7.7 ps at the fast corner). The ECO's clock trim judged engine 2
-  at -18.7 ps and left it, because one delay cell would have overshot at
-  the fast corner.
-
-Every other check of the project's own passed on release 1.2's and the
-grade's layouts.
-The commits after 3b7f4b3 change that check's choice of extraction,
-documents and run records, and no built file.
-**The grade is signed off by the sign-off command at 666 ps, and the
-project's balance check of its die stays open** (What is closed and what is
-open, below).
+The run before it (release-1.3-666, of 3b7f4b3) ended with two of the
+project's own checks failing, both now closed: flat timing of release 1.2's
+ECO read the grade engine's extraction (each flat-timing run now reads its
+own configuration's, commit 9056506), and the grade's balance between the
+levels missed its 30 ps allowance at engine 2 by 2.3 ps, because the top's
+ECO measured the engines with their late insertion and left engine 2
+untrimmed (the ECO now measures as flat timing does, commit 8b1c63e, run
+record release-1.3-666-02). The commits after 37d06c3 change documents and
+run records, and no built file.
+**The grade is signed off at 666 ps.**
 
 ## Release 1.2
 
@@ -115,31 +107,32 @@ commit 3aa0773; the release-1.1 top keeps its configuration
 ## Targets and results
 
 Each figure comes from the run named, recorded in `runs/` (the whole
-sign-off runs' figures in `runs/signoff.csv`). Release-1.3-666 is `make signoff`
-from a clean checkout of 3b7f4b3, which builds and signs off release 1.2 and
-the 1.5 GHz grade at 666 ps (release-1.3, of ed4cced, was the grade at
-667 ps); release-1.2 is `make signoff` from a clean checkout of 9cfd394.
+sign-off runs' figures in `runs/signoff.csv`). Release-1.3-666-02 is `make signoff`
+from a clean checkout of 37d06c3, which builds and signs off release 1.2 and
+the 1.5 GHz grade at 666 ps; the grade's engine came out as in
+release-1.3-666 (of 3b7f4b3), and release-1.3, of ed4cced, was the grade at
+667 ps. Release-1.2 is `make signoff` from a clean checkout of 9cfd394.
 
 ### The 1.5 GHz grade (release 1.3)
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Period | 1.5 GHz, `period_ns` at most 0.667 | 666 ps (1.5015 GHz) | release-1.3-666 |
-| Setup, `core_clk` | 666 ps at SS, 5% OCV, 21 ps uncertainty | engine +14.1 ps; top +2.7 ps at SS | release-1.3-666 (sign-off, extracted) |
-| Hold | SS and FF, 8 ps uncertainty | engine +9.1 ps; top +9.9 ps at FF | release-1.3-666 |
-| Scan shift | `cfg_clk` and the shift clock at 100 MHz | both levels pass setup and hold in `shift`; a pattern passes every chain of the engine, the top and the whole die | release-1.3-666 (sign-off; `make grade-1500mhz-own-checks`) |
-| Flat timing of the die | no negative slack at 666 ps, levels within 30 ps | func: setup +6.2 ps at SS, hold +9.1 ps at FF; shift passes; engines -32.3 to +6.0 ps (SS) and -7.7 to +15.8 ps (FF) from the top's registers: engine 2 misses the 30 ps allowance by 2.3 ps at SS | release-1.3-666 (`make grade-1500mhz-own-checks`, on the sign-off extraction) |
-| Vt mix | SLVT at most 32% of cells, LVT free | engine 11.8%, top 18.7% | release-1.3-666 |
-| Outline | release 1.2's die, engine, channels, pins and pin order | the same outline; every signal pin of both levels where release 1.2 has it | release-1.3-666 (floorplan checks; pins from release 1.2's DEF) |
-| Port delays | release 1.2's: descriptors 320 ps, verdicts 390 ps, alerts 357 ps, control port 5 ns | met at both levels | release-1.3-666 (sign-off slack) |
-| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.55%, top 1.63% (VDD) on the grade's workload; 0.56% and 1.69% with the SRAMs' power scaled to 666 ps | release-1.3-666 (sign-off; scaling in the constraints document) |
-| Descriptor to verdict | 16 cycles at every port | 16 at every port, in RTL and in every gate-level run of both final netlists | release-1.3-666 (bench and gatesim at 666 ps) |
-| Throughput | one descriptor a cycle at every port | 1000 verdicts per 1000 cycles at the slowest port | release-1.3-666 (`workload` at 666 ps) |
-| Counter clear | as release 1.2 | `counter_clear` and `clear_resets` in the sign-off bench, `counter_stop` in both simulators, at 666 ps | release-1.3-666; CI step grade-eco1-sim |
-| Clock skew | the top's brought down, or derived | top 49.1 ps (release 1.2: 47.2), kept and derived in the constraints document; engine 23.5 ps | release-1.3-666 |
-| Power | | engine 131.0 mW, die 553.7 mW on the grade's workload | release-1.3-666 (sign-off power check) |
-| Cells | | engine 28,983 after synthesis (37,017 placed); top's own 28,276 after synthesis (36,422 placed) | release-1.3-666 |
-| Utilization | | engine 65.3%, top 65.4% after routing | release-1.3-666 (floorplan checks) |
+| Period | 1.5 GHz, `period_ns` at most 0.667 | 666 ps (1.5015 GHz) | release-1.3-666-02 |
+| Setup, `core_clk` | 666 ps at SS, 5% OCV, 21 ps uncertainty | engine +14.1 ps; top +3.1 ps at SS | release-1.3-666-02 (sign-off, extracted) |
+| Hold | SS and FF, 8 ps uncertainty | engine +9.1 ps; top +10.0 ps at FF | release-1.3-666-02 |
+| Scan shift | `cfg_clk` and the shift clock at 100 MHz | both levels pass setup and hold in `shift`; a pattern passes every chain of the engine, the top and the whole die | release-1.3-666-02 (sign-off; `make grade-1500mhz-own-checks`) |
+| Flat timing of the die | no negative slack at 666 ps, levels within 30 ps | func: setup +9.1 ps at SS, hold +9.1 ps at FF; shift passes; engines -20.6 to -9.9 ps (SS) and +1.7 to +9.5 ps (FF) from the top's registers | release-1.3-666-02 (`make grade-1500mhz-own-checks`, on the sign-off extraction) |
+| Vt mix | SLVT at most 32% of cells, LVT free | engine 11.8%, top 18.7% | release-1.3-666-02 |
+| Outline | release 1.2's die, engine, channels, pins and pin order | the same outline; every signal pin of both levels where release 1.2 has it | release-1.3-666-02 (floorplan checks; pins from release 1.2's DEF) |
+| Port delays | release 1.2's: descriptors 320 ps, verdicts 390 ps, alerts 357 ps, control port 5 ns | met at both levels | release-1.3-666-02 (sign-off slack) |
+| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.55%, top 1.63% (VDD) on the grade's workload; 0.56% and 1.69% with the SRAMs' power scaled to 666 ps | release-1.3-666-02 (sign-off; scaling in the constraints document) |
+| Descriptor to verdict | 16 cycles at every port | 16 at every port, in RTL and in every gate-level run of both final netlists | release-1.3-666-02 (bench and gatesim at 666 ps) |
+| Throughput | one descriptor a cycle at every port | 1000 verdicts per 1000 cycles at the slowest port | release-1.3-666-02 (`workload` at 666 ps) |
+| Counter clear | as release 1.2 | `counter_clear` and `clear_resets` in the sign-off bench, `counter_stop` in both simulators, at 666 ps | release-1.3-666-02; CI step grade-eco1-sim |
+| Clock skew | the top's brought down, or derived | top 47.8 ps (release 1.2: 47.2), kept and derived in the constraints document; engine 23.5 ps | release-1.3-666-02 |
+| Power | | engine 131.0 mW, die 553.7 mW on the grade's workload | release-1.3-666-02 (sign-off power check) |
+| Cells | | engine 28,983 after synthesis (37,017 placed); top's own 28,276 after synthesis (36,427 placed) | release-1.3-666-02 |
+| Utilization | | engine 65.3%, top 65.4% after routing | release-1.3-666-02 (floorplan checks) |
 
 ### Release 1.2 (1.4 GHz)
 
@@ -185,10 +178,11 @@ at the grade's period, is gone. Also two findings of the review of release
 1.2: the ECO's frozen reason gives the removed-cell list by kind and count,
 checked by `scripts/eco_frozen.py`, and the three mutants that survived the
 ECO's draw are run against `counter_stop` in both simulators (run
-eco1-mutants-01). Open in release 1.3: the balance of the grade's die at engine 2
-(32.3 ps against the 30 ps allowance at the slow corner; every path meets
-666 ps), the top's small setup slack at 666 ps, its clock skew, which is
-kept, and the drop with the SRAMs at 1.5 GHz, which is an estimate.
+eco1-mutants-01). Also closed in release 1.3: the balance of the grade's die, by the top's
+ECO measuring the engines as flat timing does (run release-1.3-666-02;
+engine 2 from -32.3 to -10.8 ps at SS). Open in release 1.3: the top's
+small setup slack at 666 ps (+3.1 ps), its clock skew, which is kept, and
+the drop with the SRAMs at 1.5 GHz, which is an estimate.
 
 Closed in release 1.2: the counters cleared by a write (ECO 1, run
 top-eco1-01), and three findings of the review of release 1.1: the runs table
@@ -347,13 +341,13 @@ committed.
 
 * The 1.5 GHz grade runs at 666 ps, not 667 ps, because its cases cannot be
   made at 667 ps; the configurations bind the period to at most 0.667 ns.
-  Its top's setup slack is small (+2.7 ps at SS), and the repair on the
-  routed wires stops 6 ps short of its own margin.
+  Its top's setup slack is small (+3.1 ps at SS), and the repair on the
+  routed wires stops 5.6 ps short of its own margin.
 * The grade's drop with the SRAMs at 1.5 GHz is an estimate: the sign-off
   command takes the SRAMs' power from the limits, which is the 1.4 GHz
   figure, and the documents scale it (constraints document, section Speed
   grades).
-* The grade's top keeps a clock skew of 49.1 ps.
+* The grade's top keeps a clock skew of 47.8 ps.
 * Four of the grade's cases are re-timed at 666 ps (`tests/cases-1500mhz`);
   at 714 ps, `both_resets` still has a first-cycle source that shares a
   bucket with the traffic, which the generator's own check shows harmless,
@@ -365,6 +359,11 @@ committed.
 * The grade's pins and the top's RTL come from release 1.2's build (its
   final DEFs and ECO 1's patched copy), so the grade cannot be built
   without building those first.
+* The grade's ECO trims an engine's clock on its mean insertion over all
+  of the engine's registers, while flat timing measures its port flops
+  (3 ps earlier at SS); the trim's 24 ps target keeps 6 ps of the 30 ps
+  allowance for that and for the difference between the ECO's extraction
+  and the sign-off command's.
 
 * ECO 1: the counter runs that need a counter near 0xFFFFFFFF
   (`counter_stop`) force the count and run only by make on the RTL, because
