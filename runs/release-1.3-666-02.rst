@@ -120,5 +120,11 @@ Release bars
 ------------
 
 ``signoff run --release`` was applied to the grade's two configurations on
-this build, with this run's figures in ``runs/signoff.csv``, one after the
-other (see below for its result).
+this build, with this run's figures in ``runs/signoff.csv`` (as committed in
+79acd28), one after the other::
+
+  SIGNOFF PASS ssd_engine-1500mhz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ssd_top-1500mhz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record check found the figures those that this run wrote, and the top's
+levels check read this run's engine report.
