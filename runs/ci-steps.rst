@@ -150,5 +150,35 @@ registry's order, so that the case steps no longer take the threads that
 the grade's engine layout waits for. A model of the scheduler, fed with that
 trial's step times, put the wall time at 2,329 s in the new order against
 2,575 s in the old; the thread counts are unchanged. The model reads times
-measured side by side, so it is a guide only; the trial below gives the
-measured figure.
+measured side by side, so it is a guide only.
+
+A clean-clone trial of commit 79acd28 with an empty HOME, alone on the
+machine, passed all 58 steps in 2,083 s (35 minutes), against 2,575 s for
+commit c99e89e in the registry's order: still over the 30 minutes that CI
+aims at. The grade's engine layout now starts at 448 s, once the release's
+engine and top layouts have their threads, against 1,264 s before, and the
+case steps run in the last six minutes beside the short checks. The chain
+that sets the wall time now runs through the release's top: its layout
+(253 s), its layout check (308 s) and flat timing (246 s), with the function
+checks of both levels (761 s and 412 s at 3 threads) and the grade's top
+and its layout check (389 s and 385 s) beside them, so the 15 threads are
+taken for most of the run. Going lower would take fewer thread-seconds, not
+another order.
+
+=========================  ==========  ==========
+Step                       c99e89e     79acd28
+=========================  ==========  ==========
+engine-layout              273         181
+top-layout                 329         253
+grade-engine-layout        220         162
+grade-engine-layout start  1,264       448
+grade-top-layout           557         389
+engine-layout-signoff      708         561
+top-layout-signoff         372         308
+grade-top-layout-signoff   301         385
+eco1-layout-signoff        440         420
+flat-timing                268         246
+function-top               878         761
+function-engine            459         412
+total wall time            2,575       2,083
+=========================  ==========  ==========
