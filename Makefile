@@ -85,7 +85,7 @@ SIGNOFF_GRADE = 1500mhz
 SIGNOFF_THREADS_SIDE = 7
 SIGNOFF_OWN_CHECKS = eco1-flat-timing scan-shift-engine eco1-scan-shift-top eco1-scan-shift-die eco1-reset-x \
   check-floorplan-engine eco1-check-floorplan engine-vt-mix eco1-vt-mix feed-points eco1-feed-points \
-  eco1-frozen-list check-withdrawn release12-defs grade-files case-sums grade-$(SIGNOFF_GRADE)-cases-check handoff-eco1
+  eco1-frozen-list check-withdrawn release12-defs release13-defs grade-files case-sums grade-$(SIGNOFF_GRADE)-cases-check handoff-eco1
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(SIGNOFF_GRADE) -o $(BUILD_DIR)/ssd_engine/final.def \
   -o $(BUILD_DIR)/ssd_top/final.def -o $(BUILD_DIR)/eco1/src/.done
 

@@ -4,7 +4,7 @@
 GRADE_NAMES ?= 1500mhz
 GRADE_SIGNOFF_DIR = $(RELEASE_BUILD_DIR)/signoff
 
-.PHONY: grade-files grade-files-bad release12-defs release12-defs-bad
+.PHONY: grade-files grade-files-bad release12-defs release12-defs-bad release13-defs release13-defs-bad
 
 # The grades' constraints, design files and sign-off configurations are written from the release's
 # by scripts/grade_files.py, and must match what it writes now.
@@ -97,6 +97,20 @@ release12-defs-bad:
 	@if sha256sum --check --strict $(RELEASE_BUILD_DIR)/checks/release12_bad.sha256; then \
 	  echo "release12-defs-bad: the changed hash was NOT caught"; exit 1; \
 	else echo "release12-defs-bad: the changed hash was caught"; fi
+
+# The grade's final DEFs, as commit 37d06c3 built them in its make signoff (run
+# release-1.3-666-02), must come out the same whenever make rebuilds them.
+RELEASE13_DEFS = runs/release-1.3.sha256
+release13-defs:
+	sha256sum --check --strict $(RELEASE13_DEFS)
+
+release13-defs-bad:
+	@mkdir -p $(RELEASE_BUILD_DIR)/checks
+	awk 'NR == 2 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' $(RELEASE13_DEFS) \
+	  > $(RELEASE_BUILD_DIR)/checks/release13_bad.sha256
+	@if sha256sum --check --strict $(RELEASE_BUILD_DIR)/checks/release13_bad.sha256; then \
+	  echo "release13-defs-bad: the changed hash was NOT caught"; exit 1; \
+	else echo "release13-defs-bad: the changed hash was caught"; fi
 
 # layouts of a grade, engine first, since the top reads the engine's hand-off views
 grade-%-layout:

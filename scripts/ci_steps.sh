@@ -147,6 +147,8 @@ step grade-vt-mix 1 --needs grade-top-layout -- make $grade_built grade-check-vt
 
 # release 1.2's databases as the release made them
 step release12-defs 1 --needs eco1-layout -- make release12-defs release12-defs-bad
+# and release 1.3's, the grade's two, as its make signoff made them
+step release13-defs 1 --needs grade-engine-layout,grade-top-layout -- make release13-defs release13-defs-bad
 
 # model and self-tests of the project's own checks
 step model-test 1 --after kit -- make model-test
