@@ -584,3 +584,133 @@ reset run at 666 ps, which were run afterwards (the release notes, release
      - None in this change: it comes from the seed and predates it. Listed
        as a weakness.
      - not covered
+
+Spare cells of revision B
+-------------------------
+
+Revision B carries spare cells at both levels (design plan, section Spare
+cells). Before the first layout with spares, the plan's section and the
+placement script were read against the owner's requirements by a reviewer
+who had no part in them. Each worked change was traced cell by cell through
+release 1.2's final netlists and DEFs, with parsers of its own, and the mix,
+the areas and the placement bound were recomputed. Nothing was simulated or
+timed in that review, and the clock-domain check of a patched netlist was
+not run. The plan and the script were changed for every finding below before
+the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Change 2 as first planned fed the OR of ``gb_over`` and the equality
+       to the loads of ``gb_over`` at GC. The ``gc_report`` gate is a NOR2
+       that takes the flop's inverted output, so the report decision was
+       inverted: estimate 200, threshold 100 and a changed source gave no
+       report.
+     - error
+     - The change moved to the D pin of ``gb_over`` (S2), which leaves GC
+       and its polarities as they are.
+     - netlist trace; the plan's table of change 2
+   * - S2
+     - ``threshold_east`` reloads every cycle, so an equality formed at GC
+       uses a threshold one cycle newer than the compare at GB. With the
+       threshold written from 100 to 90, the boundary descriptor gave
+       over = 1 at estimate 90 and over = 0 at estimate 95.
+     - error
+     - The equality is formed from the D nets of ``gb_estimate`` and ORed
+       into the D pin of ``gb_over``, so both terms read the same threshold.
+       The threshold register has only QN, so the equality bits are XORs of
+       the true estimate and the inverted threshold, and the engine's
+       cluster holds XOR2 cells. The longer GB path is timed with the fix.
+     - netlist trace; the plan's table of change 2
+   * - S3
+     - The plan took ``core_rdata``'s enable for a clock gate. It is a hold
+       mux on an ungated leaf, so an AO21 qualified by the address alone
+       ORed into the register on every cycle and let the control side's
+       address reach a core_clk register outside an access.
+     - error
+     - ``read_enable`` is ANDed with ``access`` (an AND4 of the top's
+       cluster, one input on TIEHI), and the plan describes the hold mux.
+     - netlist trace; the plan's table of change 1
+   * - S4
+     - The synchronized request has only an inverted net, and the planned
+       write term left out the reset.
+     - weakness
+     - ``write_enable`` is the AND2 of ``select`` and the netlist's own
+       ``write`` term, which is the RTL's ``write``.
+     - netlist trace
+   * - S5
+     - Every address bit has a true-polarity net, some behind buffers, so
+       the OR5, NOR3 and AND3 decode can be built.
+     - holds
+     - None. The netlist's own zero term of the upper bits could replace
+       the OR5s in a real fix.
+     - netlist trace
+   * - S6
+     - The register was worked through reset (0xF), a write to ``0x0003``,
+       its read, a write that returns 0, reads of other addresses and the
+       cycles between accesses. The set pins bring recovery and removal
+       checks on the core reset, and the register is set at random during
+       shift, because the reset flop is on a chain.
+     - holds
+     - The plan states the recovery and removal checks.
+     - netlist trace; not simulated
+   * - S7
+     - Engine 3's ``rpt_valid`` reaches loads 160 to 200 um from cluster
+       c00 through repair buffers, so a gate that took them directly would
+       drive about 200 um.
+     - note
+     - The AND2 goes on the engine pin's own net, ahead of the buffers.
+     - netlist and DEF trace
+   * - S8
+     - Two distances were wrong: ``threshold_east`` is 28 um from c01, not
+       25, and c03 is 86 um south of c11, not 65. Bit 3's wire is about
+       280 um.
+     - note
+     - Corrected in the plan.
+     - cluster and logic positions from release 1.2's DEFs
+   * - S9
+     - The packing let a cluster reach 7.2 um from its centre, and the
+       sampling adds 2.5 um, so the worst case was 42 + 2.5 + 7.2 = 51.7 um,
+       over the 50 um basis.
+     - weakness
+     - Cells are packed by Manhattan distance from the centre and never
+       more than 5.4 um from it, which bounds the worst case at 50 um. The
+       spare check measures the real distances on each final layout.
+     - the spare check
+   * - S10
+     - With release 1.2's logic positions as a proxy, every logic cell has a
+       whole cluster within 48.2 um at both levels.
+     - holds
+     - None. The spare check on the final layout is the binding test.
+     - distance check over all logic cells
+   * - S11
+     - The mix's counts, tie cells, cluster areas (7.77 and 7.17 um2) and
+       shares (2.06% and 2.58%) were recomputed and agree.
+     - holds
+     - None.
+     - LEF sizes and the floorplan trials' listings
+   * - S12
+     - Dead-logic removal, tie repair and buffer removal run before the
+       spares exist, buffer removal and every repair skip ``dont_touch``
+       cells, the scan swap runs first and both stitchers take SDFH cells
+       only, and fixed cells are written as FIXED.
+     - holds
+     - None.
+     - the flow's scripts and the trials' DEFs
+   * - S13
+     - The top's placement regions are made after the spares, and c11 and
+       c02 lie inside two of them. The reason first given for leaving the
+       spare flops free of ``dont_touch`` did not fit a flop whose clock is
+       tied.
+     - note
+     - The plan gives the reason as it stands (the builder's known stop on
+       a ``dont_touch`` flop, untried for a tied clock). The placement
+       check of the sign-off command judges the fixed spares in regions.
+     - the placement check of revision B's top

@@ -504,6 +504,232 @@ VDD          2.268 + 10.8 k, k = 0 to 29      1.977 + 5.4 m, m = 0 to 11      36
 VSS          7.668 + 10.8 k, k = 0 to 28      1.593 + 5.4 m, m = 0 to 11      348
 ===========  ==============================  ==============================  ======
 
+Spare cells
+-----------
+
+Revision B of the 1.4 GHz product carries spare cells at both levels, so
+that a logic fix found after tape-out can be made on the routed databases by
+changing metal and vias only. The spares are ordinary library cells, placed
+and fixed in clusters before global placement. Their inputs sit on tie cells
+of their own cluster and their outputs are left open. A fix reconnects the
+pins it needs, breaks the ties of those pins and leaves the base layers as
+they are.
+
+Sizing basis
+~~~~~~~~~~~~
+
+Within 50 um of every standard cell of a level's own logic there must be
+spares enough for one change of up to 8 flip-flops and 40 gates. Distances
+are Manhattan, between cell centres, since that is what a new wire costs.
+Two worked changes, one a level, set the mix of kinds, and each level has
+one cluster type that holds exactly one change's worth. The rule that the
+layout must then meet is that every logic cell sees at least one cluster's
+count of every kind within 50 um.
+
+Worked change 1, top: a control register
+""""""""""""""""""""""""""""""""""""""""
+
+A 4-bit register ``report_enable`` at the new address ``0x0003`` (read and
+write, reset value ``0xF``). When bit p is 0, port p's reports are kept out
+of its report queue. They are not counted as drops, because they never reach
+the queue. The register sits beside the control registers under the north
+pins, and one AND gate sits at the input of each report queue, which stand
+at the engines' east edges.
+
+The change uses nets that release 1.2's netlist already has: the address and
+data from the control side's flops (``access_address``, ``access_data``),
+the control registers' ``write`` and ``access`` terms, the inverted output of
+the ``access_write`` flop (ASAP7's scan flop has only QN), the core reset of
+the control registers, and their clock leaf, which has no clock gate.
+Cluster c11 (about 332, 282 um) lies 17 um from the median of ``u_ctl_regs``
+in release 1.2's top, and clusters c01, c03, c02 and c00 lie 21, 29, 37 and
+14 um from the median of report queues 0 to 3.
+
+=====  ======================  =======  ===============================================
+Site   Spare cells             Kind     Connection
+=====  ======================  =======  ===============================================
+c11    3 OR5x1                 complex  ``access_address[15:2]`` (14 bits; the 15th
+                                        input stays on its TIELO)
+c11    1 NOR3x1                complex  the three OR5 outputs, giving ``upper_zero``
+c11    1 AND3x1                complex  ``upper_zero``, ``access_address[1]``,
+                                        ``access_address[0]``, giving ``select``
+c11    1 AND2x2                2-input  ``select`` and ``write``, giving
+                                        ``write_enable``
+c11    1 AND4x1                complex  ``select``, ``access`` and the QN of
+                                        ``access_write``, giving ``read_enable`` (the
+                                        fourth input moves to the cluster's TIEHI)
+c11    1 INVx2                 inverter ``write_enable`` to ``write_enable_n``
+c11    4 DFFASRHQNx1           ff, set  D from the AO22 below, CLK on the control
+                                        registers' clock leaf, SETN on their core reset
+                                        (reset value 1), RESETN stays on TIEHI
+c11    4 INVx2                 inverter QN to ``report_enable[p]``
+c11    4 AO22x1                complex  ``write_enable`` & ``access_data[p]`` or
+                                        ``write_enable_n`` & ``report_enable[p]``
+c11    4 AO21x1                complex  ``read_enable`` & ``report_enable[p]`` or the
+                                        hold mux's output, into the D pin of
+                                        ``core_rdata[p]``
+c11    4 BUFx4f                buffer   drives ``report_enable[p]`` south in the east strip
+c03    2 BUFx4f                buffer   repeaters of bits 2 and 3 (86 um south of c11, at
+                                        about 344, 197 um)
+c02    1 BUFx4f                buffer   second repeater of bit 3
+c01    1 AND2x2                2-input  engine 0's ``rpt_valid`` & ``report_enable[0]``,
+                                        on the engine's pin net ahead of any repair
+                                        buffer, driving every load of the old net
+c03    1 AND2x2                2-input  the same for port 1
+c02    1 AND2x2                2-input  the same for port 2
+c00    1 AND2x2                2-input  the same for port 3
+=====  ======================  =======  ===============================================
+
+That is 4 flip-flops and 31 gates. ``core_rdata`` has no clock gate: its
+enable is a hold mux (an AO32 that feeds the register back while ``access``
+is low). The read-back therefore goes in behind that mux and is qualified by
+``access`` itself, so the register holds between accesses and never samples
+the control side's address outside an access. A read of ``0x0003`` then
+returns the register, and a write returns 0, as for the other registers that
+are not counters. The set pins make the register's reset asynchronous, so the
+fix adds recovery and removal checks on the core reset, whose release is
+synchronous to ``core_clk``. The longest new wire is bit 3's, about 280 um
+from c11 to report queue 3, in three buffered pieces. It is a core_clk path
+from the new flop to the queue's entry logic, and it is timed with the fix.
+Engine 3's ``rpt_valid`` already reaches loads up to 190 um north of its pin
+through repair buffers, so its AND2 goes on the pin's own net.
+
+Worked change 2, engine: over-threshold at equality
+"""""""""""""""""""""""""""""""""""""""""""""""""""
+
+The verdict's over-threshold flag is also set when the estimate equals the
+threshold. ``gb_over`` is sampled at GB as ``min > threshold``, from the two
+pair minima of GA. The change adds ``min == threshold`` in the same cycle,
+from the D nets of ``gb_estimate`` (which already carry the minimum), and ORs
+it into the D pin of ``gb_over``. Both terms then see the same value of
+``threshold_east``, which reloads every cycle, and the GC stage is left as it
+is. ``gb_over`` and ``gb_estimate`` sit around (280, 40) um in release 1.2's
+engine, and ``threshold_east`` around (308, 42) um. Cluster c01 (about 291,
+31 um) is 19 um from the first and 28 um from the second.
+
+=====  ======================  =======  ===============================================
+Site   Spare cells             Kind     Connection
+=====  ======================  =======  ===============================================
+c01    16 XOR2x2               XOR      the D net of ``gb_estimate[i]`` and the QN of
+                                        ``threshold_east[i]``, giving bit i's equality
+c01    4 AND4x1                complex  four equality bits each
+c01    1 AND4x1                complex  the four AND4 outputs, giving ``equal``
+c01    1 OR2x2                 2-input  the old D net of ``gb_over`` or ``equal``, into
+                                        the D pin of ``gb_over``
+=====  ======================  =======  ===============================================
+
+That is 22 gates and no flip-flop. The threshold register has only its
+inverted output in the netlist, so an XOR of the true estimate bit and the
+inverted threshold bit gives the equality bit, and the engine's cluster
+holds XOR2 cells for this reason. ``gb_over`` is behind GB's stage clock
+gate, so its D pin is the compare's output itself. The new path runs from GA's
+registers through the minimum's select to ``gb_over``, and it is timed with
+the fix.
+
+The mix
+~~~~~~~
+
+Each level's cluster holds the cells of its worked change at one site and is
+filled up to 8 flip-flops and 40 gates with the kinds that a small fix most
+often needs. Flip-flops come as four with set and reset (DFFASRHQNx1, the
+only ASAP7 flop with either) and four without (DFFHQNx1). Every cell is RVT,
+as most of the logic is. The buffers are BUFx4f, which drives a few hundred
+microns of M4 or M5 within a cycle.
+
+===========  ============  ======  ===  =====================================
+Kind         Cell          Engine  Top  Set by
+===========  ============  ======  ===  =====================================
+ff, reset    DFFASRHQNx1   4       4    change 1 (reset value 1)
+ff           DFFHQNx1      4       4    basis of 8 flip-flops
+XOR, XNOR    XOR2x2        16           change 2 (equality bits)
+XOR, XNOR    XNOR2x2               4    basis (a compare)
+complex      AND4x1        5       2    change 2 (tree), change 1 (read)
+complex      OR5x1                 3    change 1 (decode)
+complex      NOR3x1                1    change 1 (decode)
+complex      AND3x1                1    change 1 (decode)
+complex      AO22x1        2       4    change 1 (next state)
+complex      AO21x1        2       4    change 1 (read-back)
+2-input      AND2x2        2       3    change 1 (gating, write)
+2-input      OR2x2         2       2    change 2
+2-input      NAND2x1       2       3    basis
+2-input      NOR2x1        2       3    basis
+inverter     INVx2         5       6    change 1 (five inverters)
+buffer       BUFx4f        2       4    change 1 (four long wires)
+tie low      TIELOx1       7       8    every input but SETN and RESETN
+tie high     TIEHIx1       1       1    SETN and RESETN
+===========  ============  ======  ===  =====================================
+
+A cluster has 48 spares at either level, 8 flip-flops and 40 gates. Each tie
+cell drives at most 16 inputs, which gives 7 TIELO and 1 TIEHI a cluster in
+the engine (105 and 8 inputs) and 8 and 1 in the top (113 and 8). The
+engine's cluster covers 7.8 um2 and the top's 7.2 um2.
+
+Every input is tied low except the flops' SETN and RESETN, which are tied
+high so that the flops can never be set or reset by accident. The spare
+flops' clock pins are tied low too, through the same TIELO cells. A clock
+pin on the tree would load a leaf, take a place in the tree's balance and
+burn clock power for a flop that does nothing, and the clock tree builder
+would have to skip it. A fix connects CLK to the nearest leaf net of the
+clock it needs (within 50 um there is always a register of the level's
+logic) and times the leaf again. The spare flops are not scan flops, so
+scan stitching (which takes SDFH cells only) never puts them on a chain. A
+fix's registers stay off the chains, and the fix says so.
+
+Placement
+~~~~~~~~~
+
+``flow/spares.tcl`` runs at the end of the floorplan, after the power grid.
+It queries the rows, the macros with their halos, the hard placement
+blockages and the cells already placed (taps), samples the free rows every
+4 um on every fourth row, and then places clusters one at a time, each at the
+sample that brings the most samples still uncovered within 42 um of a
+cluster centre. The pattern therefore follows the level's own placeable
+area. In the engine that is the strip from the intake zone through the
+logic columns of the row slices to the gather zone. In the top it is the
+east strip with the control registers, report queues, watch table and alert
+queue, the west port column and the two pin margins, whose partial
+blockages do not keep spares out. Channels between engines, macro halos and
+hard blockages are kept free.
+
+The cells of a cluster are packed one at a time into the free site nearest
+its centre, by Manhattan distance between the cell's centre and the
+cluster's, and never more than 5.4 um from it (3.6 um on release 1.2's
+floorplans). The 42 um radius leaves 8 um of the 50 um basis to the sampling
+step (2.6 um at most) and to the cluster's reach. The spare check measures
+the real distances on the final layout.
+
+===========================  =========  ========
+Figure                       Engine     Top
+===========================  =========  ========
+clusters                     15         23
+spare cells (ties included)  840        1,311
+spare area                   116.6 um2  165.0 um2
+logic cell area, release 1.2 5,663 um2  6,386 um2
+share                        2.1%       2.6%
+===========================  =========  ========
+
+The figures are those of release 1.2's floorplans. The spare area stays
+within 3% of each level's standard-cell area. The top
+needs more clusters than the engine for less logic, because its placeable
+area is a long ring around the engines (the port column and the pin margins
+hold port and scan buffers, which the basis covers too).
+
+Every spare is fixed (FIXED in the DEF), and every spare but the flops is
+``dont_touch``, as are the tie nets, so that no repair, clock tree step,
+fill or routed-database ECO removes, moves, resizes or swaps one. The flops
+are left free of ``dont_touch``, because a ``dont_touch`` flop is known to
+stop the clock tree builder (ODB-0370), and whether that holds for a flop
+whose clock pin is tied was not tried. No repair acts on them, since they
+are on no timing path, and the spare check holds them to their places.
+Instance names start with ``spare_`` (``spare_c07_xor3``,
+``spare_c07_tielo0``), and their tie nets with ``spare_``.
+
+The spare check (``scripts/spare_check.py``) holds each level's final DEF
+to this plan: the count of each kind in every cluster, every spare fixed at
+the place that the floorplan gave it, its inputs on tie cells of its
+cluster, its outputs unloaded, none on a scan chain or clock net, the sizing
+basis at every logic cell, and the 3% area bound.
+
 RTL freeze
 ----------
 
