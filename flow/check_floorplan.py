@@ -482,8 +482,9 @@ class Netlist:
 def trace_chains(report, level, design, masters, settings):
     netlist = Netlist(design, masters)
     flops = [name for name in design["components"] if netlist.is_scan_flop(name)]
+    # spare flops stay off the chains until a fix uses them (design plan, section Spare cells)
     plain = [name for name, component in design["components"].items()
-             if component["master"].startswith("DFF")]
+             if component["master"].startswith("DFF") and not unescape(name).startswith("spare_")]
     chains = TARGETS[level]["chains"]
     engines = TARGETS[level].get("engines", [])
 

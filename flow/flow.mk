@@ -20,8 +20,8 @@ export PLATFORM_DIR
 
 RTL_FILES  ?= $(sort $(wildcard rtl/*.v))
 # The engine is synthesized from its own modules only, so that a change in the top's RTL leaves
-# the engine's key as it was.
-ENGINE_RTL_FILES = $(addprefix rtl/,ssd_engine.v ssd_intake.v ssd_bucket_hash.v ssd_element_hash.v \
+# the engine's key as it was. A grade may take them from elsewhere (ENGINE_SYNTH_PREREQ makes them).
+ENGINE_RTL_FILES ?= $(addprefix rtl/,ssd_engine.v ssd_intake.v ssd_bucket_hash.v ssd_element_hash.v \
   ssd_row.v ssd_rf_64x64.v ssd_clock_gate.v ssd_hll_estimator.v ssd_delay.v ssd_gather.v)
 ENGINE_SDC ?= $(FLOW_DIR)/constraints/ssd_engine.func.sdc
 
@@ -82,7 +82,7 @@ kit:
 
 # synthesis
 engine-synth: $(ENGINE_NETLIST)
-$(ENGINE_KEYS)/synth.key: FORCE | kit
+$(ENGINE_KEYS)/synth.key: FORCE | kit $(ENGINE_SYNTH_PREREQ)
 	$(call content_key,$(ENGINE_RTL_FILES) $(ENGINE_SDC) $(SYNTH_LIBS_ssd_engine) $(SYNTH_LEFS_ssd_engine) $(TOOL_FILES), \
 	  $(THREADS) '$(SYNTH_DONT_USE)' $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT))
 $(ENGINE_NETLIST): RTL_FILES = $(ENGINE_RTL_FILES)
@@ -222,6 +222,7 @@ $(ENGINE_FINAL) &: $(ENGINE_RESULTS)/6_final.gds
 	cp $(ENGINE_RESULTS)/6_final.def $(ENGINE_BUILD)/final.def
 	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_BUILD)/final.v
 	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_BUILD)/final.gds
+	$(if $(SPARE_FILES),cp $(ENGINE_RESULTS)/spares.csv $(ENGINE_BUILD)/spares.csv)
 	$(FLOW_DIR)/check_withdrawn.sh $(ENGINE_BUILD)/final.gds
 
 # picture of the layout, by OpenROAD's viewer without a display

@@ -123,9 +123,10 @@ grade-%-layout:
 # and scan targets, Vt mix, feed points and the withdrawn shape.
 GRADE_OWN_CHECKS = flat-timing scan-shift-engine scan-shift-top scan-shift-die reset-x check-floorplan-engine \
   check-floorplan-top vt-mix feed-points check-withdrawn
+GRADE_OWN_CHECKS_revb = spares spares-bad
 grade-%-own-checks:
 	@status=0; \
-	for target in $(GRADE_OWN_CHECKS); do \
+	for target in $(GRADE_OWN_CHECKS) $(GRADE_OWN_CHECKS_$*); do \
 	  $(MAKE) --no-print-directory grade-check-$$target GRADE=$* -o $(RELEASE_BUILD_DIR)/ssd_engine/final.def \
 	    -o $(RELEASE_BUILD_DIR)/ssd_top/final.def -o $(RELEASE_BUILD_DIR)/eco1/src/.done \
 	    || { echo "grade $*: $$target failed"; status=1; }; \
@@ -173,4 +174,29 @@ grade-check-feed-points:
 
 grade-check-check-withdrawn:
 	$(MAKE) --no-print-directory check-withdrawn
+
+# spare cells of both levels against the plan (design plan, section Spare cells), and the check's
+# bad input: the engine's final DEF without cluster c05, its cells and its tie nets
+SPARE_LEFS_engine = $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+SPARE_LEFS_top    = $(CELL_LEFS) $(ENGINE_LEF) $(foreach macro,$(WATCH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+spare_check = $(PYTHON) scripts/spare_check.py --level ssd_$(1) --def $(2) --plan $(3) \
+  $(addprefix --lef ,$(SPARE_LEFS_$(1))) --report $(4)
+.PHONY: grade-check-spares grade-check-spares-bad
+grade-check-spares:
+	$(call spare_check,engine,$(ENGINE_BUILD)/final.def,$(ENGINE_BUILD)/spares.csv,$(ENGINE_BUILD)/spare_check.txt)
+	$(call spare_check,top,$(TOP_BUILD)/final.def,$(TOP_BUILD)/spares.csv,$(TOP_BUILD)/spare_check.txt)
+
+grade-check-spares-bad:
+	@mkdir -p $(BUILD_DIR)/checks
+	awk '/^(COMPONENTS|NETS) / { section = $$1 } /^END (COMPONENTS|NETS)/ { section = "" } \
+	  FNR == NR { if (section != "" && /^ *- spare_c05_/) removed[section]++; next } \
+	  /^(COMPONENTS|NETS) / { $$2 = $$2 - removed[$$1] } \
+	  section != "" && /^ *- spare_c05_/ { skip = 1 } !skip { print } skip && /; *$$/ { skip = 0 }' \
+	  $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.def > $(BUILD_DIR)/checks/spares_without_c05.def
+	@$(call spare_check,engine,$(BUILD_DIR)/checks/spares_without_c05.def,$(ENGINE_BUILD)/spares.csv, \
+	  $(BUILD_DIR)/checks/spares_without_c05.txt) > /dev/null; status=$$?; \
+	grep 'FAIL' $(BUILD_DIR)/checks/spares_without_c05.txt | head -5; \
+	if [ $$status = 1 ] && grep -q 'spare_c05_' $(BUILD_DIR)/checks/spares_without_c05.txt; then \
+	  echo "spares-bad: the removed cluster was caught"; \
+	else echo "spares-bad: the removed cluster was NOT caught (exit $$status)"; exit 1; fi
 endif

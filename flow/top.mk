@@ -192,6 +192,7 @@ $(TOP_FINAL) &: $(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	$(if $(SPARE_FILES),cp $(TOP_RESULTS)/spares.csv $(TOP_BUILD)/spares.csv)
 	$(FLOW_DIR)/check_withdrawn.sh $(TOP_BUILD)/final.gds
 
 # picture of the layout, by OpenROAD's viewer without a display

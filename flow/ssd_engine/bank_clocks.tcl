@@ -29,7 +29,8 @@ set count 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] in $block_masters} { continue }
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} { continue }
+  # a spare flop's clock pin is tied, so it has no arrival
+  if {$arrival eq "" || [string match -nocase *inf $arrival]} { continue }
   set sum [expr {$sum + $arrival}]
   incr count
 }

@@ -31,8 +31,11 @@ puts "clock arrival by zone (ps, latest corner): sinks, min, mean, max"
 foreach key [lsort [dict keys $zones]] {
   set arrivals {}
   foreach pin [dict get $zones $key] {
-    lappend arrivals [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || [string match -nocase *inf $arrival]} { continue }
+    lappend arrivals $arrival
   }
+  if {[llength $arrivals] == 0} { continue }
   set sum 0.0
   foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
   puts [format "  %-16s %5d %7.1f %7.1f %7.1f" $key [llength $arrivals] \

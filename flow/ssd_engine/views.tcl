@@ -20,12 +20,14 @@ if {$::env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/ssd_engine.lef
 }
 
-# insertion delay: late arrival at the registers' clock pins, banks left out
+# insertion delay: late arrival at the registers' clock pins, banks and tied spare flops left out
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[string match fakeregfile* [get_property $cell ref_name]]} { continue }
-  lappend arrivals [get_property $pin arrival_max_rise]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || [string match -nocase *inf $arrival]} { continue }
+  lappend arrivals $arrival
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set out [open $::env(VIEW_DIR)/insertion_$corner.txt w]

@@ -27,3 +27,15 @@ endmodule
 `ASAP7_CLOCK_GATE(ICGx3_ASAP7_75t_R)
 `ASAP7_CLOCK_GATE(ICGx4_ASAP7_75t_R)
 `ASAP7_CLOCK_GATE(ICGx5_ASAP7_75t_R)
+
+// spare flops, clock tied low until a fix uses them
+module DFFHQNx1_ASAP7_75t_R (output reg QN, input D, input CLK);
+  always @(posedge CLK) QN <= #0.02 ~D;
+endmodule
+
+module DFFASRHQNx1_ASAP7_75t_R (output reg QN, input D, input CLK, input SETN, input RESETN);
+  always @(posedge CLK or negedge SETN or negedge RESETN)
+    if (!RESETN) QN <= #0.02 1'b1;
+    else if (!SETN) QN <= #0.02 1'b0;
+    else QN <= #0.02 ~D;
+endmodule
