@@ -19,7 +19,7 @@ include flow/flow.mk
 LEVELS = ssd_engine ssd_top
 RECORDED_CSV = $(RELEASE_BUILD_DIR)/signoff/signoff.csv
 
-.PHONY: help ci model-test cases signoff signoff-bench-% signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die picture-die-1500mhz signoff-function-% signoff-early-% signoff-full-%
+.PHONY: help ci model-test cases signoff signoff-bench-% signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die picture-die-1500mhz picture-revb-engine picture-revb-top signoff-function-% signoff-early-% signoff-full-%
 
 help:
 	@echo "make ci                 what CI runs (see the README)"
@@ -69,51 +69,74 @@ picture-die-1500mhz:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/die_picture.py -rd layout=$(BUILD_DIR)/1500mhz/ssd_top/final.gds \
 	  -rd out=doc/die_layout_1500mhz.png
 
-# whole sign-off of release 1.2 and of its 1.5 GHz grade: every level rebuilt to GDS (the
-# release's engine, the release-1.1 top as the ECO's start and ECO 1 on it, the grade's engine and
-# top), ECO 1's cases at the grade's period, the sign-off command on the release's engine and ECO
-# and on both levels of the grade, then the project's own checks on the ECO's and the grade's
-# layouts and both hand-off sets. Independent builds and runs go side by side at pinned
-# thread counts: the release's top beside the grade's engine, the ECO beside the grade's top, the
-# two engines' sign-off runs, then the two tops'. Each step runs even when one before it failed,
-# and any failure fails. The release-1.1 top keeps its configuration (signoff/ssd_top.toml), which
-# make signoff-full-ssd_top runs as before.
+# revision B pictures with the spare clusters marked (generated; committed with their generator)
+picture-revb-engine:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/spare_picture.py -rd layout=$(BUILD_DIR)/revb/ssd_engine/final.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd plan=$(BUILD_DIR)/revb/ssd_engine/spares.csv -rd out=doc/engine_layout_revb.png
+
+picture-revb-top:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/spare_picture.py -rd layout=$(BUILD_DIR)/revb/ssd_top/final.def \
+	  -rd lefs="$(PICTURE_LEFS) $(abspath $(BUILD_DIR)/revb/ssd_engine/views/ssd_engine.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef" \
+	  -rd plan=$(BUILD_DIR)/revb/ssd_top/spares.csv -rd out=doc/die_layout_revb.png -rd width=1600
+
+# whole sign-off of release 1.2, its 1.5 GHz grade and its revision B: every level rebuilt to GDS
+# (the release's engine, the release-1.1 top as the ECO's start and ECO 1 on it, and both levels
+# of the grade and of revision B), ECO 1's cases at the grade's period, the sign-off command on
+# the release's engine and ECO and on both levels of the grade and of revision B, then the
+# project's own checks on the three products' layouts and the hand-off sets of the grade and of
+# revision B. Independent builds and runs go side by side at pinned thread counts: the release's
+# top beside the engines of the grade and of revision B, the ECO beside the tops of the grade and
+# of revision B, the three engines' sign-off runs, then the three tops'. Each step runs even when
+# one before it failed, and any failure fails. The release-1.1 top keeps its configuration
+# (signoff/ssd_top.toml), which make signoff-full-ssd_top runs as before.
 # The recorded runs append to runs/signoff.csv. That file is moved to the build and the committed
 # one put back before the hand-off, so that the hand-off's manifest names a clean commit; the
 # hand-off set carries the new figures, and the file is committed after the run.
 SIGNOFF_GRADE = 1500mhz
-SIGNOFF_THREADS_SIDE = 7
+SIGNOFF_REVISION = revb
+SIGNOFF_THREADS_SIDE = 5
 SIGNOFF_OWN_CHECKS = eco1-flat-timing scan-shift-engine eco1-scan-shift-top eco1-scan-shift-die eco1-reset-x \
   check-floorplan-engine eco1-check-floorplan engine-vt-mix eco1-vt-mix feed-points eco1-feed-points \
-  eco1-frozen-list check-withdrawn release12-defs release13-defs grade-files case-sums grade-$(SIGNOFF_GRADE)-cases-check handoff-eco1
+  eco1-frozen-list check-withdrawn release12-defs release13-defs grade-files case-sums \
+  grade-$(SIGNOFF_GRADE)-cases-check handoff-eco1
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(SIGNOFF_GRADE) -o $(BUILD_DIR)/ssd_engine/final.def \
   -o $(BUILD_DIR)/ssd_top/final.def -o $(BUILD_DIR)/eco1/src/.done
+REVISION_MAKE = $(MAKE) --no-print-directory GRADE=$(SIGNOFF_REVISION) -o $(BUILD_DIR)/ssd_engine/final.def \
+  -o $(BUILD_DIR)/ssd_top/final.def -o $(BUILD_DIR)/eco1/src/.done
 
-# two makes side by side: $(1) and $(2) are their command lines
+# makes side by side: $(1), $(2) and $(3) are their command lines
 side_by_side = ( $(1) & first=$$!; $(2) & second=$$!; status=0; wait $$first || status=1; wait $$second || status=1; exit $$status )
+three_side_by_side = ( $(1) & first=$$!; $(2) & second=$$!; $(3) & third=$$!; status=0; wait $$first || status=1; \
+  wait $$second || status=1; wait $$third || status=1; exit $$status )
 
 signoff:
 	$(MAKE) --no-print-directory engine-final engine-views THREADS=$(THREADS)
-	$(call side_by_side,$(MAKE) --no-print-directory -o kit top-final top-views THREADS=$(THREADS), \
-	  $(GRADE_MAKE) -o kit engine-final engine-views THREADS=$(THREADS))
 	$(MAKE) --no-print-directory eco1-src
+	$(call three_side_by_side,$(MAKE) --no-print-directory -o kit top-final top-views THREADS=$(THREADS), \
+	  $(GRADE_MAKE) -o kit engine-final engine-views THREADS=$(THREADS), \
+	  $(REVISION_MAKE) -o kit engine-final engine-views THREADS=$(THREADS))
 	$(MAKE) --no-print-directory -o $(BUILD_DIR)/eco1/src/.done grade-$(SIGNOFF_GRADE)-cases-eco1 THREADS=$(THREADS)
-	$(call side_by_side,$(MAKE) --no-print-directory -o kit -o $(BUILD_DIR)/eco1/src/.done eco1-final THREADS=$(THREADS), \
-	  $(GRADE_MAKE) -o kit top-final top-views THREADS=$(THREADS))
+	$(call three_side_by_side,$(MAKE) --no-print-directory -o kit -o $(BUILD_DIR)/eco1/src/.done eco1-final THREADS=$(THREADS), \
+	  $(GRADE_MAKE) -o kit top-final top-views THREADS=$(THREADS), \
+	  $(REVISION_MAKE) -o kit top-final top-views THREADS=$(THREADS))
 	mkdir -p $(BUILD_DIR)/signoff
 	cp runs/signoff.csv $(BUILD_DIR)/signoff/committed.csv
 	rm -f $(RECORDED_CSV)
 	status=0; \
-	$(call side_by_side,$(MAKE) --no-print-directory signoff-full-ssd_engine THREADS=$(SIGNOFF_THREADS_SIDE), \
-	  $(MAKE) --no-print-directory signoff-full-ssd_engine_$(SIGNOFF_GRADE) THREADS=$(SIGNOFF_THREADS_SIDE)) \
+	$(call three_side_by_side,$(MAKE) --no-print-directory signoff-full-ssd_engine THREADS=$(SIGNOFF_THREADS_SIDE), \
+	  $(MAKE) --no-print-directory signoff-full-ssd_engine_$(SIGNOFF_GRADE) THREADS=$(SIGNOFF_THREADS_SIDE), \
+	  $(MAKE) --no-print-directory signoff-full-ssd_engine_$(SIGNOFF_REVISION) THREADS=$(SIGNOFF_THREADS_SIDE)) \
 	  || { echo "signoff: an engine's run failed"; status=1; }; \
-	$(call side_by_side,$(MAKE) --no-print-directory signoff-full-ssd_top_eco1 THREADS=$(SIGNOFF_THREADS_SIDE), \
-	  $(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_GRADE) THREADS=$(SIGNOFF_THREADS_SIDE)) \
+	$(call three_side_by_side,$(MAKE) --no-print-directory signoff-full-ssd_top_eco1 THREADS=$(SIGNOFF_THREADS_SIDE), \
+	  $(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_GRADE) THREADS=$(SIGNOFF_THREADS_SIDE), \
+	  $(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_REVISION) THREADS=$(SIGNOFF_THREADS_SIDE)) \
 	  || { echo "signoff: a top's run failed"; status=1; }; \
 	mv runs/signoff.csv $(RECORDED_CSV) && cp $(BUILD_DIR)/signoff/committed.csv runs/signoff.csv || exit 1; \
-	$(call side_by_side,$(MAKE) --no-print-directory signoff-own-checks, \
-	  $(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-own-checks) || status=1; \
+	$(call three_side_by_side,$(MAKE) --no-print-directory signoff-own-checks, \
+	  $(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-own-checks, \
+	  $(MAKE) --no-print-directory grade-$(SIGNOFF_REVISION)-own-checks) || status=1; \
 	$(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-handoff || { echo "signoff: the grade's hand-off failed"; status=1; }; \
+	$(MAKE) --no-print-directory grade-$(SIGNOFF_REVISION)-handoff || { echo "signoff: revision B's hand-off failed"; status=1; }; \
 	echo "signoff: this run's figures are in $(RECORDED_CSV); copy them to runs/signoff.csv and commit"; \
 	exit $$status
 

@@ -145,6 +145,39 @@ step grade-withdrawn 1 --needs grade-engine-layout --after grade-engine-views,gr
   make $grade_built check-withdrawn $grade
 step grade-vt-mix 1 --needs grade-top-layout -- make $grade_built grade-check-vt-mix $grade
 
+# revision B: both levels through detailed routing in build/revb, with release 1.2's pins and spare
+# cells, their layout, early and floorplan checks, the proofs of their last netlists and the spare
+# check with its bad input. Its function is release 1.2's, so the release's and the ECO's function
+# steps stand for it. It reads the release's final DEFs and the ECO's patched copy as built.
+revb="GRADE=revb"
+revb_engine_results=build/revb/ssd_engine/results/asap7/ssd_engine/base
+revb_top_results=build/revb/ssd_top/results/asap7/ssd_top/base
+revb_built="$grade_inputs -o build/revb/ssd_engine/synth/ssd_engine.v -o $revb_engine_results/6_final.gds \
+-o $revb_top_results/6_final.gds"
+step revb-engine-layout "$engine_threads" --needs engine-layout,eco1-src -- \
+  make $grade_inputs ci-engine-layout $revb THREADS="$engine_threads"
+step revb-engine-views "$engine_threads" --needs revb-engine-layout -- \
+  make $grade_inputs engine-views $revb THREADS="$engine_threads"
+step revb-top-layout 4 --needs revb-engine-views,top-layout,eco1-src -- \
+  make $grade_inputs -o build/revb/ssd_engine/synth/ssd_engine.v -o $revb_engine_results/6_final.gds \
+  top-final $revb THREADS="$engine_threads"
+step revb-engine-layout-signoff "$check_threads" --needs revb-engine-layout -- \
+  make $revb_built ci-engine-layout-signoff $revb THREADS="$check_threads"
+step revb-top-layout-signoff 6 --needs revb-top-layout -- \
+  make $revb_built ci-top-layout-signoff $revb THREADS=6
+step revb-engine-early 3 --needs revb-engine-layout -- \
+  make $revb_built signoff-early-ssd_engine_revb $revb THREADS=3
+step revb-top-early 3 --needs revb-top-layout -- \
+  make $revb_built signoff-early-ssd_top_revb $revb THREADS=3
+step revb-engine-floorplan 1 --needs revb-engine-layout -- make $revb_built check-floorplan-engine $revb
+step revb-top-floorplan 1 --needs revb-top-layout -- make $revb_built check-floorplan-top $revb
+step revb-engine-equiv 4 --needs revb-engine-layout --locks cores-11 -- \
+  make $revb_built equiv-engine $revb THREADS="$check_threads" EQUIV_CPUS=11-14
+step revb-top-equiv 4 --needs revb-top-layout --locks cores-7 -- \
+  make $revb_built equiv-top $revb EQUIV_RTL_ssd_top=eco/eco1/design.json THREADS="$check_threads" EQUIV_CPUS=7-10
+step revb-spares 1 --needs revb-engine-layout,revb-top-layout -- \
+  make $revb_built grade-check-spares grade-check-spares-bad $revb
+
 # release 1.2's databases as the release made them
 step release12-defs 1 --needs eco1-layout -- make release12-defs release12-defs-bad
 # and release 1.3's, the grade's two, as its make signoff made them
@@ -200,8 +233,8 @@ step handoff 4 --needs top-layout -- make $built handoff THREADS="$engine_thread
 # length from the step times of the trial of commit c99e89e, in runs/ci-steps.rst), and the rest
 # follow in the order of the registry above. A model of the scheduler with that trial's step
 # times put the wall time at 2,329 s in this order, against 2,575 s in the registry's order.
-first=(kit engine-layout engine-views top-layout grade-engine-layout engine-layout-signoff eco1-src
-  function-top grade-engine-views grade-top-layout top-layout-signoff eco1-layout function-engine
+first=(kit engine-layout engine-views top-layout eco1-src revb-engine-layout grade-engine-layout
+  engine-layout-signoff revb-engine-views revb-top-layout function-top grade-engine-views grade-top-layout top-layout-signoff eco1-layout function-engine
   eco1-layout-signoff grade-engine-layout-signoff grade-top-layout-signoff flat-balance-selftest
   flat-timing flat-timing-selftest top-early grade-top-early grade-engine-early)
 order=()
