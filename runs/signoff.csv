@@ -27,6 +27,20 @@ ssd_engine-1500mhz,setup_slack_ns,0.01407
 ssd_engine-1500mhz,synth_cells,28983
 ssd_engine-1500mhz,timed_endpoints,43733
 ssd_engine-1500mhz,wire_length_um,308029
+ssd_engine-revb,bench_latency_cycles,16
+ssd_engine-revb,bench_throughput_per_kcycle,1000
+ssd_engine-revb,cell_area_um2,5843.36
+ssd_engine-revb,core_area_um2,20362.2
+ssd_engine-revb,die_area_um2,21190.1
+ssd_engine-revb,excepted_endpoints,0
+ssd_engine-revb,exceptions,1
+ssd_engine-revb,hold_slack_ns,0.009134
+ssd_engine-revb,period_ns,0.714
+ssd_engine-revb,power_mw,127.337
+ssd_engine-revb,setup_slack_ns,0.022499
+ssd_engine-revb,synth_cells,29731
+ssd_engine-revb,timed_endpoints,43763
+ssd_engine-revb,wire_length_um,313650
 ssd_top,bench_latency_cycles,16
 ssd_top,bench_throughput_per_kcycle,1000
 ssd_top,cell_area_um2,6336.82
@@ -72,3 +86,18 @@ ssd_top-eco1,setup_slack_ns,0.023722
 ssd_top-eco1,synth_cells,28256
 ssd_top-eco1,timed_endpoints,55645
 ssd_top-eco1,wire_length_um,392539
+ssd_top-revb,bench_latency_cycles,16
+ssd_top-revb,bench_throughput_per_kcycle,1000
+ssd_top-revb,cell_area_um2,6663.03
+ssd_top-revb,core_area_um2,105408
+ssd_top-revb,die_area_um2,106827
+ssd_top-revb,excepted_endpoints,3420
+ssd_top-revb,exceptions,25
+ssd_top-revb,hold_slack_ns,0.010679
+ssd_top-revb,max_delays_ns,0.714
+ssd_top-revb,period_ns,0.714
+ssd_top-revb,power_mw,537.482
+ssd_top-revb,setup_slack_ns,0.011385
+ssd_top-revb,synth_cells,28348
+ssd_top-revb,timed_endpoints,55645
+ssd_top-revb,wire_length_um,373541
