@@ -541,9 +541,10 @@ data from the control side's flops (``access_address``, ``access_data``),
 the control registers' ``write`` and ``access`` terms, the inverted output of
 the ``access_write`` flop (ASAP7's scan flop has only QN), the core reset of
 the control registers, and their clock leaf, which has no clock gate.
-Cluster c11 (about 332, 282 um) lies 17 um from the median of ``u_ctl_regs``
-in release 1.2's top, and clusters c01, c03, c02 and c00 lie 21, 29, 37 and
-14 um from the median of report queues 0 to 3.
+Cluster c11 (about 332, 282 um) lies 15 um from the median of ``u_ctl_regs``
+in revision B's top, and clusters c01, c03, c02 and c00 lie 22, 28, 37 and
+14 um from the median of report queues 0 to 3 (run revb-01; release 1.2's
+top gives 17, 21, 29, 37 and 14 um).
 
 =====  ======================  =======  ===============================================
 Site   Spare cells             Kind     Connection
@@ -603,9 +604,10 @@ pair minima of GA. The change adds ``min == threshold`` in the same cycle,
 from the D nets of ``gb_estimate`` (which already carry the minimum), and ORs
 it into the D pin of ``gb_over``. Both terms then see the same value of
 ``threshold_east``, which reloads every cycle, and the GC stage is left as it
-is. ``gb_over`` and ``gb_estimate`` sit around (280, 40) um in release 1.2's
-engine, and ``threshold_east`` around (308, 42) um. Cluster c01 (about 291,
-31 um) is 19 um from the first and 28 um from the second.
+is. In revision B's engine ``gb_over`` and ``gb_estimate`` sit around
+(297, 46) um and ``threshold_east`` around (310, 46) um (run revb-01).
+Cluster c01 (about 291, 31 um) is 18 to 23 um from the first two and 34 um
+from the threshold register, and c10 is 19 um from it.
 
 =====  ======================  =======  ===============================================
 Site   Spare cells             Kind     Connection
