@@ -68,11 +68,14 @@ FORCE:
 # content key: $(1) files, $(2) settings
 # A stage depends on its key file, which is rewritten only when the hash of its inputs moves, so
 # a stage is redone when their content changes and not when their dates do.
+# Two makes side by side may compute one key at once (make signoff's own checks did), so the
+# temporary files carry the shell's process number and the key is replaced in one move.
 define content_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.in || { rm -f $@.in; exit 1; }
-	@sha256sum < $@.in > $@.new && rm -f $@.in
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "key changed: $@"; fi
+	@temporary=$@.$$$$; \
+	{ sha256sum $(1) && printf '%s\n' $(2); } > $$temporary.in || { rm -f $$temporary.in; exit 1; }; \
+	sha256sum < $$temporary.in > $$temporary.new && rm -f $$temporary.in || exit 1; \
+	if cmp -s $$temporary.new $@; then rm -f $$temporary.new; else mv $$temporary.new $@; echo "key changed: $@"; fi
 endef
 
 # kit

@@ -172,8 +172,9 @@ grade-check-vt-mix:
 grade-check-feed-points:
 	$(PYTHON) scripts/feed_points.py --check --config signoff/ssd_top_$(GRADE).toml
 
+# A sub-make takes no -o from its caller, so the patched copy is named as built again here.
 grade-check-check-withdrawn:
-	$(MAKE) --no-print-directory check-withdrawn
+	$(MAKE) --no-print-directory check-withdrawn -o $(RELEASE_BUILD_DIR)/eco1/src/.done
 
 # spare cells of both levels against the plan (design plan, section Spare cells), and the check's
 # bad input: the engine's final DEF without cluster c05, its cells and its tie nets
