@@ -12,10 +12,11 @@ the GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF and SDC of both
 levels.
 
 Both levels are signed off as of release 1.1 (run release-1.1), and
-release 1.2's top, ECO 1, gave SIGNOFF PASS again in run release-1.3. The
-1.5 GHz grade of release 1.3 is handed over as a layout that is not signed
-off (`The 1.5 GHz grade`_, `Open items`_). Every measured figure here names
-the run that gave it.
+release 1.2's top, ECO 1, gave SIGNOFF PASS again in run release-1.4, as
+did both levels of the 1.5 GHz grade of release 1.3 (`The 1.5 GHz grade`_)
+and of revision B (`Revision B`_), the layout that a new tape-out of the
+1.4 GHz product takes. Every measured figure here names the run that gave
+it.
 
 Outline and pins
 ----------------
@@ -408,12 +409,51 @@ Both levels of the grade are signed off at 666 ps (run release-1.3-666),
 with the testbench, gate-level runs, coverage, mutants, power and drop judged
 on the grade's own cases.
 
+Revision B
+----------
+
+Release 1.4 adds revision B of the 1.4 GHz product: release 1.2 laid out
+anew at both levels with spare cells, so that a fix found after tape-out can
+be made in metal and vias only. A new tape-out of the 1.4 GHz product takes
+revision B, and release 1.2's layout stays as the record of what was taped
+out before. Function, ``core_clk`` at 714 ps, constraints, port budgets,
+outline, pins and pin order, supply pins and feed points are release 1.2's:
+each level places every signal pin where release 1.2's final DEF has it, so
+the LEF footprints are the same pin for pin, and the constraint files in
+``flow/constraints`` are the release's own. What differs for the chip:
+
+* Spare cells in both levels, named ``spare_c<cluster>_<kind><n>``, with
+  their tie nets ``spare_c<cluster>_lo<n>`` and ``_hi<n>``: 840 in each
+  engine (15 clusters) and 1,311 in the top (23 clusters), 4,671 on the die.
+  They are fixed and ``dont_touch`` (the flip-flops are fixed only), their
+  inputs are tied and their outputs open, and they are on no scan chain and
+  no clock. A metal fix reconnects their pins on the routed databases; the
+  design plan's section Spare cells lists the kinds, the clusters and two
+  worked changes. Their place in each level is in the spare listing
+  (``spares.csv`` beside each final DEF) and in the pictures
+  ``doc/engine_layout_revb.png`` and ``doc/die_layout_revb.png``.
+* The timing views, netlists, SPEF and GDS, which come from revision B's
+  own layouts. The hand-off set is ``make grade-revb-handoff``, under
+  ``build/revb/handoff``, with the same files and manifest as the release's.
+  The netlists hold the spares, so a netlist comparison with release 1.2's
+  must leave out the ``spare_`` instances.
+* The insertion delays, from revision B's views (slow corner, mean and range
+  in ps, run release-1.4): the engine 288.6 (276.7 to 303.2), the top's
+  ``core_clk`` registers 437.6 (422.1 to 467.3) and its ``cfg_clk``
+  registers 68.6 (67.1 to 69.6).
+* Power and drop, on the release's workload: 127.3 mW an engine and
+  537.5 mW for the die, 0.54% in the engine and 1.58% in the top (release
+  1.2: 127.0 mW, 535.8 mW, 0.56% and 1.57%).
+
 Open items
 ----------
 
 The sign-off pending list is empty. Release 1.2's engine and ECO 1's top,
-and both levels of the 1.5 GHz grade, gave SIGNOFF PASS in one
-``make signoff`` from a clean checkout of the release commit (run
-release-1.3-666). The release notes give the weaknesses that remain, among
-them the typical-only SRAM views above, the reset arcs of the top's Liberty
-view and the grade's small setup slack at the top.
+both levels of the 1.5 GHz grade and both levels of revision B gave SIGNOFF
+PASS in one ``make signoff`` from a clean checkout (run release-1.4). That
+run ended with one of the project's own checks failing on a race between two
+makes, since fixed, and is to be repeated before release 1.4 is declared.
+The release notes give the weaknesses that remain, among them the
+typical-only SRAM views above, the reset arcs of the top's Liberty view,
+the grade's small setup slack at the top, and revision B's worked changes,
+which are traced but not made.

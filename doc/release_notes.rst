@@ -1,6 +1,113 @@
 Queanbeyan-SSD release notes
 ============================
 
+Release 1.4
+-----------
+
+Release 1.4 adds revision B of the 1.4 GHz product: release 1.2 laid out
+anew with spare cells designed into both levels, so that a fix found after
+tape-out can be made on the routed databases in metal and vias only.
+Function, ``core_clk`` at 714 ps, constraints, outline, pins and pin order,
+floorplan, memories and targets are release 1.2's, and both levels are
+synthesized from ECO 1's patched copy of the RTL. Releases 1.2 and 1.3 are
+unchanged: their final DEFs come out with the hashes that their own clean
+runs wrote (``make release12-defs``, ``make release13-defs``).
+Revision B's two configurations, ``ssd_engine-revb`` and ``ssd_top-revb``,
+give SIGNOFF PASS, and so do the four of releases 1.2 and 1.3, in one
+``make signoff`` from a clean checkout of 3257f84 (run release-1.4). Every
+check of the project's own passed on the three products' layouts except
+release 1.2's top floorplan check, which lost a race between two makes
+computing one content key side by side and passed when run again alone. The
+race is fixed (commit d271841), and the release run is to be repeated before
+release 1.4 is declared.
+
+The spare plan
+~~~~~~~~~~~~~~
+
+The design plan's section Spare cells gives the plan in full. Within 50 um
+of every standard cell of a level's own logic there are spares for one
+change of up to 8 flip-flops and 40 gates. Two worked changes set the mix:
+a 4-bit report-enable register at a new address in the top (4 flip-flops
+and 31 gates, between the control registers and the report queues) and the
+over-threshold flag set at equality in the engine (22 gates at the gather
+stage, no flip-flop). Each level has one cluster type with exactly one
+change's worth, 48 spares and their tie cells: 4 flip-flops with set and
+reset, 4 without, 16 XOR2 in the engine (4 XNOR2 in the top) and the
+complex gates, two-input gates, inverters and BUFx4f buffers that the
+changes use. Every input is on a tie cell of its cluster (at most 16 inputs
+a tie cell), the flops' clock pins included, and the outputs are open. A
+placement script queries the free rows after the power grid and puts
+clusters where they cover the most free area still uncovered within 42 um,
+so the pattern follows each level's logic. The cells of a cluster lie within
+5.4 um of its centre.
+
+A reader who had no part in the plan traced both changes through release
+1.2's netlists before the first layout with spares (design review, S1 to
+S13). Three errors were fixed in the plan: change 2 first put the equality
+behind a NOR that takes ``gb_over`` inverted, and a cycle after the compare,
+so that a threshold write between the two gave inconsistent verdicts; it now
+goes into the D pin of ``gb_over`` from the minimum's D nets. Change 1's
+read-back took ``core_rdata``'s enable for a clock gate, where it is a hold
+mux, and is now qualified by ``access``. The packing's bound was tightened
+so that the 50 um basis holds by construction.
+
+What the spares cost
+~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==================  ==================
+Figure                                 release 1.2         revision B
+=====================================  ==================  ==================
+spare cells, engine / top              none                840 / 1,311
+spare area, engine / top               none                116.6 / 165.0 um2
+share of the logic's cell area         none                2.04% / 2.54%
+utilization, engine / top              65.3% / 65.3%       66.1% / 67.1%
+engine setup at SS / hold at FF (ps)   +26.0 / +8.9        +22.5 / +9.1
+top setup at SS / hold at FF (ps)      +23.7 / +11.1       +11.4 / +10.7
+flat timing, func setup at SS (ps)     +23.9               +10.6
+flat timing, func hold at FF (ps)      +8.9                +9.7
+engines' port flops from the top's,    -12.0 to +0.7 /     -20.6 to -4.9 /
+SS / FF (ps)                           +9.7 to +15.0       +11.8 to +17.4
+SLVT share, engine / top               8.0% / 9.1%         10.2% / 12.7%
+clock skew, engine / top (ps)          32.4 / 47.2         26.6 / 46.4
+power, engine / die                    127.0 / 535.8 mW    127.3 / 537.5 mW
+static drop, engine / top (VDD)        0.56% / 1.57%       0.54% / 1.58%
+=====================================  ==================  ==================
+
+Release 1.2's figures are run release-1.2's, revision B's run
+release-1.4's. The spares draw only leakage (their inputs are tied and their
+clocks stopped), so power and drop hardly move. The top's setup slack fell
+from +23.7 to +11.4 ps: revision B's top is a new layout of the patched RTL,
+while release 1.2's top is ECO 1 on the release-1.1 top, and the two are not
+the same placement. The engine's own figures, from the same RTL and settings,
+moved by a few picoseconds.
+
+How it was checked
+~~~~~~~~~~~~~~~~~~
+
+``scripts/spare_check.py`` holds each final DEF to the plan (kinds and
+counts of every cluster, every spare fixed where the floorplan put it,
+inputs on their cluster's tie cells, outputs open, none on a scan chain,
+clock or port net, the sizing basis at every logic cell and the 3% bound)
+and fails on the engine's DEF with cluster c05 removed. It runs in
+``make signoff`` and in CI. The sign-off command's equivalence, structure,
+placement, LVS, electrical and clock checks pass with the spares in and no
+``[[allow]]`` row, and so do the project's own proofs, flat timing, scan
+shift of each level and of the die, the reset run, the floorplan checks,
+the Vt mix, the feed points and the withdrawn shape.
+
+Open items
+~~~~~~~~~~
+
+* The worked changes are traced cell by cell, not made. No patch of either
+  was simulated, proved or timed, so the timing of change 1's 280 um wire
+  and of change 2's longer GB path is judged only.
+* The spare flops are left free of ``dont_touch``. The spare check shows
+  that nothing moved or changed them.
+* A fix's flip-flops stay off the scan chains, and change 1's reset through
+  the set pins adds recovery and removal checks.
+* CI's wall time (runs/ci-steps.rst).
+* Release 1.2's open items stand for revision B.
+
 Release 1.3
 -----------
 

@@ -68,3 +68,9 @@ release-1.3-666-02,2026-12-27,ssd_engine-1500mhz,make signoff (clean checkout of
 release-1.3-666-02,2026-12-27,ssd_top-1500mhz,make signoff (clean checkout of 37d06c3),3.11,0.00,10.04,876,0,10101
 revb-01,2026-12-27,ssd_engine-revb,sign-off (working build of f5a88f5),22.50,0.00,9.13,10,0,13469
 revb-01,2026-12-27,ssd_top-revb,sign-off (working build of f5a88f5),11.39,0.00,10.68,387,0,10358
+release-1.4,2026-12-27,ssd_engine,make signoff (clean checkout of 3257f84),25.96,0.00,8.93,42,0,13288
+release-1.4,2026-12-27,ssd_top-eco1,make signoff (clean checkout of 3257f84),23.72,0.00,11.09,4,0,10080
+release-1.4,2026-12-27,ssd_engine-1500mhz,make signoff (clean checkout of 3257f84),14.07,0.00,9.09,11,0,13302
+release-1.4,2026-12-27,ssd_top-1500mhz,make signoff (clean checkout of 3257f84),3.11,0.00,10.04,876,0,10101
+release-1.4,2026-12-27,ssd_engine-revb,make signoff (clean checkout of 3257f84),22.50,0.00,9.13,10,0,13469
+release-1.4,2026-12-27,ssd_top-revb,make signoff (clean checkout of 3257f84),11.39,0.00,10.68,387,0,10358

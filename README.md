@@ -20,6 +20,62 @@ the report queues, the watch table and its macros, the alert queue and the
 control port (`make picture-die`; the engine alone: `doc/engine_layout.png`,
 `make picture-engine`).
 
+## Release 1.4: revision B, with spare cells
+
+Release 1.4 adds revision B of the 1.4 GHz product: release 1.2 laid out anew
+with spare cells designed into both levels, so that a logic fix found after
+tape-out can be made on the routed databases by changing metal and vias
+only. Its function (the release-1.1 RTL with ECO 1's patch, synthesized from
+the patched copy at both levels), `core_clk` at 714 ps, constraints,
+outline, pins and pin order, floorplan, memories and every target are
+release 1.2's. It is built by the machinery of the speed grade
+(`make TARGET GRADE=revb`, under `build/revb`, with the settings of
+`flow/grades/revb.mk`), and `rtl/` is unchanged. The spare plan is the design
+plan's section Spare cells. Releases 1.2 and 1.3 stay as they were:
+`make release12-defs` and `make release13-defs` hold their final DEFs to the
+hashes that their own clean runs wrote.
+
+![Revision B's engine, routed (run release-1.4): the spare clusters boxed and named, spare cells in red, banks white](doc/engine_layout_revb.png)
+
+![Revision B's die (run release-1.4): the top's 23 spare clusters in the port column, the pin margins and the east strip; engines and watch macros outlined](doc/die_layout_revb.png)
+
+The pictures are made by `make picture-revb-engine` and `make picture-revb-top`
+from the final DEFs and the spare plan's listing of each level.
+
+| Configuration | Sign-off verdict | Run |
+|---|---|---|
+| `ssd_engine` (`signoff/ssd_engine.toml`) | **SIGNOFF PASS** | release-1.4 |
+| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **SIGNOFF PASS** | release-1.4 |
+| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | **SIGNOFF PASS** | release-1.4 |
+| `ssd_top-1500mhz` (`signoff/ssd_top_1500mhz.toml`) | **SIGNOFF PASS** | release-1.4 |
+| `ssd_engine-revb` (`signoff/ssd_engine_revb.toml`) | **SIGNOFF PASS** | release-1.4 |
+| `ssd_top-revb` (`signoff/ssd_top_revb.toml`) | **SIGNOFF PASS** | release-1.4 |
+
+One `make signoff` from a clean checkout of commit 3257f84 (run
+release-1.4, 114 minutes) gave these six verdicts, and every check of the
+project's own passed on the three products' layouts except one: release
+1.2's top floorplan check failed on a race between two makes that computed
+the same content key side by side, and passed when run again alone on the
+same build. The race is fixed in commit d271841, which rebuilds nothing.
+Release 1.2's and the grade's final DEFs kept their hashes, and revision
+B's came out byte for byte as in its first layouts (run revb-01). Because
+that run did not end with exit 0, **release 1.4 is not yet released**: its
+run is to be repeated on a commit with the fix. Revision B's two
+configurations are signed off (SIGNOFF PASS, runs revb-01 and release-1.4).
+
+Spare cells by level, apart from the logic's own cells (run release-1.4,
+`make grade-check-spares GRADE=revb`):
+
+| Level | Clusters | Spare cells (ties included) | Flip-flops | Gates | Tie cells | Spare area | Logic cell area | Share |
+|---|---|---|---|---|---|---|---|---|
+| `ssd_engine` | 15 | 840 | 120 | 600 | 120 | 116.6 um2 | 5,726.8 um2 | 2.04% |
+| `ssd_top` | 23 | 1,311 | 184 | 920 | 207 | 165.0 um2 | 6,498.0 um2 | 2.54% |
+
+Each cluster holds one change of 8 flip-flops and 40 gates, and every logic
+cell of its level has at least one cluster's count of every kind within
+50 um (smallest margin 6.2 um in the engine and 4.2 um in the top). The four
+engines carry 3,360 spares, so the die holds 4,671.
+
 ## Release 1.3: the 1.5 GHz grade
 
 Release 1.3 adds a speed grade of release 1.2 with `core_clk` at 1.5 GHz
@@ -113,6 +169,29 @@ the 1.5 GHz grade at 666 ps; the grade's engine came out as in
 release-1.3-666 (of 3b7f4b3), and release-1.3, of ed4cced, was the grade at
 667 ps. Release-1.2 is `make signoff` from a clean checkout of 9cfd394.
 
+### Revision B (release 1.4) beside release 1.2
+
+Revision B's targets are release 1.2's. Its figures are run release-1.4's,
+release 1.2's run release-1.2's.
+
+| Item | Target | Release 1.2 | Revision B | Run |
+|---|---|---|---|---|
+| Setup, `core_clk` | 714 ps at SS, 5% OCV, 21 ps uncertainty | engine +26.0 ps, top +23.7 ps | engine +22.5 ps, top +11.4 ps | release-1.4 (sign-off, extracted) |
+| Hold | SS and FF, 8 ps uncertainty | engine +8.9 ps, top +11.1 ps | engine +9.1 ps, top +10.7 ps | release-1.4 |
+| Flat timing of the die | no negative slack, levels within 30 ps | setup +23.9 ps, hold +8.9 ps; engines -12.0 to +0.7 ps (SS), +9.7 to +15.0 ps (FF) | setup +10.6 ps, hold +9.7 ps; engines -20.6 to -4.9 ps (SS), +11.8 to +17.4 ps (FF) | release-1.4 (`make grade-revb-own-checks`) |
+| Scan shift | both levels and through the die | passes | passes (spare flops off the chains) | release-1.4 |
+| Descriptor to verdict | 16 cycles at every port | 16 | 16, in RTL and both final netlists | release-1.4 (bench, gatesim) |
+| Throughput | one descriptor a cycle at every port | 1000 per 1000 cycles | 1000 per 1000 cycles | release-1.4 |
+| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.56%, top 1.57% | engine 0.54%, top 1.58% | release-1.4 (sign-off) |
+| Vt mix | SLVT at most 32% of cells | engine 8.0%, top 9.1% | engine 10.2%, top 12.7% | release-1.4 |
+| Outline, pins, channels | release 1.2's die, engine, pins and pin order | 370.1 x 288.6 um, engine 319.0 x 66.4 um, channels 5.44 um | the same; every signal pin where release 1.2 has it | release-1.4 (floorplan checks) |
+| Port delays | the neighbours' budgets | met | met | release-1.4 (sign-off slack) |
+| Power | | engine 127.0 mW, die 535.8 mW | engine 127.3 mW, die 537.5 mW | release-1.4 (sign-off power check) |
+| Clock skew | | engine 32.4 ps, top 47.2 ps | engine 26.6 ps, top 46.4 ps | release-1.4 |
+| Utilization | engine 62%, top 64% at the start | engine 65.3%, top 65.3% | engine 66.1%, top 67.1% | release-1.4 (floorplan checks) |
+| Cells placed | | engine 37,713, top's own 36,208 | engine 39,214, top's own 38,773 (spares included) | release-1.4 |
+| Spare cells | one change of 8 flip-flops and 40 gates within 50 um of every logic cell, at most 3% of the logic's area | none | engine 840 (2.04%), top 1,311 (2.54%) | release-1.4 (spare check) |
+
 ### The 1.5 GHz grade (release 1.3)
 
 | Item | Target | Result | Run |
@@ -166,6 +245,16 @@ the die holds about 150,000 placed cells.
 
 ## What is closed and what is open
 
+Closed in release 1.4: revision B, release 1.2 laid out anew with spare
+cells at both levels (design plan, section Spare cells; run records revb-01
+and release-1.4), the spare check that holds each final DEF to the plan, and
+the pictures with the clusters marked. The plan was read before the first
+layout with spares by a reviewer who had no part in it (design review, S1
+to S13). Release 1.3's grade DEFs are held to their hashes like release
+1.2's. Open in release 1.4: the two worked changes are traced through the
+netlists but not simulated, proved or timed as patches, and CI's wall time
+(runs/ci-steps.rst).
+
 Closed in release 1.3: the 1.5 GHz grade laid out and checked at both
 levels at 666 ps (the watch table's entry path held in place, run
 top-1500-place-01; a third repair pass on the routed database, run
@@ -205,14 +294,15 @@ weaknesses listed at the end stand.
 | Folder | Holds |
 |---|---|
 | `rtl/` | the RTL of release 1.1, one module per file; `rtl/models/` simulation models of the SRAMs and the clock gate cell |
-| `flow/grades/` | the settings of each speed grade (`1500mhz.mk`), read with `GRADE=` |
+| `flow/grades/` | the settings of each speed grade (`1500mhz.mk`) and of revision B (`revb.mk`), read with `GRADE=` |
 | `designs/` | the engine's design file and those of the grade (generated by `scripts/grade_files.py`) |
 | `eco/eco1/` | ECO 1 of release 1.2: the patches to the RTL, the testbench and model, and the reset run, and the patched design's file list |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases at 714 ps; `tests/case_sums.sha256` their sums and ECO 1's |
 | `tests/cases-1500mhz/` | the grade's cases at 666 ps, generated, with a README of what differs |
 | `tests/scan/`, `tests/reset/` | scan shift simulation of every chain, four-state reset simulation |
 | `model/` | the bit-exact reference model and the case generator, both with the core period as a setting |
-| `flow/` | kit set-up, constraints, floorplan, grid, clock and scan scripts of each level, the project's own checks |
+| `flow/` | kit set-up, constraints, floorplan, grid, clock and scan scripts of each level, the spare cells' placement (`spares.tcl`), the project's own checks |
+| `scripts/` | generators and checks of the project's own, among them the spare check (`spare_check.py`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
 | `doc/` | the plan (specification), the interface specification, constraints, design review |
@@ -243,22 +333,27 @@ checks the committed grade cases against the generator and the release's and
 ECO 1's cases at 714 ps against their sums (each with a bad-input run),
 makes ECO 1's cases at 666 ps, runs the sign-off command's bench of both
 grade levels on the RTL at 666 ps, and ECO 1's counter runs at 666 ps in
-both simulators. The steps run side by side as
+both simulators. Revision B's engine and top are laid out the same way, with
+their layout, early and floorplan checks, the proofs of both last netlists
+and the spare check with its bad input; its function is release 1.2's, whose
+function steps stand for it. The steps run side by side as
 their inputs allow, within 15 threads at pinned counts
 (`scripts/ci_steps.sh`), and each writes its log to `build/ci/`. It ends with
 a line `N passed, N failed`.
 
 `make signoff` is the release run: from a clean checkout it builds the
-engine, the release-1.1 top and ECO 1 to GDS, and the 1.5 GHz grade's engine
-and top (independent builds side by side), runs the sign-off command whole
-on the engine, on the ECO's configuration and on both configurations of the
-grade with their figures recorded (ECO 1's cases at 666 ps are made first),
-then on the ECO's and the grade's layouts flat timing, scan shift, the reset
-simulation (at 666 ps for the grade), the floorplan, Vt mix and feed-point
-checks and the withdrawn-shape check, and the ECO's removed-cell list,
-release 1.2's DEF hashes, the grade's generated files, the cases' sums at
-714 ps and the grade's cases against the generator, and writes the hand-off sets of
-release 1.2 (from the ECO's database) and of the grade. Any failure fails
+engine, the release-1.1 top and ECO 1 to GDS, the 1.5 GHz grade's engine
+and top and revision B's engine and top (independent builds side by side),
+runs the sign-off command whole on the engine, on the ECO's configuration
+and on both configurations of the grade and of revision B with their
+figures recorded (ECO 1's cases at 666 ps are made first), then on the
+ECO's, the grade's and revision B's layouts flat timing, scan shift, the
+reset simulation (at 666 ps for the grade), the floorplan, Vt mix and
+feed-point checks and the withdrawn-shape check, revision B's spare check
+with its bad input, and the ECO's removed-cell list, release 1.2's and 1.3's
+DEF hashes, the grade's generated files, the cases' sums at 714 ps and the
+grade's cases against the generator, and writes the hand-off sets of
+release 1.2 (from the ECO's database), of the grade and of revision B. Any failure fails
 it. The recorded figures end up in `build/signoff/signoff.csv`, and the
 committed `runs/signoff.csv` is put back before the hand-off, so that the
 manifest names a clean commit. Copy the new file to `runs/signoff.csv` and
@@ -282,6 +377,15 @@ command's bench alone;
 its whole sign-off runs, engine first. `make grade-files` checks the grade's
 generated files against `scripts/grade_files.py`, and `make release12-defs`
 release 1.2's DEF hashes.
+
+Revision B is built the same way with `GRADE=revb`, in `build/revb`, and
+reads the same inputs from release 1.2's build. `make grade-revb-own-checks`
+runs its own checks, `make grade-check-spares GRADE=revb` the spare check
+alone (`grade-check-spares-bad` its bad-input run), `make grade-revb-handoff`
+writes its hand-off set (`build/revb/handoff`), and
+`make signoff-full-ssd_engine_revb` and `make signoff-full-ssd_top_revb` are
+its whole sign-off runs, engine first. `make release13-defs` checks the
+grade's DEF hashes (`runs/release-1.3.sha256`).
 
 Other targets: `make engine-final top-final eco1-final` (layouts),
 `make handoff-eco1` (the hand-off set of release 1.2, below; `make handoff`
@@ -339,6 +443,21 @@ committed.
 
 ## Known weaknesses
 
+* Revision B's worked changes (design plan, section Spare cells) are traced
+  cell by cell through the netlists, but no patch was made, simulated,
+  proved or timed. The longest new wire of change 1 (about 280 um) and
+  change 2's longer GB path are timed only when a fix is made.
+* The spare flops are left free of `dont_touch`, because the clock tree
+  builder is known to stop on a `dont_touch` flop; whether it does so for a
+  flop with a tied clock was not tried. The spare check shows that no step
+  moved, resized or removed one.
+* The spare check takes every cell that is not a spare, a filler, a decap,
+  a tap or a macro as logic, by name. It does not look at the spares'
+  supply connections, which the sign-off command's grid and LVS checks
+  cover.
+* A fix's flip-flops stay off the scan chains, and the set pins of the
+  flip-flops with reset make a fix's reset asynchronous, which adds recovery
+  and removal checks on the core reset.
 * The 1.5 GHz grade runs at 666 ps, not 667 ps, because its cases cannot be
   made at 667 ps; the configurations bind the period to at most 0.667 ns.
   Its top's setup slack is small (+3.1 ps at SS), and the repair on the
