@@ -182,3 +182,52 @@ function-top               878         761
 function-engine            459         412
 total wall time            2,575       2,083
 =========================  ==========  ==========
+
+Release 1.4: revision B
+-----------------------
+
+Revision B adds 13 steps: both levels through detailed routing with spare
+cells (revb-engine-layout, revb-engine-views, revb-top-layout), their
+layout and early checks, both floorplan checks, the proofs of both last
+netlists, and the spare check with its bad input (revb-spares); release
+1.3's DEF hashes add one more (release13-defs). Revision B's function is
+release 1.2's, so the release's and ECO 1's function steps stand for it and
+no bench, coverage or mutant step runs twice. Revision B's engine starts
+first after the release's own engine and top layouts and the ECO's patched
+copy (the start order puts it ahead of the grade's), since its chain through
+the top's layout and layout check is as long as the grade's.
+
+A clean-clone trial of commit d271841 stopped when the machine's disk filled
+up under it and a whole sign-off run (``No space left on device``, 62 steps
+failed or not run); it is not counted. After the disk was cleared, a trial
+of commit de3b602 with an empty HOME passed all 71 steps in 2,832 s
+(47 minutes). It shared the machine for its whole length with the release
+bars' runs of revision B at 5 threads, so every step took longer than alone,
+and it was not repeated alone. The 15 threads were taken for the whole run:
+revision B's layouts and checks add about 5,600 CPU seconds to the release's
+and the grade's, and the short release steps that come last in the start
+order (the proofs of release 1.2's levels, its floorplan and early checks)
+waited for threads until 2,600 s. CI stays over its 30-minute aim; a lower
+wall time needs fewer thread-seconds, not another order.
+
+=============================  ==========  ==========
+Step                           79acd28     de3b602
+=============================  ==========  ==========
+engine-layout                  181         217
+top-layout                     253         230
+revb-engine-layout             --          169
+revb-engine-layout start       --          456
+revb-top-layout                --          241
+revb-engine-layout-signoff     --          588
+revb-top-layout-signoff        --          281
+revb-engine-early              --          175
+revb-top-early                 --          195
+revb-engine-equiv              --          112
+revb-top-equiv                 --          75
+revb-spares                    --          5
+grade-top-layout               389         511
+engine-layout-signoff          561         542
+flat-timing                    246         263
+function-top                   761         754
+total wall time                2,083       2,832
+=============================  ==========  ==========
