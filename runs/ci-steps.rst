@@ -204,7 +204,7 @@ of commit de3b602 with an empty HOME passed all 71 steps in 2,832 s
 (47 minutes). It shared the machine for its whole length with the release
 bars' runs of revision B at 5 threads, so every step took longer than alone,
 and it was not repeated alone. The 15 threads were taken for the whole run:
-revision B's layouts and checks add about 5,600 CPU seconds to the release's
+revision B's layouts and checks add about 4,700 CPU seconds to the release's
 and the grade's, and the short release steps that come last in the start
 order (the proofs of release 1.2's levels, its floorplan and early checks)
 waited for threads until 2,600 s. CI stays over its 30-minute aim; a lower
