@@ -19,7 +19,8 @@ check of the project's own passed on the three products' layouts except
 release 1.2's top floorplan check, which lost a race between two makes
 computing one content key side by side and passed when run again alone. The
 race is fixed (commit d271841), and the release run is to be repeated before
-release 1.4 is declared.
+release 1.4 is declared. ``signoff run --release`` passed on both of revision
+B's configurations on that run's build.
 
 The spare plan
 ~~~~~~~~~~~~~~

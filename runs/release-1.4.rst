@@ -74,6 +74,18 @@ unchanged, so the fix rebuilds nothing.
 The hand-off sets of the grade and of revision B were written with their
 manifests.
 
+Release bars
+------------
+
+On the run's build, with its figures in ``runs/signoff.csv`` (unchanged, as
+above), ``signoff run --release`` on revision B's configurations::
+
+  SIGNOFF PASS ssd_engine-revb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ssd_top-revb: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+A first attempt of both stopped when the machine's disk filled up
+(``No space left on device``) and was run again after the disk was cleared.
+
 Not yet done
 ------------
 

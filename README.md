@@ -48,8 +48,8 @@ from the final DEFs and the spare plan's listing of each level.
 | `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **SIGNOFF PASS** | release-1.4 |
 | `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | **SIGNOFF PASS** | release-1.4 |
 | `ssd_top-1500mhz` (`signoff/ssd_top_1500mhz.toml`) | **SIGNOFF PASS** | release-1.4 |
-| `ssd_engine-revb` (`signoff/ssd_engine_revb.toml`) | **SIGNOFF PASS** | release-1.4 |
-| `ssd_top-revb` (`signoff/ssd_top_revb.toml`) | **SIGNOFF PASS** | release-1.4 |
+| `ssd_engine-revb` (`signoff/ssd_engine_revb.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.4 |
+| `ssd_top-revb` (`signoff/ssd_top_revb.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.4 |
 
 One `make signoff` from a clean checkout of commit 3257f84 (run
 release-1.4, 114 minutes) gave these six verdicts, and every check of the
@@ -61,7 +61,9 @@ Release 1.2's and the grade's final DEFs kept their hashes, and revision
 B's came out byte for byte as in its first layouts (run revb-01). Because
 that run did not end with exit 0, **release 1.4 is not yet released**: its
 run is to be repeated on a commit with the fix. Revision B's two
-configurations are signed off (SIGNOFF PASS, runs revb-01 and release-1.4).
+configurations are signed off (SIGNOFF PASS, runs revb-01 and release-1.4),
+and `signoff run --release` passed on both on run release-1.4's build with
+its figures in `runs/signoff.csv`.
 
 Spare cells by level, apart from the logic's own cells (run release-1.4,
 `make grade-check-spares GRADE=revb`):
