@@ -200,4 +200,7 @@ grade-check-spares-bad:
 	if [ $$status = 1 ] && grep -q 'spare_c05_' $(BUILD_DIR)/checks/spares_without_c05.txt; then \
 	  echo "spares-bad: the removed cluster was caught"; \
 	else echo "spares-bad: the removed cluster was NOT caught (exit $$status)"; exit 1; fi
+
+# worked change 2 of the spare plan, tried on revision B's routed engine
+include $(FLOW_DIR)/spare_change.mk
 endif
