@@ -714,3 +714,22 @@ the first layout.
        a ``dont_touch`` flop, untried for a tied clock). The placement
        check of the sign-off command judges the fixed spares in regions.
      - the placement check of revision B's top
+   * - S14
+     - Found after release 1.4's run, when change 2 was made on a copy of
+       revision B's routed engine (run revb-change2-01), not in the review
+       above. As mapped in S2, the equality of the minimum's D nets arrives
+       too late: the change routes with every cell in place but misses setup
+       by 143.9 ps at SS. Forming each pair's equality before the select
+       and picking it there misses by 8.9 ps, since an OR after the
+       release's compare costs about 40 ps on a path with 53.0 ps.
+     - error
+     - The change goes into the compare: in each pair's chain, the first
+       stage's "bit 0 greater" becomes "bit 0 greater or equal", an AO21 and
+       an OR2 of cluster c01 a pair. It closes at +10.42 ps setup and
+       +10.17 ps hold by the flow's extraction and is proved equal to the
+       RTL with the change. The plan's table of change 2 gives both
+       mappings. The 16 XOR2 that S2 set in each engine cluster are not
+       needed by it; the mix and the layouts stay as signed off.
+     - ``make grade-spare-change2`` and its bad input
+       (``grade-spare-change2-bad``), ``make grade-spare-change2-equiv``;
+       not signed off, not simulated

@@ -12,7 +12,7 @@ the GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF and SDC of both
 levels.
 
 Both levels are signed off as of release 1.1 (run release-1.1), and
-release 1.2's top, ECO 1, gave SIGNOFF PASS again in run release-1.4, as
+release 1.2's top, ECO 1, gave SIGNOFF PASS again in run release-1.4-02, as
 did both levels of the 1.5 GHz grade of release 1.3 (`The 1.5 GHz grade`_)
 and of revision B (`Revision B`_), the layout that a new tape-out of the
 1.4 GHz product takes. Every measured figure here names the run that gave
@@ -429,8 +429,11 @@ the LEF footprints are the same pin for pin, and the constraint files in
   inputs are tied and their outputs open, and they are on no scan chain and
   no clock. A metal fix reconnects their pins on the routed databases; the
   design plan's section Spare cells lists the kinds, the clusters and two
-  worked changes. Their place in each level is in the spare listing
-  (``spares.csv`` beside each final DEF) and in the pictures
+  worked changes. A fix frees the spares that it takes from ``dont_touch``
+  and protects them again, as the trial of change 2 does
+  (``flow/ssd_engine/spare_change2.tcl``, run revb-change2-01). Their place
+  in each level is in the spare listing (``spares.csv`` beside each final
+  DEF) and in the pictures
   ``doc/engine_layout_revb.png`` and ``doc/die_layout_revb.png``.
 * The timing views, netlists, SPEF and GDS, which come from revision B's
   own layouts. The hand-off set is ``make grade-revb-handoff``, under
@@ -438,7 +441,7 @@ the LEF footprints are the same pin for pin, and the constraint files in
   The netlists hold the spares, so a netlist comparison with release 1.2's
   must leave out the ``spare_`` instances.
 * The insertion delays, from revision B's views (slow corner, mean and range
-  in ps, run release-1.4): the engine 288.6 (276.7 to 303.2), the top's
+  in ps, run release-1.4-02): the engine 288.6 (276.7 to 303.2), the top's
   ``core_clk`` registers 437.6 (422.1 to 467.3) and its ``cfg_clk``
   registers 68.6 (67.1 to 69.6).
 * Power and drop, on the release's workload: 127.3 mW an engine and
@@ -450,10 +453,11 @@ Open items
 
 The sign-off pending list is empty. Release 1.2's engine and ECO 1's top,
 both levels of the 1.5 GHz grade and both levels of revision B gave SIGNOFF
-PASS in one ``make signoff`` from a clean checkout (run release-1.4). That
-run ended with one of the project's own checks failing on a race between two
-makes, since fixed, and is to be repeated before release 1.4 is declared.
-The release notes give the weaknesses that remain, among them the
-typical-only SRAM views above, the reset arcs of the top's Liberty view,
-the grade's small setup slack at the top, and revision B's worked changes,
-which are traced but not made.
+PASS in one ``make signoff`` from a clean checkout of release 1.4, commit
+3850543 (run release-1.4-02), which ended with exit 0 and every check of the
+project's own passing. The release notes give the weaknesses that remain,
+among them the typical-only SRAM views above, the reset arcs of the top's
+Liberty view, the grade's small setup slack at the top, and revision B's
+worked changes: change 1 is traced but not made, and change 2 was made in
+metal only on a copy of the routed engine as a trial that closes by the
+flow's timing and is proved, but is not signed off.

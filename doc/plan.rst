@@ -628,6 +628,43 @@ gate, so its D pin is the compare's output itself. The new path runs from GA's
 registers through the minimum's select to ``gb_over``, and it is timed with
 the fix.
 
+The mapping above was made on a copy of revision B's routed engine, in
+metal and vias only (run revb-change2-01, ``make grade-spare-change2-bad
+GRADE=revb``), and it does not close: the minimum's bit arrives at 886.7 ps
+of the 943.9 ps required at ``gb_over`` at SS, and the equality tree and the
+OR add 200 ps, so setup misses by 143.9 ps. The equality of each pair
+estimate, taken before the select and picked by it (44 gates at c01 and
+c10), misses by 8.9 ps, because the OR then follows the release's own
+compare, whose path into ``gb_over`` has 53.0 ps of slack, and its inputs
+load the compare's bit nets. The change as made goes into the compare
+itself:
+
+=====  ======================  =======  ===============================================
+Site   Spare cells             Kind     Connection, for each of the two pair estimates
+=====  ======================  =======  ===============================================
+c01    1 AO21x1                complex  ``~t[1] & e[1] | ~t[0]``, from the inputs of the
+                                        chain's first stage
+c01    1 OR2x2                 2-input  that or ``e[0]``, in place of the first stage's
+                                        output at the next stage's pin
+=====  ======================  =======  ===============================================
+
+Each pair's compare is a chain of stages from the least significant bits up
+to ``gb_over``'s D. Its first stage is an AO32,
+``(e[0] & ~t[0]) | (~t[1] & e[1])``, which the next stage ANDs with bit 1's
+``e[1] | ~t[1]``, so the chain gives ``e > t``; with bit 0's term made
+``e[0] | ~t[0]`` it gives ``e >= t``, and ``gb_over`` then samples
+``min >= threshold``. That is 4 gates of cluster c01 (``spare_c01_ao210``,
+``spare_c01_or20``, ``spare_c01_ao211``, ``spare_c01_or21``) and no flip-flop;
+the old first stages are left with their outputs open. It closes at
++10.42 ps setup (SS) and +10.17 ps hold (FF) by the flow's extraction, with
+every instance in place and no router violation beyond the full route's,
+and the changed netlist is proved equal to the RTL with the two compares
+made ``>=`` (run revb-change2-01, ``make grade-spare-change2 GRADE=revb`` and
+``make grade-spare-change2-equiv GRADE=revb``). The sign-off command was not
+run on it. The 16 XOR2 of each engine cluster, which the first mapping set,
+are not used by this one; they stay for a compare or a parity that a later
+fix may need.
+
 The mix
 ~~~~~~~
 

@@ -14,13 +14,13 @@ unchanged: their final DEFs come out with the hashes that their own clean
 runs wrote (``make release12-defs``, ``make release13-defs``).
 Revision B's two configurations, ``ssd_engine-revb`` and ``ssd_top-revb``,
 give SIGNOFF PASS, and so do the four of releases 1.2 and 1.3, in one
-``make signoff`` from a clean checkout of 3257f84 (run release-1.4). Every
-check of the project's own passed on the three products' layouts except
-release 1.2's top floorplan check, which lost a race between two makes
-computing one content key side by side and passed when run again alone. The
-race is fixed (commit d271841), and the release run is to be repeated before
-release 1.4 is declared. ``signoff run --release`` passed on both of revision
-B's configurations on that run's build.
+``make signoff`` from a clean checkout of 3850543 (run release-1.4-02, exit
+0), with every check of the project's own passing on the three products'
+layouts. ``signoff run --release`` passed on both of revision B's
+configurations on that run's build. Release 1.4 is commit 3850543. An
+earlier run of 3257f84 (release-1.4) gave the same verdicts but lost
+release 1.2's top floorplan check to a race between two makes computing one
+content key side by side; commit d271841 fixed it.
 
 The spare plan
 ~~~~~~~~~~~~~~
@@ -75,7 +75,7 @@ static drop, engine / top (VDD)        0.56% / 1.57%       0.54% / 1.58%
 =====================================  ==================  ==================
 
 Release 1.2's figures are run release-1.2's, revision B's run
-release-1.4's. The spares draw only leakage (their inputs are tied and their
+release-1.4-02's. The spares draw only leakage (their inputs are tied and their
 clocks stopped), so power and drop hardly move. The top's setup slack fell
 from +23.7 to +11.4 ps: revision B's top is a new layout of the patched RTL,
 while release 1.2's top is ECO 1 on the release-1.1 top, and the two are not
@@ -96,12 +96,32 @@ placement, LVS, electrical and clock checks pass with the spares in and no
 shift of each level and of the die, the reset run, the floorplan checks,
 the Vt mix, the feed points and the withdrawn shape.
 
+Worked change 2, made in metal only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release run, worked change 2 was made on a copy of revision B's
+routed engine by changing metal and vias alone (``make grade-spare-change2
+GRADE=revb``, run revb-change2-01; design review, S14). The plan's first
+mapping, the equality of the minimum ORed into ``gb_over``'s D, routes with
+every cell in place but misses setup by 143.9 ps at SS, because the
+minimum arrives 57 ps before the end of the cycle; the trial's script
+refuses it. The change as made turns the first stage of each pair's compare
+chain from "greater" into "greater or equal" at bit 0, with 4 spares of
+cluster c01 (an AO21 and an OR2 a pair): 12 nets routed again, every one of
+the 87,822 instances with its master, place, orientation and status, the
+full route's 24 router violations and no more, setup +10.42 ps at SS and
+hold +10.17 ps at FF by the flow's extraction, and the changed netlist
+proved equal to the RTL with ``gb_over``'s compares made ``>=``. The design
+plan gives both mappings. The trial is not signed off.
+
 Open items
 ~~~~~~~~~~
 
-* The worked changes are traced cell by cell, not made. No patch of either
-  was simulated, proved or timed, so the timing of change 1's 280 um wire
-  and of change 2's longer GB path is judged only.
+* Worked change 1 is traced cell by cell, not made, so the timing of its
+  280 um wire is judged only.
+* Worked change 2's trial was not run through the sign-off command (no GDS
+  of it is written) and was not simulated. Its mapping takes none of the 16
+  XOR2 that the first mapping had set in each engine cluster.
 * The spare flops are left free of ``dont_touch``. The spare check shows
   that nothing moved or changed them.
 * A fix's flip-flops stay off the scan chains, and change 1's reset through

@@ -86,8 +86,9 @@ above), ``signoff run --release`` on revision B's configurations::
 A first attempt of both stopped when the machine's disk filled up
 (``No space left on device``) and was run again after the disk was cleared.
 
-Not yet done
-------------
+What followed
+-------------
 
 The run's exit was not 0, so it does not stand as release 1.4's run. A clean
-``make signoff`` of a commit with the fix is the next run.
+``make signoff`` of commit 3850543, which holds the fix, is run
+release-1.4-02: exit 0, the same six verdicts and the same figures.

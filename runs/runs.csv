@@ -74,3 +74,13 @@ release-1.4,2026-12-27,ssd_engine-1500mhz,make signoff (clean checkout of 3257f8
 release-1.4,2026-12-27,ssd_top-1500mhz,make signoff (clean checkout of 3257f84),3.11,0.00,10.04,876,0,10101
 release-1.4,2026-12-27,ssd_engine-revb,make signoff (clean checkout of 3257f84),22.50,0.00,9.13,10,0,13469
 release-1.4,2026-12-27,ssd_top-revb,make signoff (clean checkout of 3257f84),11.39,0.00,10.68,387,0,10358
+release-1.4-02,2026-12-27,ssd_engine,make signoff (clean checkout of 3850543),25.96,0.00,8.93,42,0,13288
+release-1.4-02,2026-12-27,ssd_top-eco1,make signoff (clean checkout of 3850543),23.72,0.00,11.09,4,0,10080
+release-1.4-02,2026-12-27,ssd_engine-1500mhz,make signoff (clean checkout of 3850543),14.07,0.00,9.09,11,0,13302
+release-1.4-02,2026-12-27,ssd_top-1500mhz,make signoff (clean checkout of 3850543),3.11,0.00,10.04,876,0,10101
+release-1.4-02,2026-12-27,ssd_engine-revb,make signoff (clean checkout of 3850543),22.50,0.00,9.13,10,0,13469
+release-1.4-02,2026-12-27,ssd_top-revb,make signoff (clean checkout of 3850543),11.39,0.00,10.68,387,0,10358
+revb-change2-01,2026-12-27,ssd_engine-revb,spare change 2 before the change (flow figures),12.89,n/a,10.18,n/a,24,n/a
+revb-change2-01,2026-12-27,ssd_engine-revb,spare change 2 mapping plan (flow figures; refused),-143.92,n/a,10.16,n/a,24,n/a
+revb-change2-01,2026-12-27,ssd_engine-revb,spare change 2 mapping select (flow figures; refused),-8.89,n/a,9.96,n/a,24,n/a
+revb-change2-01,2026-12-27,ssd_engine-revb,spare change 2 mapping stage (flow figures),10.42,n/a,10.17,n/a,24,n/a

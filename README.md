@@ -44,28 +44,29 @@ from the final DEFs and the spare plan's listing of each level.
 
 | Configuration | Sign-off verdict | Run |
 |---|---|---|
-| `ssd_engine` (`signoff/ssd_engine.toml`) | **SIGNOFF PASS** | release-1.4 |
-| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **SIGNOFF PASS** | release-1.4 |
-| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | **SIGNOFF PASS** | release-1.4 |
-| `ssd_top-1500mhz` (`signoff/ssd_top_1500mhz.toml`) | **SIGNOFF PASS** | release-1.4 |
-| `ssd_engine-revb` (`signoff/ssd_engine_revb.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.4 |
-| `ssd_top-revb` (`signoff/ssd_top_revb.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.4 |
+| `ssd_engine` (`signoff/ssd_engine.toml`) | **SIGNOFF PASS** | release-1.4-02 |
+| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **SIGNOFF PASS** | release-1.4-02 |
+| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | **SIGNOFF PASS** | release-1.4-02 |
+| `ssd_top-1500mhz` (`signoff/ssd_top_1500mhz.toml`) | **SIGNOFF PASS** | release-1.4-02 |
+| `ssd_engine-revb` (`signoff/ssd_engine_revb.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.4-02 |
+| `ssd_top-revb` (`signoff/ssd_top_revb.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.4-02 |
 
-One `make signoff` from a clean checkout of commit 3257f84 (run
-release-1.4, 114 minutes) gave these six verdicts, and every check of the
-project's own passed on the three products' layouts except one: release
-1.2's top floorplan check failed on a race between two makes that computed
-the same content key side by side, and passed when run again alone on the
-same build. The race is fixed in commit d271841, which rebuilds nothing.
-Release 1.2's and the grade's final DEFs kept their hashes, and revision
-B's came out byte for byte as in its first layouts (run revb-01). Because
-that run did not end with exit 0, **release 1.4 is not yet released**: its
-run is to be repeated on a commit with the fix. Revision B's two
-configurations are signed off (SIGNOFF PASS, runs revb-01 and release-1.4),
-and `signoff run --release` passed on both on run release-1.4's build with
-its figures in `runs/signoff.csv`.
+Release 1.4 is commit 3850543. One `make signoff` from a clean checkout of
+it (run release-1.4-02, 74 minutes) gave these six verdicts with the
+pending list empty, every check of the project's own passed on the three
+products' layouts (release 1.2, the grade and revision B), release 1.2's
+and the grade's final DEFs kept their recorded hashes, every figure came out
+equal to the recorded ones, and the run ended with exit 0.
+`signoff run --release` passed on both of revision B's configurations on
+that build, with its figures in `runs/signoff.csv`. The run before it
+(release-1.4, of 3257f84) gave the same verdicts but lost one of the
+project's own checks to a race between two makes, fixed in d271841 (run
+records `runs/release-1.4.rst` and `runs/release-1.4-02.rst`). The commits
+after 3850543 add the trial of worked change 2 below, its CI step and
+documents, and change nothing that `make signoff` builds or checks.
+**Revision B is signed off.**
 
-Spare cells by level, apart from the logic's own cells (run release-1.4,
+Spare cells by level, apart from the logic's own cells (run release-1.4-02,
 `make grade-check-spares GRADE=revb`):
 
 | Level | Clusters | Spare cells (ties included) | Flip-flops | Gates | Tie cells | Spare area | Logic cell area | Share |
@@ -77,6 +78,26 @@ Each cluster holds one change of 8 flip-flops and 40 gates, and every logic
 cell of its level has at least one cluster's count of every kind within
 50 um (smallest margin 6.2 um in the engine and 4.2 um in the top). The four
 engines carry 3,360 spares, so the die holds 4,671.
+
+Worked change 2 of the spare plan (the over-threshold flag also set at
+equality) was made in metal and vias only on a copy of revision B's routed
+engine, as a trial of the plan (`make grade-spare-change2 GRADE=revb`, with
+`flow/ssd_engine/spare_change2.tcl`; run record `runs/revb-change2-01.rst`).
+The plan's first mapping, an equality of the minimum and an OR into
+`gb_over`'s D, routes but misses setup by 143.9 ps at SS, because it taps
+the minimum after its select; the script refuses it
+(`make grade-spare-change2-bad GRADE=revb`). The change as made turns the
+first stage of each pair's compare chain from "bit 0 greater" into "bit 0
+greater or equal", with an AO21 and an OR2 of cluster c01 a pair: 4 spares
+taken, 12 nets routed again, every one of the 87,822 instances with its
+master, place, orientation and status, 24 router violations as after the
+full route, setup +10.42 ps at SS and hold +10.17 ps at FF by the flow's
+extraction (the path into `gb_over` from +53.0 to +10.4 ps). The changed
+netlist is proved equal to the RTL with `gb_over`'s compares made `>=`, and
+the unchanged one unequal to it (`make grade-spare-change2-equiv GRADE=revb`).
+The trial is no sign-off: the sign-off command was not run on the changed
+layout (no GDS of it is written), it was not simulated, and its power was
+not estimated. Worked change 1, in the top, was not tried.
 
 ## Release 1.3: the 1.5 GHz grade
 
@@ -173,26 +194,26 @@ release-1.3-666 (of 3b7f4b3), and release-1.3, of ed4cced, was the grade at
 
 ### Revision B (release 1.4) beside release 1.2
 
-Revision B's targets are release 1.2's. Its figures are run release-1.4's,
+Revision B's targets are release 1.2's. Its figures are run release-1.4-02's,
 release 1.2's run release-1.2's.
 
 | Item | Target | Release 1.2 | Revision B | Run |
 |---|---|---|---|---|
-| Setup, `core_clk` | 714 ps at SS, 5% OCV, 21 ps uncertainty | engine +26.0 ps, top +23.7 ps | engine +22.5 ps, top +11.4 ps | release-1.4 (sign-off, extracted) |
-| Hold | SS and FF, 8 ps uncertainty | engine +8.9 ps, top +11.1 ps | engine +9.1 ps, top +10.7 ps | release-1.4 |
-| Flat timing of the die | no negative slack, levels within 30 ps | setup +23.9 ps, hold +8.9 ps; engines -12.0 to +0.7 ps (SS), +9.7 to +15.0 ps (FF) | setup +10.6 ps, hold +9.7 ps; engines -20.6 to -4.9 ps (SS), +11.8 to +17.4 ps (FF) | release-1.4 (`make grade-revb-own-checks`) |
-| Scan shift | both levels and through the die | passes | passes (spare flops off the chains) | release-1.4 |
-| Descriptor to verdict | 16 cycles at every port | 16 | 16, in RTL and both final netlists | release-1.4 (bench, gatesim) |
-| Throughput | one descriptor a cycle at every port | 1000 per 1000 cycles | 1000 per 1000 cycles | release-1.4 |
-| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.56%, top 1.57% | engine 0.54%, top 1.58% | release-1.4 (sign-off) |
-| Vt mix | SLVT at most 32% of cells | engine 8.0%, top 9.1% | engine 10.2%, top 12.7% | release-1.4 |
-| Outline, pins, channels | release 1.2's die, engine, pins and pin order | 370.1 x 288.6 um, engine 319.0 x 66.4 um, channels 5.44 um | the same; every signal pin where release 1.2 has it | release-1.4 (floorplan checks) |
-| Port delays | the neighbours' budgets | met | met | release-1.4 (sign-off slack) |
-| Power | | engine 127.0 mW, die 535.8 mW | engine 127.3 mW, die 537.5 mW | release-1.4 (sign-off power check) |
-| Clock skew | | engine 32.4 ps, top 47.2 ps | engine 26.6 ps, top 46.4 ps | release-1.4 |
-| Utilization | engine 62%, top 64% at the start | engine 65.3%, top 65.3% | engine 66.1%, top 67.1% | release-1.4 (floorplan checks) |
-| Cells placed | | engine 37,713, top's own 36,208 | engine 39,214, top's own 38,773 (spares included) | release-1.4 |
-| Spare cells | one change of 8 flip-flops and 40 gates within 50 um of every logic cell, at most 3% of the logic's area | none | engine 840 (2.04%), top 1,311 (2.54%) | release-1.4 (spare check) |
+| Setup, `core_clk` | 714 ps at SS, 5% OCV, 21 ps uncertainty | engine +26.0 ps, top +23.7 ps | engine +22.5 ps, top +11.4 ps | release-1.4-02 (sign-off, extracted) |
+| Hold | SS and FF, 8 ps uncertainty | engine +8.9 ps, top +11.1 ps | engine +9.1 ps, top +10.7 ps | release-1.4-02 |
+| Flat timing of the die | no negative slack, levels within 30 ps | setup +23.9 ps, hold +8.9 ps; engines -12.0 to +0.7 ps (SS), +9.7 to +15.0 ps (FF) | setup +10.6 ps, hold +9.7 ps; engines -20.6 to -4.9 ps (SS), +11.8 to +17.4 ps (FF) | release-1.4-02 (`make grade-revb-own-checks`) |
+| Scan shift | both levels and through the die | passes | passes (spare flops off the chains) | release-1.4-02 |
+| Descriptor to verdict | 16 cycles at every port | 16 | 16, in RTL and both final netlists | release-1.4-02 (bench, gatesim) |
+| Throughput | one descriptor a cycle at every port | 1000 per 1000 cycles | 1000 per 1000 cycles | release-1.4-02 |
+| Static IR drop | 3% per rail, 1% engine and 2% top | engine 0.56%, top 1.57% | engine 0.54%, top 1.58% | release-1.4-02 (sign-off) |
+| Vt mix | SLVT at most 32% of cells | engine 8.0%, top 9.1% | engine 10.2%, top 12.7% | release-1.4-02 |
+| Outline, pins, channels | release 1.2's die, engine, pins and pin order | 370.1 x 288.6 um, engine 319.0 x 66.4 um, channels 5.44 um | the same; every signal pin where release 1.2 has it | release-1.4-02 (floorplan checks) |
+| Port delays | the neighbours' budgets | met | met | release-1.4-02 (sign-off slack) |
+| Power | | engine 127.0 mW, die 535.8 mW | engine 127.3 mW, die 537.5 mW | release-1.4-02 (sign-off power check) |
+| Clock skew | | engine 32.4 ps, top 47.2 ps | engine 26.6 ps, top 46.4 ps | release-1.4-02 |
+| Utilization | engine 62%, top 64% at the start | engine 65.3%, top 65.3% | engine 66.1%, top 67.1% | release-1.4-02 (floorplan checks) |
+| Cells placed | | engine 37,713, top's own 36,208 | engine 39,214, top's own 38,773 (spares included) | release-1.4-02 |
+| Spare cells | one change of 8 flip-flops and 40 gates within 50 um of every logic cell, at most 3% of the logic's area | none | engine 840 (2.04%), top 1,311 (2.54%) | release-1.4-02 (spare check) |
 
 ### The 1.5 GHz grade (release 1.3)
 
@@ -248,14 +269,18 @@ the die holds about 150,000 placed cells.
 ## What is closed and what is open
 
 Closed in release 1.4: revision B, release 1.2 laid out anew with spare
-cells at both levels (design plan, section Spare cells; run records revb-01
-and release-1.4), the spare check that holds each final DEF to the plan, and
+cells at both levels (design plan, section Spare cells; run records revb-01,
+release-1.4 and release-1.4-02), the spare check that holds each final DEF
+to the plan, and
 the pictures with the clusters marked. The plan was read before the first
 layout with spares by a reviewer who had no part in it (design review, S1
 to S13). Release 1.3's grade DEFs are held to their hashes like release
-1.2's. Open in release 1.4: the two worked changes are traced through the
-netlists but not simulated, proved or timed as patches, and CI's wall time
-(runs/ci-steps.rst).
+1.2's. Worked change 2 was then made in metal only on a copy of revision
+B's routed engine as a trial (run revb-change2-01): the plan's first mapping
+misses setup and is refused, and the change made on the compare's first
+stage closes and is proved. Open in release 1.4: worked change 1 is traced
+through the netlist but not made, change 2's trial is not signed off or
+simulated, and CI's wall time (runs/ci-steps.rst).
 
 Closed in release 1.3: the 1.5 GHz grade laid out and checked at both
 levels at 666 ps (the watch table's entry path held in place, run
@@ -387,7 +412,12 @@ alone (`grade-check-spares-bad` its bad-input run), `make grade-revb-handoff`
 writes its hand-off set (`build/revb/handoff`), and
 `make signoff-full-ssd_engine_revb` and `make signoff-full-ssd_top_revb` are
 its whole sign-off runs, engine first. `make release13-defs` checks the
-grade's DEF hashes (`runs/release-1.3.sha256`).
+grade's DEF hashes (`runs/release-1.3.sha256`). The trial of worked change 2
+runs from revision B's build: `make grade-spare-change2 GRADE=revb` makes the
+change on a copy of the routed engine (`build/revb/change2/stage`),
+`make grade-spare-change2-bad GRADE=revb` runs the plan's first mapping,
+which the script must refuse, and `make grade-spare-change2-equiv GRADE=revb`
+runs both proofs; `CHANGE2_MAPPING=select` tries the equality of each pair.
 
 Other targets: `make engine-final top-final eco1-final` (layouts),
 `make handoff-eco1` (the hand-off set of release 1.2, below; `make handoff`
@@ -445,10 +475,16 @@ committed.
 
 ## Known weaknesses
 
-* Revision B's worked changes (design plan, section Spare cells) are traced
-  cell by cell through the netlists, but no patch was made, simulated,
-  proved or timed. The longest new wire of change 1 (about 280 um) and
-  change 2's longer GB path are timed only when a fix is made.
+* Revision B's worked change 1 (design plan, section Spare cells) is traced
+  cell by cell through the netlist but was not made, simulated, proved or
+  timed; its longest new wire (about 280 um) is timed only when a fix is
+  made. Worked change 2 was made in metal only as a trial (run
+  revb-change2-01), which found that the plan's first mapping misses setup
+  by 143.9 ps at SS: a mapping that closes changes the compare's first
+  stage instead and takes 4 of the cluster's 48 spares, so the 16 XOR2 that
+  the first mapping set in each engine cluster are not needed for this
+  change. The trial was timed by the flow's extraction and proved, but the
+  sign-off command was not run on it, and it was not simulated.
 * The spare flops are left free of `dont_touch`, because the clock tree
   builder is known to stop on a `dont_touch` flop; whether it does so for a
   flop with a tied clock was not tried. The spare check shows that no step
