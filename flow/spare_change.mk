@@ -8,6 +8,8 @@
 #                                                pair, which misses setup too)
 #   make grade-spare-change2-bad GRADE=revb      the plan's first mapping, which misses setup and
 #                                                must be refused by the script's timing check
+#   make grade-spare-change2-synth GRADE=revb    the RTL with the change and its synthesis, which
+#                                                gives the proofs' hints
 #   make grade-spare-change2-equiv GRADE=revb    the changed netlist proved equal to the RTL with
 #                                                the change, and the unchanged netlist proved
 #                                                unequal to it (the proof's bad input)
@@ -33,7 +35,7 @@ define change2_layout
 	  CHANGE_MAPPING=$(1)) > $(CHANGE2_DIR)/$(1)/change2.log 2>&1
 endef
 
-.PHONY: grade-spare-change2 grade-spare-change2-bad grade-spare-change2-equiv
+.PHONY: grade-spare-change2 grade-spare-change2-bad grade-spare-change2-synth grade-spare-change2-equiv
 grade-spare-change2 grade-spare-change2-bad: THREADS = $(CHANGE2_THREADS)
 
 CHANGE2_MAPPING ?= stage
@@ -68,6 +70,7 @@ $(CHANGE2_DIR)/design.json: $(ENGINE_RTL_FILES)
 	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = sys.argv[3:]; \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' designs/ssd_engine.json $@ $(CHANGE2_RTL_FILES)
 
+grade-spare-change2-synth: $(CHANGE2_DIR)/synth/ssd_engine.v
 $(CHANGE2_DIR)/synth/ssd_engine.v: RTL_FILES = $(CHANGE2_RTL_FILES)
 $(CHANGE2_DIR)/synth/ssd_engine.v: THREADS = $(CHANGE2_THREADS)
 $(CHANGE2_DIR)/synth/ssd_engine.v: $(CHANGE2_DIR)/design.json

@@ -178,10 +178,13 @@ step revb-top-equiv 4 --needs revb-top-layout --locks cores-7 -- \
 step revb-spares 1 --needs revb-engine-layout,revb-top-layout -- \
   make $revb_built grade-check-spares grade-check-spares-bad $revb
 # worked change 2 of the spare plan on revision B's routed engine, in metal only: the change as
-# made, the plan's first mapping (refused on setup), and the proofs of the changed and the
-# unchanged netlist against the RTL with the change
-step revb-spare-change2 4 --needs revb-engine-layout --locks cores-11 -- \
-  make $revb_built grade-spare-change2 grade-spare-change2-bad grade-spare-change2-equiv $revb EQUIV_CPUS=11-14
+# made, the plan's first mapping (refused on setup) and the synthesis of the RTL with the change;
+# then the proofs of the changed and the unchanged netlist against that RTL, on the cores of the
+# top's proofs, which are the less busy of the two sets (trial of 26415ce, runs/ci-steps.rst)
+step revb-spare-change2 4 --needs revb-engine-layout -- \
+  make $revb_built grade-spare-change2 grade-spare-change2-bad grade-spare-change2-synth $revb
+step revb-spare-change2-equiv 4 --needs revb-spare-change2 --locks cores-7 -- \
+  make $revb_built grade-spare-change2-equiv $revb EQUIV_CPUS=7-10
 
 # release 1.2's databases as the release made them
 step release12-defs 1 --needs eco1-layout -- make release12-defs release12-defs-bad
