@@ -546,40 +546,40 @@ in revision B's top, and clusters c01, c03, c02 and c00 lie 22, 28, 37 and
 14 um from the median of report queues 0 to 3 (run revb-01; release 1.2's
 top gives 17, 21, 29, 37 and 14 um).
 
-=====  ======================  =======  ===============================================
-Site   Spare cells             Kind     Connection
-=====  ======================  =======  ===============================================
-c11    3 OR5x1                 complex  ``access_address[15:2]`` (14 bits; the 15th
-                                        input stays on its TIELO)
-c11    1 NOR3x1                complex  the three OR5 outputs, giving ``upper_zero``
-c11    1 AND3x1                complex  ``upper_zero``, ``access_address[1]``,
-                                        ``access_address[0]``, giving ``select``
-c11    1 AND2x2                2-input  ``select`` and ``write``, giving
-                                        ``write_enable``
-c11    1 AND4x1                complex  ``select``, ``access`` and the QN of
-                                        ``access_write``, giving ``read_enable`` (the
-                                        fourth input moves to the cluster's TIEHI)
-c11    1 INVx2                 inverter ``write_enable`` to ``write_enable_n``
-c11    4 DFFASRHQNx1           ff, set  D from the AO22 below, CLK on the control
-                                        registers' clock leaf, SETN on their core reset
-                                        (reset value 1), RESETN stays on TIEHI
-c11    4 INVx2                 inverter QN to ``report_enable[p]``
-c11    4 AO22x1                complex  ``write_enable`` & ``access_data[p]`` or
-                                        ``write_enable_n`` & ``report_enable[p]``
-c11    4 AO21x1                complex  ``read_enable`` & ``report_enable[p]`` or the
-                                        hold mux's output, into the D pin of
-                                        ``core_rdata[p]``
-c11    4 BUFx4f                buffer   drives ``report_enable[p]`` south in the east strip
-c03    2 BUFx4f                buffer   repeaters of bits 2 and 3 (86 um south of c11, at
-                                        about 344, 197 um)
-c02    1 BUFx4f                buffer   second repeater of bit 3
-c01    1 AND2x2                2-input  engine 0's ``rpt_valid`` & ``report_enable[0]``,
-                                        on the engine's pin net ahead of any repair
-                                        buffer, driving every load of the old net
-c03    1 AND2x2                2-input  the same for port 1
-c02    1 AND2x2                2-input  the same for port 2
-c00    1 AND2x2                2-input  the same for port 3
-=====  ======================  =======  ===============================================
+=====  ======================  ========  ===============================================
+Site   Spare cells             Kind      Connection
+=====  ======================  ========  ===============================================
+c11    3 OR5x1                 complex   ``access_address[15:2]`` (14 bits; the 15th
+                                         input stays on its TIELO)
+c11    1 NOR3x1                complex   the three OR5 outputs, giving ``upper_zero``
+c11    1 AND3x1                complex   ``upper_zero``, ``access_address[1]``,
+                                         ``access_address[0]``, giving ``select``
+c11    1 AND2x2                2-input   ``select`` and ``write``, giving
+                                         ``write_enable``
+c11    1 AND4x1                complex   ``select``, ``access`` and the QN of
+                                         ``access_write``, giving ``read_enable`` (the
+                                         fourth input moves to the cluster's TIEHI)
+c11    1 INVx2                 inverter  ``write_enable`` to ``write_enable_n``
+c11    4 DFFASRHQNx1           ff, set   D from the AO22 below, CLK on the control
+                                         registers' clock leaf, SETN on their core reset
+                                         (reset value 1), RESETN stays on TIEHI
+c11    4 INVx2                 inverter  QN to ``report_enable[p]``
+c11    4 AO22x1                complex   ``write_enable`` & ``access_data[p]`` or
+                                         ``write_enable_n`` & ``report_enable[p]``
+c11    4 AO21x1                complex   ``read_enable`` & ``report_enable[p]`` or the
+                                         hold mux's output, into the D pin of
+                                         ``core_rdata[p]``
+c11    4 BUFx4f                buffer    drives ``report_enable[p]`` south in the east strip
+c03    2 BUFx4f                buffer    repeaters of bits 2 and 3 (86 um south of c11, at
+                                         about 344, 197 um)
+c02    1 BUFx4f                buffer    second repeater of bit 3
+c01    1 AND2x2                2-input   engine 0's ``rpt_valid`` & ``report_enable[0]``,
+                                         on the engine's pin net ahead of any repair
+                                         buffer, driving every load of the old net
+c03    1 AND2x2                2-input   the same for port 1
+c02    1 AND2x2                2-input   the same for port 2
+c00    1 AND2x2                2-input   the same for port 3
+=====  ======================  ========  ===============================================
 
 That is 4 flip-flops and 31 gates. ``core_rdata`` has no clock gate: its
 enable is a hold mux (an AO32 that feeds the register back while ``access``
@@ -680,16 +680,16 @@ Kind         Cell          Engine  Top  Set by
 ===========  ============  ======  ===  =====================================
 ff, reset    DFFASRHQNx1   4       4    change 1 (reset value 1)
 ff           DFFHQNx1      4       4    basis of 8 flip-flops
-XOR, XNOR    XOR2x2        16           change 2 (equality bits)
+XOR, XNOR    XOR2x2        16           change 2 as first mapped (design review, S14)
 XOR, XNOR    XNOR2x2               4    basis (a compare)
-complex      AND4x1        5       2    change 2 (tree), change 1 (read)
+complex      AND4x1        5       2    change 2 as first mapped (tree), change 1 (read)
 complex      OR5x1                 3    change 1 (decode)
 complex      NOR3x1                1    change 1 (decode)
 complex      AND3x1                1    change 1 (decode)
 complex      AO22x1        2       4    change 1 (next state)
-complex      AO21x1        2       4    change 1 (read-back)
+complex      AO21x1        2       4    change 1 (read-back), change 2 as made (first stages)
 2-input      AND2x2        2       3    change 1 (gating, write)
-2-input      OR2x2         2       2    change 2
+2-input      OR2x2         2       2    change 2 (both mappings)
 2-input      NAND2x1       2       3    basis
 2-input      NOR2x1        2       3    basis
 inverter     INVx2         5       6    change 1 (five inverters)
@@ -737,15 +737,15 @@ floorplans). The 42 um radius leaves 8 um of the 50 um basis to the sampling
 step (2.6 um at most) and to the cluster's reach. The spare check measures
 the real distances on the final layout.
 
-===========================  =========  ========
-Figure                       Engine     Top
-===========================  =========  ========
-clusters                     15         23
-spare cells (ties included)  840        1,311
-spare area                   116.6 um2  165.0 um2
-logic cell area, release 1.2 5,663 um2  6,386 um2
-share                        2.1%       2.6%
-===========================  =========  ========
+============================  =========  ========
+Figure                        Engine     Top
+============================  =========  ========
+clusters                      15         23
+spare cells (ties included)   840        1,311
+spare area                    116.6 um2  165.0 um2
+logic cell area, release 1.2  5,663 um2  6,386 um2
+share                         2.1%       2.6%
+============================  =========  ========
 
 The figures are those of release 1.2's floorplans. The spare area stays
 within 3% of each level's standard-cell area. The top

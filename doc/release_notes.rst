@@ -97,7 +97,7 @@ shift of each level and of the die, the reset run, the floorplan checks,
 the Vt mix, the feed points and the withdrawn shape.
 
 Worked change 2, made in metal only
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the release run, worked change 2 was made on a copy of revision B's
 routed engine by changing metal and vias alone (``make grade-spare-change2

@@ -1,5 +1,5 @@
 engine-cts-01: first clock tree of the engine, stock builder
-===========================================================
+============================================================
 
 A first clock tree on engine-place-03 with the flow's own tree builder, to
 see where the engine stands before the planned clock structure (pin to the

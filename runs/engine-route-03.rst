@@ -1,5 +1,5 @@
 engine-route-03: scan enable slew
-================================
+=================================
 
 The whole sign-off run on engine-route-02 failed only the slew check::
 

@@ -1,5 +1,5 @@
 engine-route-05: outputs held by the engine, hold ECO after routing
-=================================================================
+===================================================================
 
 Two changes from outside the engine reached it. The top's hold repair had
 run out of room in the east strip (top-route-06), largely on the report

@@ -1,5 +1,5 @@
 top-1500-place-01: the grade's top overflows beside the south watch macros
-=========================================================================
+==========================================================================
 
 This run was made at 667 ps. The grade has since moved to 666 ps, the period
 at which its testbench cases can be made (constraints document, section

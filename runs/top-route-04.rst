@@ -1,5 +1,5 @@
 top-route-04: first whole sign-off of the top, and its grid
-==========================================================
+===========================================================
 
 The first whole sign-off run of the top (on top-route-03 with the engine of
 engine-route-02) passed every check that had a layout to judge, except
