@@ -231,3 +231,79 @@ flat-timing                    246         263
 function-top                   761         754
 total wall time                2,083       2,832
 =============================  ==========  ==========
+
+After release 1.4: the trial of worked change 2
+-----------------------------------------------
+
+CI's own run of commit 3850543 (release 1.4) passed in 1,936 s (32.3
+minutes). The trial of worked change 2 adds its step after revision B's
+engine layout: the change on a copy of the routed engine, the plan's first
+mapping as its bad input, the synthesis of the RTL with the change, and the
+two proofs.
+
+A clean-clone trial of commit 26415ce with an empty HOME passed all 72
+steps in 1,957 s (32.6 minutes), alone on the machine. The new step
+(revb-spare-change2, 274 s, 389 CPU seconds) took the lock of cores 11 to
+14 for the whole of its run, proofs and the rest, and queued behind the
+engine proofs: it started at 1,591 s, when revision B's engine proof ended,
+and the release's own engine proof (engine-equiv) then ran last, from 1,865
+to 1,957 s. The lock chain of cores 11 to 14 set the wall time:
+
+=============================  ==========  ==========
+Step (cores 11 to 14)          start       wall
+=============================  ==========  ==========
+grade-engine-equiv             1,212       93
+revb-engine-equiv              1,498       93
+revb-spare-change2             1,591       274
+engine-equiv                   1,865       92
+=============================  ==========  ==========
+
+The four proofs that lock cores 7 to 10 took 56 to 60 s each (eco1-equiv,
+grade-top-equiv, revb-top-equiv, top-equiv), and the last of them ended at
+1,639 s. The step is now split: the change, the bad input and the synthesis
+run without a lock (revb-spare-change2), and the proofs lock cores 7 to 10
+(revb-spare-change2-equiv), commit 2320542.
+
+A clean-clone trial of commit c74312e (the split step; the commits after
+2320542 change documents only) with an empty HOME, alone on the machine,
+passed all 73 steps in 4,005 s (67 minutes). The machine had been replaced
+between the two trials, and its steps run slower: those that start with
+the machine half idle took about a third longer (engine-layout 245 s
+against 181 s in the trial of 79acd28, top-layout 318 s against 253 s,
+revb-engine-layout 233 s against 169 s), and the proofs about twice as
+long (engine-equiv 173 s against 92 s). The split did what it was for: the
+change, its bad input and its synthesis ran without a lock (98 s, from
+3,380 s), and the two proofs on cores 7 to 10 (413 s, from 3,478 s, of
+which 238 s for the proof of the unchanged netlist, which has to find the
+inequality).
+
+The wall time was set by the threads that the steps declare, not by the
+cores. The steps' processor time adds up to 30,897 s, so the run kept 7.7
+of the 15 cores busy on average, and no order could bring it under 2,060 s
+on this machine. The layout steps declare 8 threads and use about 2 on
+average (engine-layout 525 s of processor time in 245 s), and while they
+ran the budget was full: revision B's engine layout check could start at
+776 s and started at 2,744 s, and its top layout check could start at
+1,367 s and started at 2,799 s. The end of the run then came from that
+chain and the proofs' lock:
+
+=============================  ==========  ==========
+Step                           start       wall
+=============================  ==========  ==========
+revb-engine-layout             543         233
+revb-engine-layout-signoff     2,744       775
+revb-top-layout                1,016       351
+revb-top-layout-signoff        2,799       475
+revb-top-equiv (cores 7-10)    3,274       106
+revb-spare-change2             3,380       98
+revb-spare-change2-equiv       3,478       413
+engine-equiv (cores 11-14)     3,497       173
+top-equiv (cores 7-10)         3,891       114
+total wall time                            4,005
+=============================  ==========  ==========
+
+CI stays over its 30-minute aim, and on this machine it cannot meet it with
+the present steps. Declaring the layout steps' threads nearer to what they
+use would let the layout checks start about 1,400 s sooner; it was not
+tried, since more checks side by side take more memory, and the trial above
+is the count known to pass.
