@@ -97,7 +97,7 @@ Ports                                   Dir   Clock      ``func``      ``shift``
 ``scan_out[7:0]``                       out   core_clk   330 ps        3 ns
 ``scan_in[8]``, ``scan_out[8]``         both  cfg_clk    3 ns          3 ns
 ``scan_en``                             in    core_clk   held at 0     3 ns
-``core_rst_n``, ``cfg_rst_n``           in    none       714 ps max    no path
+``core_rst_n``, ``cfg_rst_n``           in    none       714 ps max    714 ps max
 ======================================  ====  =========  ============  ============
 
 ``core_clk`` has a period of 714 ps in ``func`` and 10 ns in ``shift``.

@@ -279,10 +279,10 @@ edge c+9              the entry's words are written
 
 A stale report (its epoch differs from the current epoch in cycle c+2 or in
 cycle c+7) increments ``STALE_REPORTS`` at edge c+8 and changes nothing
-else. The check in cycle c+2 matters only when the epoch is written away
-from a report's epoch and back while the report waits in its queue: the
-entry was then read under the other epoch and must not be committed. A
-discarded report changes nothing.
+else. The check in cycle c+2 matters only when ``EPOCH`` returns to the
+report's epoch after cycle c+2 and by cycle c+7: the entry was then read
+under the other epoch and must not be committed. A discarded report changes
+nothing.
 
 Same watch entry from several ports
   Reports to one entry are applied one at a time, in grant order, and each
@@ -295,7 +295,9 @@ Same watch entry from several ports
 Epoch change at the watch table
   Every change of ``EPOCH`` clears all 512 written bits at the edge at which
   it takes effect; a set at that edge is lost. Reports of the old epoch
-  still in the queues or in flight are then dropped as stale.
+  still in the queues or in flight are then dropped as stale. A report whose
+  epoch is current again in cycles c+2 and c+7, because ``EPOCH`` was
+  written away and back while it waited, is applied.
 
 Alerts and the alert queue
 --------------------------
