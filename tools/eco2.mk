@@ -74,3 +74,26 @@ define eco2_sim_poppy
 	cd $(1) && $(POPPY) sim -f tb/files.f --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
 	  +test=$(2) +period_ns=$(4) +cases=$(5) > $(abspath $(3))/poppy_$(2).log 2>&1 || true
 endef
+
+# ECO 2's new run on the RTL with ECO 2 in both simulators, and on the control side before ECO 2
+# in Verilator, which must fail (flow/eco2.mk sets the copies, period and cases)
+ifeq ($(strip $(GRADE)),)
+eco2-sim: $(ECO2_SIM_PREREQ)
+	$(call eco2_sim_verilator,$(ECO2_SRC),$(ECO2_CASE),$(ECO2_SIM_DIR),$(ECO2_SIM_PERIOD),$(ECO2_SIM_CASES))
+	$(call sim_verdict,$(ECO2_SIM_DIR)/verilator_$(ECO2_CASE).log,eco2 verilator $(ECO2_CASE))
+	$(call eco2_sim_poppy,$(ECO2_SRC),$(ECO2_CASE),$(ECO2_SIM_DIR),$(ECO2_SIM_PERIOD),$(ECO2_SIM_CASES))
+	$(call sim_verdict,$(ECO2_SIM_DIR)/poppy_$(ECO2_CASE).log,eco2 poppy $(ECO2_CASE))
+
+eco2-sim-unmended: $(ECO2_SIM_PREREQ)
+	rm -rf $(ECO2_UNMENDED) && mkdir -p $(ECO2_UNMENDED)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_UNMENDED)/
+	cp -r $(ECO2_SRC)/tests $(ECO2_UNMENDED)/tests
+	cp $(ECO2_ECO1_SRC)/rtl/ssd_ctl_bridge.v $(ECO2_UNMENDED)/rtl/ssd_ctl_bridge.v
+	! cmp -s $(ECO2_SRC)/rtl/ssd_ctl_bridge.v $(ECO2_UNMENDED)/rtl/ssd_ctl_bridge.v
+	$(call eco2_sim_verilator,$(ECO2_UNMENDED),$(ECO2_CASE),$(ECO2_UNMENDED)/sim,$(ECO2_SIM_PERIOD),$(ECO2_SIM_CASES))
+	@log=$(ECO2_UNMENDED)/sim/verilator_$(ECO2_CASE).log; grep -m 6 ERROR $$log; \
+	if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH FAIL' && grep -q 'read of 0000 returned' $$log \
+	  && grep -q 'ctl_ack is 1 with no request raised' $$log; then \
+	  echo "eco2-sim-unmended: the run failed on the control side before ECO 2, on its reads and on ctl_ack"; \
+	else echo "eco2-sim-unmended: the run did NOT fail as it must on the control side before ECO 2"; exit 1; fi
+endif
