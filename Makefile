@@ -15,11 +15,12 @@ include flow/flow.mk
 -include flow/signoff_checks.mk
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/eco2.mk
 
 LEVELS = ssd_engine ssd_top
 RECORDED_CSV = $(RELEASE_BUILD_DIR)/signoff/signoff.csv
 
-.PHONY: help ci model-test cases signoff signoff-bench-% signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die picture-die-1500mhz picture-revb-engine picture-revb-top signoff-function-% signoff-early-% signoff-full-%
+.PHONY: help ci model-test cases signoff signoff-eco2-checks signoff-bench-% signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die picture-die-1500mhz picture-revb-engine picture-revb-top signoff-function-% signoff-early-% signoff-full-%
 
 help:
 	@echo "make ci                 what CI runs (see the README)"
@@ -97,7 +98,7 @@ SIGNOFF_REVISION = revb
 SIGNOFF_THREADS_SIDE = 5
 SIGNOFF_OWN_CHECKS = eco1-flat-timing scan-shift-engine eco1-scan-shift-top eco1-scan-shift-die eco1-reset-x \
   check-floorplan-engine eco1-check-floorplan engine-vt-mix eco1-vt-mix feed-points eco1-feed-points \
-  eco1-frozen-list check-withdrawn release12-defs release13-defs grade-files case-sums \
+  eco1-frozen-list check-withdrawn release12-defs release13-defs release14-defs grade-files case-sums \
   grade-$(SIGNOFF_GRADE)-cases-check handoff-eco1
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(SIGNOFF_GRADE) -o $(BUILD_DIR)/ssd_engine/final.def \
   -o $(BUILD_DIR)/ssd_top/final.def -o $(BUILD_DIR)/eco1/src/.done
@@ -119,6 +120,11 @@ signoff:
 	$(call three_side_by_side,$(MAKE) --no-print-directory -o kit -o $(BUILD_DIR)/eco1/src/.done eco1-final THREADS=$(THREADS), \
 	  $(GRADE_MAKE) -o kit top-final top-views THREADS=$(THREADS), \
 	  $(REVISION_MAKE) -o kit top-final top-views THREADS=$(THREADS))
+	$(MAKE) --no-print-directory -o kit -o $(BUILD_DIR)/eco1/src/.done eco2-src
+	$(MAKE) --no-print-directory -o kit -o $(BUILD_DIR)/eco1/src/.done -o $(BUILD_DIR)/eco2/src/.done \
+	  eco2-cases-$(SIGNOFF_GRADE)
+	$(call side_by_side,$(GRADE_MAKE) -o kit -o $(BUILD_DIR)/eco2/src/.done grade-eco2 grade-eco2-views THREADS=$(THREADS), \
+	  $(REVISION_MAKE) -o kit -o $(BUILD_DIR)/eco2/src/.done grade-eco2 grade-eco2-views THREADS=$(THREADS))
 	mkdir -p $(BUILD_DIR)/signoff
 	cp runs/signoff.csv $(BUILD_DIR)/signoff/committed.csv
 	rm -f $(RECORDED_CSV)
@@ -131,14 +137,35 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_GRADE) THREADS=$(SIGNOFF_THREADS_SIDE), \
 	  $(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_REVISION) THREADS=$(SIGNOFF_THREADS_SIDE)) \
 	  || { echo "signoff: a top's run failed"; status=1; }; \
+	$(call side_by_side,$(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_GRADE)_eco2 THREADS=$(SIGNOFF_THREADS_SIDE), \
+	  $(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_REVISION)_eco2 THREADS=$(SIGNOFF_THREADS_SIDE)) \
+	  || { echo "signoff: an ECO 2 top's run failed"; status=1; }; \
 	mv runs/signoff.csv $(RECORDED_CSV) && cp $(BUILD_DIR)/signoff/committed.csv runs/signoff.csv || exit 1; \
 	$(call three_side_by_side,$(MAKE) --no-print-directory signoff-own-checks, \
 	  $(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-own-checks, \
 	  $(MAKE) --no-print-directory grade-$(SIGNOFF_REVISION)-own-checks) || status=1; \
+	$(call three_side_by_side,$(MAKE) --no-print-directory signoff-eco2-checks, \
+	  $(GRADE_MAKE) -o $(BUILD_DIR)/eco2/src/.done grade-eco2-own-checks grade-eco2-equiv EQUIV_CPUS=7-10, \
+	  $(REVISION_MAKE) -o $(BUILD_DIR)/eco2/src/.done grade-eco2-own-checks grade-eco2-equiv) || status=1; \
 	$(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-handoff || { echo "signoff: the grade's hand-off failed"; status=1; }; \
 	$(MAKE) --no-print-directory grade-$(SIGNOFF_REVISION)-handoff || { echo "signoff: revision B's hand-off failed"; status=1; }; \
+	$(GRADE_MAKE) -o $(BUILD_DIR)/eco2/src/.done grade-eco2-handoff || { echo "signoff: the grade's ECO 2 hand-off failed"; status=1; }; \
+	$(REVISION_MAKE) -o $(BUILD_DIR)/eco2/src/.done grade-eco2-handoff || { echo "signoff: revision B's ECO 2 hand-off failed"; status=1; }; \
 	echo "signoff: this run's figures are in $(RECORDED_CSV); copy them to runs/signoff.csv and commit"; \
 	exit $$status
+
+# ECO 2's function checks of its own, on the RTL: the new run in both simulators at the release's
+# period and at the grade's, each with its run on the control side before ECO 2, which must fail
+SIGNOFF_ECO2_CHECKS = eco2-sim eco2-sim-unmended
+signoff-eco2-checks:
+	@status=0; \
+	for grade in "" $(SIGNOFF_GRADE); do \
+	  for target in $(SIGNOFF_ECO2_CHECKS); do \
+	    $(MAKE) --no-print-directory -o $(BUILD_DIR)/eco1/src/.done -o $(BUILD_DIR)/eco2/src/.done \
+	      -o $(BUILD_DIR)/eco1/src/tests/cases-$(SIGNOFF_GRADE)/.done -o $(BUILD_DIR)/eco2/src/tests/cases-$(SIGNOFF_GRADE)/.done \
+	      $$target ECO2_SIM_GRADE=$$grade || { echo "signoff: $$target $$grade failed"; status=1; }; \
+	  done; \
+	done; exit $$status
 
 # the release's own checks, each run even when one before it failed
 signoff-own-checks:

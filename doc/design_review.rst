@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 reads that had no part in writing it and worked concrete cases through it by
-hand and by arithmetic. A second review of the plan added cases R1 to R4.
+hand and by arithmetic. A second review of the plan added cases R1 to R4. Case R5 was found after
+release 1.4.
 Each fault found is listed with its failing case, its severity, the fix and
 the test or run that covers it. The cases that held are listed at the end.
 
@@ -153,14 +154,30 @@ Faults and fixes
      - ``alert_ports`` is every port merged into the entry in this epoch,
        kept in 2,048 flops beside the written bits.
      - testbench run ``merge``
+   * - R5
+     - A core reset falls after the core has acknowledged a transfer. It
+       clears the core's acknowledge while the request is still high, for
+       long enough to be sampled on ``cfg_clk``, and the core does the
+       access again as it leaves reset and acknowledges it again, so
+       ``ctl_ack``, which followed the synchronized acknowledge, fell and rose
+       within one transfer. A master that had seen it fall took the second
+       rise as the acknowledge of its next request, which was never done.
+     - serious
+     - ECO 2: once ``ctl_ack`` is 1 it is held while the control side's
+       request level is 1, and it falls with ``busy``, so it rises once a
+       transfer and cannot rise again before the next request is taken.
+       Made on revision B's routed top in metal only and on the 1.5 GHz
+       grade's with new cells.
+     - testbench run ``ack_resets`` of ECO 2's copy, and its check that
+       ``ctl_ack`` is 0 while no request is raised; both fail on the control
+       side before ECO 2
 
 Cases that held
 ---------------
 
 Forwarding at distances 2 to 4 and a read and write of one address at one
 edge; the 16-cycle latency at every port; the cross-port register merge with
-one element hash; a core reset in any phase of the control handshake (once
-R3 was fixed); the SRAM read cycle with the early tap (about 100 ps of slack
+one element hash; the SRAM read cycle with the early tap (about 100 ps of slack
 estimated); the forwarding loop (about 150 ps); fan-out to four rows; hold at
 the bank inputs at FF; pin counts on the engine edges; engine area at 62%;
 and cell counts against the sign-off capacity of about 110,000 a level.

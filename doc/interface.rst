@@ -380,11 +380,14 @@ A core reset alone clears the sketches (all written bits), the report
 queues, the watch table (all written bits), the alert queue, the counters,
 the thresholds (0xFFFF) and ``EPOCH`` (0), and drops every descriptor in
 flight. It leaves the control side alone. A control access in progress is
-completed after the core leaves reset, from the control side's copies, so a
-write can land twice with the same value, which is harmless because every
-writable register is set, never stepped, and a counter clear is repeated
-only while the counter is still 0 (see `Counter clears against counted
-events`_).
+completed after the core leaves reset, from the control side's copies. The
+handshake is not disturbed: ``ctl_ack`` rises once for the transfer, stays 1
+until ``ctl_req`` has fallen, and then falls. A read cut by a core reset
+returns the register's value from before the reset or from after it, and
+which one is free. A write can land twice with the same value, which is
+harmless because every writable register is set, never stepped, and a
+counter clear is repeated only while the counter is still 0 (see `Counter
+clears against counted events`_).
 
 Control reset
 ~~~~~~~~~~~~~

@@ -112,6 +112,22 @@ release13-defs-bad:
 	  echo "release13-defs-bad: the changed hash was NOT caught"; exit 1; \
 	else echo "release13-defs-bad: the changed hash was caught"; fi
 
+# Revision B's final DEFs, as commit 3850543 built them in its make signoff (run release-1.4-02,
+# whose record gives their first 16 digits), must come out the same whenever make rebuilds them;
+# the top's is ECO 2's start.
+RELEASE14_DEFS = runs/release-1.4.sha256
+.PHONY: release14-defs release14-defs-bad
+release14-defs:
+	sha256sum --check --strict $(RELEASE14_DEFS)
+
+release14-defs-bad:
+	@mkdir -p $(RELEASE_BUILD_DIR)/checks
+	awk 'NR == 2 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' $(RELEASE14_DEFS) \
+	  > $(RELEASE_BUILD_DIR)/checks/release14_bad.sha256
+	@if sha256sum --check --strict $(RELEASE_BUILD_DIR)/checks/release14_bad.sha256; then \
+	  echo "release14-defs-bad: the changed hash was NOT caught"; exit 1; \
+	else echo "release14-defs-bad: the changed hash was caught"; fi
+
 # layouts of a grade, engine first, since the top reads the engine's hand-off views
 grade-%-layout:
 	$(MAKE) --no-print-directory engine-final engine-views GRADE=$*

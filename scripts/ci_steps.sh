@@ -186,10 +186,48 @@ step revb-spare-change2 4 --needs revb-engine-layout -- \
 step revb-spare-change2-equiv 4 --needs revb-spare-change2 --locks cores-7 -- \
   make $revb_built grade-spare-change2-equiv $revb EQUIV_CPUS=7-10
 
+# ECO 2 (the control port's acknowledge held through a core reset): the patched copy, its new run
+# in both simulators at the release's period and at the grade's, each with the run on the control
+# side before ECO 2, which must fail; the change on revision B's routed top in metal only and on
+# the grade's with new cells, the sign-off command's layout checks (the frozen check included)
+# and the floorplan check on each, and the proofs of each changed netlist and of its start
+eco2_inputs="-o build/eco2/src/.done"
+step eco2-src 1 --needs eco1-src -- make -o kit -o build/eco1/src/.done eco2-src
+step eco2-sim 3 --needs eco2-src -- make $built $eco2_inputs eco2-sim eco2-sim-unmended
+step eco2-grade-cases 1 --needs eco2-src,grade-eco1-cases -- \
+  make $built $eco2_inputs -o build/eco1/src/tests/cases-1500mhz/.done eco2-cases-1500mhz
+step eco2-grade-sim 3 --needs eco2-grade-cases -- \
+  make $built $eco2_inputs -o build/eco1/src/tests/cases-1500mhz/.done -o build/eco2/src/tests/cases-1500mhz/.done \
+  eco2-sim eco2-sim-unmended ECO2_SIM_GRADE=1500mhz
+step revb-eco2-layout 4 --needs revb-top-layout,eco2-src -- \
+  make $revb_built $eco2_inputs -o $revb_top_results/5_route.odb grade-eco2 $revb
+step revb-eco2-layout-signoff 6 --needs revb-eco2-layout -- \
+  make $revb_built $eco2_inputs -o build/revb/eco2/results/asap7/ssd_top/base/6_final.gds \
+  grade-eco2-layout-signoff $revb THREADS=6
+step revb-eco2-floorplan 1 --needs revb-eco2-layout -- \
+  make $revb_built $eco2_inputs -o build/revb/eco2/results/asap7/ssd_top/base/6_final.gds \
+  grade-eco2-check-check-floorplan $revb
+step revb-eco2-equiv 4 --needs revb-eco2-layout --locks cores-7 -- \
+  make $revb_built $eco2_inputs -o build/revb/eco2/results/asap7/ssd_top/base/6_final.gds \
+  grade-eco2-equiv $revb EQUIV_CPUS=7-10
+step grade-eco2-layout 4 --needs grade-top-layout,eco2-src -- \
+  make $grade_built $eco2_inputs -o $grade_top_results/5_route.odb grade-eco2 $grade
+step grade-eco2-layout-signoff 6 --needs grade-eco2-layout -- \
+  make $grade_built $eco2_inputs -o build/1500mhz/eco2/results/asap7/ssd_top/base/6_final.gds \
+  grade-eco2-layout-signoff $grade THREADS=6
+step grade-eco2-floorplan 1 --needs grade-eco2-layout -- \
+  make $grade_built $eco2_inputs -o build/1500mhz/eco2/results/asap7/ssd_top/base/6_final.gds \
+  grade-eco2-check-check-floorplan $grade
+step grade-eco2-equiv 4 --needs grade-eco2-layout --locks cores-11 -- \
+  make $grade_built $eco2_inputs -o build/1500mhz/eco2/results/asap7/ssd_top/base/6_final.gds \
+  grade-eco2-equiv $grade EQUIV_CPUS=11-14
+
 # release 1.2's databases as the release made them
 step release12-defs 1 --needs eco1-layout -- make release12-defs release12-defs-bad
 # and release 1.3's, the grade's two, as its make signoff made them
 step release13-defs 1 --needs grade-engine-layout,grade-top-layout -- make release13-defs release13-defs-bad
+# and release 1.4's, revision B's two, as its make signoff made them
+step release14-defs 1 --needs revb-engine-layout,revb-top-layout -- make release14-defs release14-defs-bad
 
 # model and self-tests of the project's own checks
 step model-test 1 --after kit -- make model-test
@@ -242,7 +280,8 @@ step handoff 4 --needs top-layout -- make $built handoff THREADS="$engine_thread
 # follow in the order of the registry above. A model of the scheduler with that trial's step
 # times put the wall time at 2,329 s in this order, against 2,575 s in the registry's order.
 first=(kit engine-layout engine-views top-layout eco1-src revb-engine-layout grade-engine-layout
-  engine-layout-signoff revb-engine-views revb-top-layout function-top grade-engine-views grade-top-layout top-layout-signoff eco1-layout function-engine
+  engine-layout-signoff revb-engine-views revb-top-layout function-top grade-engine-views grade-top-layout
+  eco2-src revb-eco2-layout grade-eco2-layout top-layout-signoff eco1-layout function-engine
   eco1-layout-signoff grade-engine-layout-signoff grade-top-layout-signoff flat-balance-selftest
   flat-timing flat-timing-selftest top-early grade-top-early grade-engine-early)
 order=()
