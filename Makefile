@@ -20,7 +20,7 @@ include flow/flow.mk
 LEVELS = ssd_engine ssd_top
 RECORDED_CSV = $(RELEASE_BUILD_DIR)/signoff/signoff.csv
 
-.PHONY: help ci model-test cases signoff signoff-eco2-checks signoff-bench-% signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die picture-die-1500mhz picture-revb-engine picture-revb-top signoff-function-% signoff-early-% signoff-full-%
+.PHONY: help ci model-test cases signoff signoff-eco2-checks signoff-bench-% signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die picture-die-1500mhz picture-revb-engine picture-revb-top picture-revb-eco2 picture-1500mhz-eco2 signoff-function-% signoff-early-% signoff-full-%
 
 help:
 	@echo "make ci                 what CI runs (see the README)"
@@ -79,6 +79,20 @@ picture-revb-top:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/spare_picture.py -rd layout=$(BUILD_DIR)/revb/ssd_top/final.def \
 	  -rd lefs="$(PICTURE_LEFS) $(abspath $(BUILD_DIR)/revb/ssd_engine/views/ssd_engine.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef" \
 	  -rd plan=$(BUILD_DIR)/revb/ssd_top/spares.csv -rd out=doc/die_layout_revb.png -rd width=1600
+
+# ECO 2 on each product's top, around the ctl_ack register (generated; committed with its generator)
+ECO2_PICTURE_LEFS = $(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+ECO2_PICTURE_REGISTER = u_ctl_bridge.ctl_ack$$_DFF_P_
+picture-revb-eco2:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco2_picture.py -rd layout=$(BUILD_DIR)/revb/eco2/final.def \
+	  -rd lefs="$(ECO2_PICTURE_LEFS) $(abspath $(BUILD_DIR)/revb/ssd_engine/views/ssd_engine.lef)" \
+	  -rd changed="spare_c11_and40 spare_c11_or20" -rd register='$(ECO2_PICTURE_REGISTER)' -rd cluster=spare_c11_ \
+	  -rd nets="eco2_ack_hold eco2_ack_d" -rd out=doc/eco2_revb.png
+picture-1500mhz-eco2:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco2_picture.py -rd layout=$(BUILD_DIR)/1500mhz/eco2/final.def \
+	  -rd lefs="$(ECO2_PICTURE_LEFS) $(abspath $(BUILD_DIR)/1500mhz/ssd_engine/views/ssd_engine.lef)" \
+	  -rd changed="eco2_ack_hold_and4 eco2_ack_d_or2" -rd register='$(ECO2_PICTURE_REGISTER)' \
+	  -rd nets="eco2_ack_hold eco2_ack_d" -rd out=doc/eco2_1500mhz.png
 
 # whole sign-off of release 1.2, its 1.5 GHz grade and its revision B: every level rebuilt to GDS
 # (the release's engine, the release-1.1 top as the ECO's start and ECO 1 on it, and both levels

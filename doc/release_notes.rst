@@ -1,6 +1,44 @@
 Queanbeyan-SSD release notes
 ============================
 
+Release 1.5
+-----------
+
+Release 1.5 mends the control-port fault of design review case R5 by ECO 2
+on the routed tops of revision B (1.4 GHz) and of the 1.5 GHz grade. A core
+reset that cut a transfer after the core had acknowledged it made
+``ctl_ack`` fall and rise again within the transfer, and a master that had
+seen it fall took the second rise as the acknowledge of its next request,
+which was never done. With ECO 2, ``ctl_ack`` is held from its rise while
+the control side's request level is 1, so it rises once a transfer, stays 1
+until ``ctl_req`` has fallen and falls with ``busy`` (interface
+specification, section Core reset); a transfer that no reset cuts sees the
+same edges as before. The engines, constraints, outline, pins, floorplan,
+clock trees and every target are unchanged.
+
+What each product took (run eco2-01):
+
+* Revision B, in metal and vias only: an AND4 and an OR2 of spare cluster
+  c11, 41.1 um from the ``ctl_ack`` register; 10 nets routed again, every
+  one of the 75,189 instances with its master, place, orientation and
+  status. This is the first fix made on revision B's spares; the cluster
+  keeps 46 of its 48 spares.
+* The 1.5 GHz grade, which has no spare cells: the same two gates as new
+  cells beside the register, legalised among the start's cells, which stay
+  where they are; 7 nets routed again.
+
+Both changed tops keep their start's timing at SS (revision B +11.4 ps, the
+grade +3.1 ps, by the sign-off command's extraction in the layout checks),
+and each is proved equal to the RTL with ECO 2 while its start is proved
+unequal to it. The new run ``ack_resets`` and the testbench's new check that
+``ctl_ack`` is 0 while no request is raised pass on the RTL with ECO 2 and
+fail on the control side before it.
+
+Configurations that keep the fault: ``ssd_top-eco1`` (release 1.2's top),
+``ssd_top`` (release 1.1's), and the starts of ECO 2, ``ssd_top-revb`` and
+``ssd_top-1500mhz``, kept as records. The verdicts of the release run are in
+the README.
+
 Release 1.4
 -----------
 

@@ -84,3 +84,9 @@ revb-change2-01,2026-12-27,ssd_engine-revb,spare change 2 before the change (flo
 revb-change2-01,2026-12-27,ssd_engine-revb,spare change 2 mapping plan (flow figures; refused),-143.92,n/a,10.16,n/a,24,n/a
 revb-change2-01,2026-12-27,ssd_engine-revb,spare change 2 mapping select (flow figures; refused),-8.89,n/a,9.96,n/a,24,n/a
 revb-change2-01,2026-12-27,ssd_engine-revb,spare change 2 mapping stage (flow figures),10.42,n/a,10.17,n/a,24,n/a
+eco2-01,2026-12-28,ssd_top-revb,ECO 2 before the change (flow figures),14.78,n/a,10.84,n/a,0,n/a
+eco2-01,2026-12-28,ssd_top-revb,ECO 2 in metal on spares (flow figures),14.78,n/a,10.17,n/a,0,n/a
+eco2-01,2026-12-28,ssd_top-revb-eco2,layout checks of the change (sign-off extraction),11.38,n/a,10.04,n/a,0,n/a
+eco2-01,2026-12-28,ssd_top-1500mhz,ECO 2 before the change (flow figures),4.41,n/a,10.18,n/a,0,n/a
+eco2-01,2026-12-28,ssd_top-1500mhz,ECO 2 with two new cells (flow figures),4.41,n/a,10.18,n/a,0,n/a
+eco2-01,2026-12-28,ssd_top-1500mhz-eco2,layout checks of the change (sign-off extraction),3.11,n/a,10.04,n/a,0,n/a

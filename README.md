@@ -20,6 +20,76 @@ the report queues, the watch table and its macros, the alert queue and the
 control port (`make picture-die`; the engine alone: `doc/engine_layout.png`,
 `make picture-engine`).
 
+## Release 1.5: ECO 2, the control port's acknowledge through a core reset
+
+A core reset that cut a control transfer after the core had acknowledged it
+made `ctl_ack` fall and rise again within the transfer: the reset cleared the
+core's acknowledge while the request was still high, the core did the access
+again as it left reset, and `ctl_ack` followed both edges. A master that had
+seen it fall took the second rise as the acknowledge of its next request,
+which the control side, still busy, never took (design review, case R5).
+ECO 2 holds `ctl_ack` from its rise while the control side's request level is
+1, so that it rises once a transfer, stays 1 until `ctl_req` has fallen, and
+falls with `busy` (interface specification, sections Control port and Core
+reset). In a transfer that no reset cuts it rises and falls at the same edges
+as before. The change is a patch on ECO 1's patched copy (`eco/eco2/`, see
+`flow/eco2.mk`); `rtl/` stays release 1.1's.
+
+ECO 2 is made on the routed tops of the two products, with their engines
+unchanged:
+
+* revision B (1.4 GHz), in metal and vias only (run eco2-01; `make grade-eco2 GRADE=revb`,
+  `flow/ssd_top/eco2_spares.tcl`): an AND4 and an OR2 of spare cluster c11,
+  41.1 um from the `ctl_ack` register, taken off their tie nets and wired;
+  10 nets routed again, every one of the 75,189 instances with its master,
+  place, orientation and status, no router violation;
+* the 1.5 GHz grade, which has no spare cells (`make grade-eco2 GRADE=1500mhz`,
+  `flow/ssd_top/eco2_cells.tcl`): the same two gates as new cells,
+  legalised beside the register among the start's cells, which stay where
+  they are; 7 nets routed again.
+
+![ECO 2 on revision B's top (run eco2-01): spare_c11_and40 and spare_c11_or20 (red) of cluster c11 (orange), the ctl_ack register (blue) and the change's two new nets (green)](doc/eco2_revb.png)
+
+![ECO 2 on the 1.5 GHz grade's top (run eco2-01): the two new cells (red) beside the ctl_ack register (blue), and the change's two new nets (green)](doc/eco2_1500mhz.png)
+
+The pictures are made by `make picture-revb-eco2` and
+`make picture-1500mhz-eco2` from the changed tops' final DEFs.
+
+The test is the run `ack_resets` of ECO 2's testbench and generator (a core
+reset falling at ten points from 5 ns before the `cfg_clk` edge that takes a
+transfer to 62 ns after it, at 4, 14 and 20 core cycles, each followed at
+once by the next request and a read of what it wrote, and at 14 cycles also
+with the next request 3 `cfg_clk` cycles later), with the testbench's new
+check that `ctl_ack` is 0 while no request is raised. It passes in both
+simulators on the RTL with ECO 2 at 714 ps and at 666 ps (`make eco2-sim`,
+`make eco2-sim ECO2_SIM_GRADE=1500mhz`), and fails on the control side
+before ECO 2 (`make eco2-sim-unmended`): four reads return `0xFFFF` in
+place of the value written just before, and `ctl_ack` is 1 with no request
+raised at four `cfg_clk` edges.
+
+Configurations that `make signoff` signs off, and whether their top has the
+fault:
+
+| Configuration | The fault of case R5 | Sign-off verdict | Run |
+|---|---|---|---|
+| `ssd_engine` (`signoff/ssd_engine.toml`) | none: the engine has no control port | **SIGNOFF PASS** | release-1.4-02 |
+| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **has the fault**; kept as a record, not mended | **SIGNOFF PASS** | release-1.4-02 |
+| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | none | **SIGNOFF PASS** | release-1.4-02 |
+| `ssd_top-1500mhz`, release 1.3's top (`signoff/ssd_top_1500mhz.toml`) | **has the fault**; kept as a record and as ECO 2's start | **SIGNOFF PASS** | release-1.4-02 |
+| `ssd_top-1500mhz-eco2` (`signoff/ssd_top_1500mhz_eco2.toml`) | mended by ECO 2 | not yet run whole | |
+| `ssd_engine-revb` (`signoff/ssd_engine_revb.toml`) | none | **SIGNOFF PASS** | release-1.4-02 |
+| `ssd_top-revb`, release 1.4's top (`signoff/ssd_top_revb.toml`) | **has the fault**; kept as a record and as ECO 2's start | **SIGNOFF PASS** | release-1.4-02 |
+| `ssd_top-revb-eco2` (`signoff/ssd_top_revb_eco2.toml`) | mended by ECO 2 | not yet run whole | |
+
+The release-1.1 top (`signoff/ssd_top.toml`, not in `make signoff`) has the
+fault too. The sign-off command's layout checks with the frozen check pass on
+both changed tops (revision B: no cell added, removed or moved, 11 nets
+rerouted, setup +11.4 ps at SS and hold +10.0 ps at FF; the grade: 2 cells
+added, none removed or moved, 7 nets rerouted, setup +3.1 ps and hold
++10.0 ps), and revision B's changed top is proved equal to the RTL with ECO 2
+and its start unequal to it (`make grade-eco2-equiv GRADE=revb`), in run
+eco2-01 (`runs/eco2-01.rst`).
+
 ## Release 1.4: revision B, with spare cells
 
 Release 1.4 adds revision B of the 1.4 GHz product: release 1.2 laid out anew
@@ -64,7 +134,9 @@ project's own checks to a race between two makes, fixed in d271841 (run
 records `runs/release-1.4.rst` and `runs/release-1.4-02.rst`). The commits
 after 3850543 add the trial of worked change 2 below, its CI step and
 documents, and change nothing that `make signoff` builds or checks.
-**Revision B is signed off.**
+**Revision B is signed off.** Its top has the control-port fault of design
+review case R5; release 1.5 mends it with ECO 2 on the routed database, and
+`ssd_top-revb` stays as a record and as ECO 2's start.
 
 Spare cells by level, apart from the logic's own cells (run release-1.4-02,
 `make grade-check-spares GRADE=revb`):
@@ -153,7 +225,9 @@ ECO measured the engines with their late insertion and left engine 2
 untrimmed (the ECO now measures as flat timing does, commit 8b1c63e, run
 record release-1.3-666-02). The commits after 37d06c3 change documents and
 run records, and no built file.
-**The grade is signed off at 666 ps.**
+**The grade is signed off at 666 ps.** Its top has the control-port fault of
+design review case R5; release 1.5 mends it with ECO 2 on the routed
+database, and `ssd_top-1500mhz` stays as a record and as ECO 2's start.
 
 ## Release 1.2
 
@@ -172,7 +246,9 @@ release notes are in `doc/release_notes.rst`, the ECO's run record in
 | `ssd_engine` (`signoff/ssd_engine.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.2 |
 | `ssd_top-eco1`, ECO 1 of the top (`signoff/ssd_top_eco1.toml`) | **SIGNOFF PASS**, also under the release bars (`--release`) | release-1.2 |
 
-**The design is signed off.** One `make signoff` from a clean checkout of
+**The design is signed off.** Its top has the control-port fault of design
+review case R5, which release 1.5 does not mend in release 1.2's top:
+`ssd_top-eco1` is kept as a record. One `make signoff` from a clean checkout of
 commit 9cfd394 (run release-1.2, 57 minutes) gave both verdicts, and every
 check of the project's own passed on the ECO's layout. The commits after it
 change no built file. The release bars were applied in the working tree to
@@ -268,6 +344,17 @@ the die holds about 150,000 placed cells.
 
 ## What is closed and what is open
 
+Closed in release 1.5: the control-port fault of design review case R5, by
+ECO 2 on revision B's routed top in metal only and on the grade's with two
+new cells (run eco2-01), with the run `ack_resets` and the testbench's check
+that `ctl_ack` is 0 while no request is raised, both seen to fail on the
+control side before ECO 2; and four passages of the documents (the reset
+pins' bound in shift in the integration notes, a report whose epoch is
+current again in the interface specification's watch table, the handshake
+through a core reset in its section Core reset, and the design review's
+case R5). Open in release 1.5: release 1.2's and release 1.1's tops keep the
+fault.
+
 Closed in release 1.4: revision B, release 1.2 laid out anew with spare
 cells at both levels (design plan, section Spare cells; run records revb-01,
 release-1.4 and release-1.4-02), the spare check that holds each final DEF
@@ -324,6 +411,7 @@ weaknesses listed at the end stand.
 | `flow/grades/` | the settings of each speed grade (`1500mhz.mk`) and of revision B (`revb.mk`), read with `GRADE=` |
 | `designs/` | the engine's design file and those of the grade (generated by `scripts/grade_files.py`) |
 | `eco/eco1/` | ECO 1 of release 1.2: the patches to the RTL, the testbench and model, and the reset run, and the patched design's file list |
+| `eco/eco2/` | ECO 2 of release 1.5: the patches to ECO 1's RTL (the control side's acknowledge) and to its testbench, generator and cases README (the run `ack_resets`), and the design's file list |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases at 714 ps; `tests/case_sums.sha256` their sums and ECO 1's |
 | `tests/cases-1500mhz/` | the grade's cases at 666 ps, generated, with a README of what differs |
 | `tests/scan/`, `tests/reset/` | scan shift simulation of every chain, four-state reset simulation |
@@ -363,7 +451,12 @@ grade levels on the RTL at 666 ps, and ECO 1's counter runs at 666 ps in
 both simulators. Revision B's engine and top are laid out the same way, with
 their layout, early and floorplan checks, the proofs of both last netlists
 and the spare check with its bad input; its function is release 1.2's, whose
-function steps stand for it. The steps run side by side as
+function steps stand for it, and release 1.4's DEF hashes are checked. For
+ECO 2 it makes ECO 2's copy, runs `ack_resets` in both simulators at 714 ps
+and at 666 ps, each with its run on the control side before ECO 2, which
+must fail, makes ECO 2 on revision B's and on the grade's routed top, and
+runs the sign-off command's layout checks with the frozen check, the
+floorplan check and both proofs on each. The steps run side by side as
 their inputs allow, within 15 threads at pinned counts
 (`scripts/ci_steps.sh`), and each writes its log to `build/ci/`. It ends with
 a line `N passed, N failed`.
@@ -380,8 +473,14 @@ feed-point checks and the withdrawn-shape check, revision B's spare check
 with its bad input, and the ECO's removed-cell list, release 1.2's and 1.3's
 DEF hashes, the grade's generated files, the cases' sums at 714 ps and the
 grade's cases against the generator, and writes the hand-off sets of
-release 1.2 (from the ECO's database), of the grade and of revision B. Any failure fails
-it. The recorded figures end up in `build/signoff/signoff.csv`, and the
+release 1.2 (from the ECO's database), of the grade and of revision B. It
+then makes ECO 2's copy and cases, ECO 2 on the grade's and on revision B's
+routed tops with their views, runs the sign-off command whole on both changed
+tops, and on them flat timing, scan shift, the reset simulation, the
+floorplan, Vt mix and feed-point checks, both proofs, the new run in both
+simulators at both periods with its bad input, and writes their hand-off
+sets (`build/1500mhz/handoff-eco2`, `build/revb/handoff-eco2`), and checks
+release 1.4's DEF hashes. Any failure fails it. The recorded figures end up in `build/signoff/signoff.csv`, and the
 committed `runs/signoff.csv` is put back before the hand-off, so that the
 manifest names a clean commit. Copy the new file to `runs/signoff.csv` and
 commit it after the run. The top's drop is judged only in the whole run,
@@ -419,6 +518,18 @@ change on a copy of the routed engine (`build/revb/change2/stage`),
 which the script must refuse, and `make grade-spare-change2-equiv GRADE=revb`
 runs both proofs; `CHANGE2_MAPPING=select` tries the equality of each pair.
 
+ECO 2 is built from each grade's build: `make eco2-src` makes the copy,
+`make eco2-sim` and `make eco2-sim-unmended` run the new run (with
+`ECO2_SIM_GRADE=1500mhz` at 666 ps, after `make eco2-cases-1500mhz`),
+`make grade-eco2 GRADE=revb` (or `GRADE=1500mhz`) synthesizes the RTL with
+ECO 2 and makes the change on the grade's routed top in `build/GRADE/eco2`,
+`make grade-eco2-equiv`, `make grade-eco2-own-checks`,
+`make grade-eco2-layout-signoff` and `make grade-eco2-handoff` (each with
+`GRADE=`) run its proofs, own checks, layout checks and hand-off set, and
+`make signoff-full-ssd_top_revb_eco2` and `make signoff-full-ssd_top_1500mhz_eco2`
+are its whole sign-off runs, after the grade's engine's. `make release14-defs`
+checks revision B's DEF hashes (`runs/release-1.4.sha256`).
+
 Other targets: `make engine-final top-final eco1-final` (layouts),
 `make handoff-eco1` (the hand-off set of release 1.2, below; `make handoff`
 writes release 1.1's), `make eco1-own-checks`, `make eco1-sim-all` (the
@@ -436,6 +547,13 @@ copy.
 
 ## Hand-off
 
+The sets of release 1.5 are written by `make grade-eco2-handoff GRADE=revb`
+(revision B with ECO 2, in `build/revb/handoff-eco2`) and
+`make grade-eco2-handoff GRADE=1500mhz` (the grade with ECO 2, in
+`build/1500mhz/handoff-eco2`), the top's files from the changed database and
+the engine's as for the grade; `make grade-revb-handoff` and
+`make grade-1500mhz-handoff` still write the sets of the tops before ECO 2,
+which have the control-port fault.
 `make handoff-eco1` builds both levels and ECO 1 as far as needed and writes
 the set of release 1.2 for chip integration to `build/handoff/`, the top's
 files from the ECO's database (`make handoff` writes release 1.1's). Each level has a folder of its own
@@ -474,6 +592,28 @@ folder without a manifest is therefore not a hand-off. Nothing in the set is
 committed.
 
 ## Known weaknesses
+
+* ECO 2 is made on revision B's and on the grade's tops only. Release 1.2's
+  top (`ssd_top-eco1`) and release 1.1's (`ssd_top`) keep the control-port
+  fault of design review case R5 and are kept as records; a master on them
+  can lose a request after a core reset that cuts a transfer.
+* ECO 2's run `ack_resets` does not read back the register of the write
+  that a reset cuts, since that write may land, land twice or be cleared by
+  the reset; it reads back the next request's write. It sits in the extra
+  bench that the sign-off command uses for coverage and mutants, and it is
+  run on the RTL by the project's own simulations; it was not run on the
+  final netlists.
+* The reference model's control side already held its acknowledge until the
+  request fell, so the model and the generator were not changed for ECO 2
+  and no fault of the model's own list stands for the old behaviour; the
+  run's bad input is the RTL before ECO 2 (`make eco2-sim-unmended`).
+* The spare check is not run on revision B's changed top: it holds each
+  cluster to the plan, and c11's AND4 and OR2 are now wired. The change's
+  own session checks that it took only free spares of one cluster and that
+  every instance kept its master, place, orientation and status, and the
+  sign-off command's frozen check holds the placement to release 1.4's top.
+* The grade's ECO 2 removes two filler cells and moves one to make room for
+  its two new cells; the frozen check holds every other cell in place.
 
 * Revision B's worked change 1 (design plan, section Spare cells) is traced
   cell by cell through the netlist but was not made, simulated, proved or
