@@ -120,10 +120,11 @@ configuration were set from these counts.
 Proofs
 ------
 
-Revision B: the changed top was proved equal to the RTL with ECO 2, with the
-hints of that RTL's synthesis at revision B's settings (exit 0), and the
-top before the change, release 1.4's, was found unequal to it (exit 1), which
-is the proof's bad input. The grade's proofs are in the release run.
+On each product the changed top was proved equal to the RTL with ECO 2,
+with the hints of that RTL's synthesis at the product's own settings (exit
+0), and the top before the change was found unequal to it (exit 1), which is
+the proof's bad input (``make grade-eco2-equiv GRADE=revb`` and
+``GRADE=1500mhz``).
 
 Not done in this run
 --------------------

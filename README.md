@@ -87,8 +87,8 @@ both changed tops (revision B: no cell added, removed or moved, 11 nets
 rerouted, setup +11.4 ps at SS and hold +10.0 ps at FF; the grade: 2 cells
 added, none removed or moved, 7 nets rerouted, setup +3.1 ps and hold
 +10.0 ps), and revision B's changed top is proved equal to the RTL with ECO 2
-and its start unequal to it (`make grade-eco2-equiv GRADE=revb`), in run
-eco2-01 (`runs/eco2-01.rst`).
+and its start unequal to it, and so is the grade's (`make grade-eco2-equiv`),
+in run eco2-01 (`runs/eco2-01.rst`).
 
 ## Release 1.4: revision B, with spare cells
 
