@@ -36,8 +36,13 @@ fail on the control side before it.
 
 Configurations that keep the fault: ``ssd_top-eco1`` (release 1.2's top),
 ``ssd_top`` (release 1.1's), and the starts of ECO 2, ``ssd_top-revb`` and
-``ssd_top-1500mhz``, kept as records. The verdicts of the release run are in
-the README.
+``ssd_top-1500mhz``, kept as records. Release 1.5 is commit b96a277: its
+``make signoff`` from a clean checkout (run release-1.5) gave SIGNOFF PASS on
+all eight configurations, ``ssd_top-revb-eco2`` and ``ssd_top-1500mhz-eco2``
+with 29 checks passed each, and every own check of the two changed tops
+passed. The run ended with exit 2 because the flat timing of the grade and of
+revision B was killed by the out-of-memory killer while a CI trial shared the
+machine; both passed when run again alone on the same build.
 
 Release 1.4
 -----------

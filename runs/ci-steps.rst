@@ -307,3 +307,16 @@ the present steps. Declaring the layout steps' threads nearer to what they
 use would let the layout checks start about 1,400 s sooner; it was not
 tried, since more checks side by side take more memory, and the trial above
 is the count known to pass.
+
+Trial of fef41c4 (ECO 2's steps)
+--------------------------------
+
+A clean clone of fef41c4 with an empty HOME (``CI=true bash .ci/run``), run
+at a lower priority beside release run release-1.5 on the same machine:
+86 of 86 steps passed in 8,639 s, ECO 2's thirteen steps among them (its
+copy, the new run at both periods with its bad input, both changes with
+their layout checks, floorplan checks and proofs, and release 1.4's DEF
+hashes). The run shared the cores and memory with the release run for most
+of its time, so its wall time says little of CI alone; it was not repeated
+alone, for time. The commits after fef41c4 change documents and run
+records only.

@@ -71,6 +71,21 @@ ssd_top-1500mhz,setup_slack_ns,0.003109
 ssd_top-1500mhz,synth_cells,28276
 ssd_top-1500mhz,timed_endpoints,55645
 ssd_top-1500mhz,wire_length_um,376432
+ssd_top-1500mhz-eco2,bench_latency_cycles,16
+ssd_top-1500mhz-eco2,bench_throughput_per_kcycle,1000
+ssd_top-1500mhz-eco2,cell_area_um2,6405.99
+ssd_top-1500mhz-eco2,core_area_um2,105408
+ssd_top-1500mhz-eco2,die_area_um2,106827
+ssd_top-1500mhz-eco2,excepted_endpoints,3420
+ssd_top-1500mhz-eco2,exceptions,25
+ssd_top-1500mhz-eco2,hold_slack_ns,0.010042
+ssd_top-1500mhz-eco2,max_delays_ns,0.666
+ssd_top-1500mhz-eco2,period_ns,0.666
+ssd_top-1500mhz-eco2,power_mw,553.712
+ssd_top-1500mhz-eco2,setup_slack_ns,0.003109
+ssd_top-1500mhz-eco2,synth_cells,28514
+ssd_top-1500mhz-eco2,timed_endpoints,55645
+ssd_top-1500mhz-eco2,wire_length_um,376462
 ssd_top-eco1,bench_latency_cycles,16
 ssd_top-eco1,bench_throughput_per_kcycle,1000
 ssd_top-eco1,cell_area_um2,6385.49
@@ -101,3 +116,18 @@ ssd_top-revb,setup_slack_ns,0.011385
 ssd_top-revb,synth_cells,28348
 ssd_top-revb,timed_endpoints,55645
 ssd_top-revb,wire_length_um,373541
+ssd_top-revb-eco2,bench_latency_cycles,16
+ssd_top-revb-eco2,bench_throughput_per_kcycle,1000
+ssd_top-revb-eco2,cell_area_um2,6663.03
+ssd_top-revb-eco2,core_area_um2,105408
+ssd_top-revb-eco2,die_area_um2,106827
+ssd_top-revb-eco2,excepted_endpoints,3420
+ssd_top-revb-eco2,exceptions,25
+ssd_top-revb-eco2,hold_slack_ns,0.010036
+ssd_top-revb-eco2,max_delays_ns,0.714
+ssd_top-revb-eco2,period_ns,0.714
+ssd_top-revb-eco2,power_mw,537.483
+ssd_top-revb-eco2,setup_slack_ns,0.011379
+ssd_top-revb-eco2,synth_cells,28414
+ssd_top-revb-eco2,timed_endpoints,55645
+ssd_top-revb-eco2,wire_length_um,373767

@@ -72,15 +72,24 @@ fault:
 
 | Configuration | The fault of case R5 | Sign-off verdict | Run |
 |---|---|---|---|
-| `ssd_engine` (`signoff/ssd_engine.toml`) | none: the engine has no control port | **SIGNOFF PASS** | release-1.4-02 |
-| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **has the fault**; kept as a record, not mended | **SIGNOFF PASS** | release-1.4-02 |
-| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | none | **SIGNOFF PASS** | release-1.4-02 |
-| `ssd_top-1500mhz`, release 1.3's top (`signoff/ssd_top_1500mhz.toml`) | **has the fault**; kept as a record and as ECO 2's start | **SIGNOFF PASS** | release-1.4-02 |
-| `ssd_top-1500mhz-eco2` (`signoff/ssd_top_1500mhz_eco2.toml`) | mended by ECO 2 | not yet run whole | |
-| `ssd_engine-revb` (`signoff/ssd_engine_revb.toml`) | none | **SIGNOFF PASS** | release-1.4-02 |
-| `ssd_top-revb`, release 1.4's top (`signoff/ssd_top_revb.toml`) | **has the fault**; kept as a record and as ECO 2's start | **SIGNOFF PASS** | release-1.4-02 |
-| `ssd_top-revb-eco2` (`signoff/ssd_top_revb_eco2.toml`) | mended by ECO 2 | not yet run whole | |
+| `ssd_engine` (`signoff/ssd_engine.toml`) | none: the engine has no control port | **SIGNOFF PASS** | release-1.5 |
+| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **has the fault**; kept as a record, not mended | **SIGNOFF PASS** | release-1.5 |
+| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | none | **SIGNOFF PASS** | release-1.5 |
+| `ssd_top-1500mhz`, release 1.3's top (`signoff/ssd_top_1500mhz.toml`) | **has the fault**; kept as a record and as ECO 2's start | **SIGNOFF PASS** | release-1.5 |
+| `ssd_top-1500mhz-eco2` (`signoff/ssd_top_1500mhz_eco2.toml`) | mended by ECO 2 | **SIGNOFF PASS** | release-1.5 |
+| `ssd_engine-revb` (`signoff/ssd_engine_revb.toml`) | none | **SIGNOFF PASS** | release-1.5 |
+| `ssd_top-revb`, release 1.4's top (`signoff/ssd_top_revb.toml`) | **has the fault**; kept as a record and as ECO 2's start | **SIGNOFF PASS** | release-1.5 |
+| `ssd_top-revb-eco2` (`signoff/ssd_top_revb_eco2.toml`) | mended by ECO 2 | **SIGNOFF PASS** | release-1.5 |
 
+Release 1.5 is commit b96a277. One `make signoff` from a clean checkout of
+it (run release-1.5, `runs/release-1.5.rst`) gave these eight verdicts with
+the pending list empty, every own check of ECO 2's two tops and of release
+1.2's layouts passing, and release 1.2's, 1.3's and 1.4's DEFs with their
+recorded hashes. It ended with exit 2: the flat timing of the grade and of
+revision B lost their shift sessions to the machine's out-of-memory killer
+while a CI trial ran beside it, and both passed when run again alone on the
+same build; the whole run was not repeated. The commits after b96a277
+change documents, run records and the picture targets only.
 The release-1.1 top (`signoff/ssd_top.toml`, not in `make signoff`) has the
 fault too. The sign-off command's layout checks with the frozen check pass on
 both changed tops (revision B: no cell added, removed or moved, 11 nets
@@ -614,6 +623,19 @@ committed.
   sign-off command's frozen check holds the placement to release 1.4's top.
 * The grade's ECO 2 removes two filler cells and moves one to make room for
   its two new cells; the frozen check holds every other cell in place.
+* Two mutants of the control side survive the draw of both ECO 2
+  configurations (run release-1.5; the draw passes at 86.7% of all and 90%
+  in control logic), and neither has a better test yet:
+  `cfg_rst_n` stuck at 1 in `ctl_ack`'s own reset, which makes `ctl_ack`
+  fall one `cfg_clk` edge late in a control reset, since `busy` and the
+  request level still clear it; a testbench check that `ctl_ack` is 0 from
+  the control reset's fourth edge while `cfg_rst_n` is low, in `cfg_reset`'s
+  resets at the acknowledge, would show it. And `take` stuck at 1 as the
+  copies' load enable, which lets the copies follow the port after the
+  master has seen `ctl_ack`; only an access done again after a core reset
+  that ends in the edge after `ctl_req` falls reads them then, so a master
+  that changes address and data as it lowers `ctl_req`, with a core reset
+  ending there, would show it.
 
 * Revision B's worked change 1 (design plan, section Spare cells) is traced
   cell by cell through the netlist but was not made, simulated, proved or
