@@ -129,6 +129,7 @@ define equiv_run
 	$(call equiv_netlist,$(1),$(equiv_work))
 	perl -0p $(equiv_work)/strip.pl $(call equiv_top,$(1)) $(EQUIV_SCAN_PORTS) $(equiv_work)/in/net_full.v > $(equiv_work)/in/net.v
 	$(if $(EQUIV_RENAMES_$(1)),$(PYTHON) scripts/eco_rename.py $(EQUIV_RENAMES_$(1)) $(equiv_work)/in/net.v)
+	$(if $(EQUIV_EDIT_$(1)),$(PYTHON) $(EQUIV_EDIT_$(1)))
 	rtl=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EQUIV_RTL_$(1))) \
 	  && test -n "$$rtl" \
 	  && $(EQUIV_PIN) $(GATESYN) ref --top $(call equiv_top,$(1)) $(foreach lib,$(EQUIV_LIBS_$(1)),--lib $(lib)) \
