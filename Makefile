@@ -16,15 +16,16 @@ include flow/flow.mk
 -include flow/eco.mk
 -include flow/grade.mk
 -include flow/eco2.mk
+-include flow/eco3.mk
 
 LEVELS = ssd_engine ssd_top
 RECORDED_CSV = $(RELEASE_BUILD_DIR)/signoff/signoff.csv
 
-.PHONY: help ci model-test cases signoff signoff-eco2-checks signoff-bench-% signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die picture-die-1500mhz picture-revb-engine picture-revb-top picture-revb-eco2 picture-1500mhz-eco2 signoff-function-% signoff-early-% signoff-full-%
+.PHONY: help ci model-test cases signoff signoff-records signoff-release-checks signoff-eco2-checks signoff-eco3-checks signoff-bench-% signoff-own-checks vt-mix engine-vt-mix eco1-feed-points feed-points feed-points-bad picture-engine picture-die picture-die-1500mhz picture-revb-engine picture-revb-top picture-revb-eco2 picture-1500mhz-eco2 picture-revb-eco3 picture-1500mhz-eco3 signoff-function-% signoff-early-% signoff-full-%
 
 help:
 	@echo "make ci                 what CI runs (see the README)"
-	@echo "make signoff            every level and ECO 1 from a clean build to GDS, then the sign-off command"
+	@echo "make signoff            every level and ECO from a clean build to GDS, then the sign-off command"
 	@echo "make model-test         unit tests of the reference model"
 	@echo "make cases              regenerate the testbench cases from the model"
 	@echo "make engine-route       engine layout up to a stage (synth floorplan place cts route)"
@@ -93,17 +94,32 @@ picture-1500mhz-eco2:
 	  -rd lefs="$(ECO2_PICTURE_LEFS) $(abspath $(BUILD_DIR)/1500mhz/ssd_engine/views/ssd_engine.lef)" \
 	  -rd changed="eco2_ack_hold_and4 eco2_ack_d_or2" -rd register='$(ECO2_PICTURE_REGISTER)' \
 	  -rd nets="eco2_ack_hold eco2_ack_d" -rd out=doc/eco2_1500mhz.png
+# ECO 3 around the core_ack register, whose clock net and value the new register takes
+ECO3_PICTURE_REGISTER = u_ctl_regs.core_ack$$_DFFE_PP_
+ECO3_PICTURE_NETS = eco3_served eco3_served_n eco3_served_d eco3_hold eco3_access eco3_request
+picture-revb-eco3:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco2_picture.py -rd layout=$(BUILD_DIR)/revb/eco3/final.def \
+	  -rd lefs="$(ECO2_PICTURE_LEFS) $(abspath $(BUILD_DIR)/revb/ssd_engine/views/ssd_engine.lef)" \
+	  -rd changed="$$(grep -v '^#' $(BUILD_DIR)/revb/eco3/renames.txt | cut -d' ' -f1) $$(sed -n 's/^took [0-9]* spares: //p' $(BUILD_DIR)/revb/eco3/eco3.rpt)" \
+	  -rd register='$(ECO3_PICTURE_REGISTER)' -rd cluster=spare_c11_ \
+	  -rd nets="$(ECO3_PICTURE_NETS)" -rd out=doc/eco3_revb.png
+picture-1500mhz-eco3:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco2_picture.py -rd layout=$(BUILD_DIR)/1500mhz/eco3/final.def \
+	  -rd lefs="$(ECO2_PICTURE_LEFS) $(abspath $(BUILD_DIR)/1500mhz/ssd_engine/views/ssd_engine.lef)" \
+	  -rd changed="$$(sed -n 's/^new: \([^ ]*\) .*/\1/p' $(BUILD_DIR)/1500mhz/eco3/eco3.rpt)" \
+	  -rd register='$(ECO3_PICTURE_REGISTER)' -rd nets="$(ECO3_PICTURE_NETS)" -rd out=doc/eco3_1500mhz.png
 
-# whole sign-off of release 1.2, its 1.5 GHz grade and its revision B: every level rebuilt to GDS
-# (the release's engine, the release-1.1 top as the ECO's start and ECO 1 on it, and both levels
-# of the grade and of revision B), ECO 1's cases at the grade's period, the sign-off command on
-# the release's engine and ECO and on both levels of the grade and of revision B, then the
-# project's own checks on the three products' layouts and the hand-off sets of the grade and of
-# revision B. Independent builds and runs go side by side at pinned thread counts: the release's
-# top beside the engines of the grade and of revision B, the ECO beside the tops of the grade and
-# of revision B, the three engines' sign-off runs, then the three tops'. Each step runs even when
-# one before it failed, and any failure fails. The release-1.1 top keeps its configuration
-# (signoff/ssd_top.toml), which make signoff-full-ssd_top runs as before.
+# Whole sign-off of release 1.6: every level rebuilt to GDS from a clean build (release 1.2's
+# engine, the release-1.1 top as ECO 1's start and ECO 1 on it, both levels of the 1.5 GHz grade
+# and of revision B, ECO 2 and then ECO 3 on the routed tops of both), the cases of each ECO at the
+# grade's period, then the sign-off command on the two products that ECO 3 changes and on their
+# engines, whose sign-off reports the tops read: revision B with ECO 3 (the 1.4 GHz product) and
+# the grade with ECO 3 (the 1.5 GHz product). The configurations of earlier releases are records
+# whose final DEFs must keep the hashes of the release runs that signed them off
+# (release12-defs to release15-defs); make signoff-records runs their sign-off and own checks
+# again on the same build. Then the project's own checks on the two products' layouts, ECO 3's
+# proofs and runs, and their hand-off sets. Independent builds and runs go side by side at pinned
+# thread counts, each step runs even when one before it failed, and any failure fails.
 # The recorded runs append to runs/signoff.csv. That file is moved to the build and the committed
 # one put back before the hand-off, so that the hand-off's manifest names a clean commit; the
 # hand-off set carries the new figures, and the file is committed after the run.
@@ -125,6 +141,7 @@ three_side_by_side = ( $(1) & first=$$!; $(2) & second=$$!; $(3) & third=$$!; st
   wait $$second || status=1; wait $$third || status=1; exit $$status )
 
 signoff:
+signoff:
 	$(MAKE) --no-print-directory engine-final engine-views THREADS=$(THREADS)
 	$(MAKE) --no-print-directory eco1-src
 	$(call three_side_by_side,$(MAKE) --no-print-directory -o kit top-final top-views THREADS=$(THREADS), \
@@ -139,34 +156,80 @@ signoff:
 	  eco2-cases-$(SIGNOFF_GRADE)
 	$(call side_by_side,$(GRADE_MAKE) -o kit -o $(BUILD_DIR)/eco2/src/.done grade-eco2 grade-eco2-views THREADS=$(THREADS), \
 	  $(REVISION_MAKE) -o kit -o $(BUILD_DIR)/eco2/src/.done grade-eco2 grade-eco2-views THREADS=$(THREADS))
+	$(MAKE) --no-print-directory -o kit -o $(BUILD_DIR)/eco1/src/.done -o $(BUILD_DIR)/eco2/src/.done eco3-src
+	$(MAKE) --no-print-directory -o kit -o $(BUILD_DIR)/eco1/src/.done -o $(BUILD_DIR)/eco2/src/.done \
+	  -o $(BUILD_DIR)/eco3/src/.done -o $(BUILD_DIR)/eco2/src/tests/cases-$(SIGNOFF_GRADE)/.done eco3-cases-$(SIGNOFF_GRADE)
+	$(call side_by_side,$(GRADE_MAKE) -o kit -o $(BUILD_DIR)/eco2/src/.done -o $(BUILD_DIR)/eco3/src/.done \
+	  grade-eco3 grade-eco3-views THREADS=$(THREADS), \
+	  $(REVISION_MAKE) -o kit -o $(BUILD_DIR)/eco2/src/.done -o $(BUILD_DIR)/eco3/src/.done \
+	  grade-eco3 grade-eco3-views THREADS=$(THREADS))
 	mkdir -p $(BUILD_DIR)/signoff
 	cp runs/signoff.csv $(BUILD_DIR)/signoff/committed.csv
 	rm -f $(RECORDED_CSV)
 	status=0; \
-	$(call three_side_by_side,$(MAKE) --no-print-directory signoff-full-ssd_engine THREADS=$(SIGNOFF_THREADS_SIDE), \
-	  $(MAKE) --no-print-directory signoff-full-ssd_engine_$(SIGNOFF_GRADE) THREADS=$(SIGNOFF_THREADS_SIDE), \
+	$(call side_by_side,$(MAKE) --no-print-directory signoff-full-ssd_engine_$(SIGNOFF_GRADE) THREADS=$(SIGNOFF_THREADS_SIDE), \
 	  $(MAKE) --no-print-directory signoff-full-ssd_engine_$(SIGNOFF_REVISION) THREADS=$(SIGNOFF_THREADS_SIDE)) \
 	  || { echo "signoff: an engine's run failed"; status=1; }; \
+	$(call side_by_side,$(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_GRADE)_eco3 THREADS=$(SIGNOFF_THREADS_SIDE), \
+	  $(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_REVISION)_eco3 THREADS=$(SIGNOFF_THREADS_SIDE)) \
+	  || { echo "signoff: an ECO 3 top's run failed"; status=1; }; \
+	mv runs/signoff.csv $(RECORDED_CSV) && cp $(BUILD_DIR)/signoff/committed.csv runs/signoff.csv || exit 1; \
+	$(MAKE) --no-print-directory signoff-release-checks || status=1; \
+	$(call three_side_by_side,$(MAKE) --no-print-directory signoff-eco3-checks, \
+	  $(GRADE_MAKE) -o $(BUILD_DIR)/eco2/src/.done -o $(BUILD_DIR)/eco3/src/.done \
+	    grade-eco3-own-checks grade-eco3-equiv grade-engine-checks EQUIV_CPUS=7-10, \
+	  $(REVISION_MAKE) -o $(BUILD_DIR)/eco2/src/.done -o $(BUILD_DIR)/eco3/src/.done \
+	    grade-eco3-own-checks grade-eco3-equiv grade-engine-checks) || status=1; \
+	$(GRADE_MAKE) -o $(BUILD_DIR)/eco2/src/.done -o $(BUILD_DIR)/eco3/src/.done grade-eco3-handoff \
+	  || { echo "signoff: the grade's ECO 3 hand-off failed"; status=1; }; \
+	$(REVISION_MAKE) -o $(BUILD_DIR)/eco2/src/.done -o $(BUILD_DIR)/eco3/src/.done grade-eco3-handoff \
+	  || { echo "signoff: revision B's ECO 3 hand-off failed"; status=1; }; \
+	echo "signoff: this run's figures are in $(RECORDED_CSV); copy them to runs/signoff.csv and commit"; \
+	exit $$status
+
+# checks of the release as a whole: earlier releases' final DEFs against their hashes, the
+# generated grade files, the case sums, the withdrawn shape and the grade's cases
+SIGNOFF_RELEASE_CHECKS = release12-defs release13-defs release14-defs release15-defs grade-files case-sums \
+  check-withdrawn grade-$(SIGNOFF_GRADE)-cases-check
+signoff-release-checks:
+	@status=0; \
+	for target in $(SIGNOFF_RELEASE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || { echo "signoff: $$target failed"; status=1; }; \
+	done; exit $$status
+
+# The configurations of releases 1.2 to 1.5, kept as records, signed off again with their own
+# checks, proofs and hand-off sets, on the build of make signoff.
+signoff-records:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-full-ssd_engine THREADS=$(SIGNOFF_THREADS_SIDE) || status=1; \
 	$(call three_side_by_side,$(MAKE) --no-print-directory signoff-full-ssd_top_eco1 THREADS=$(SIGNOFF_THREADS_SIDE), \
 	  $(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_GRADE) THREADS=$(SIGNOFF_THREADS_SIDE), \
 	  $(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_REVISION) THREADS=$(SIGNOFF_THREADS_SIDE)) \
-	  || { echo "signoff: a top's run failed"; status=1; }; \
+	  || { echo "signoff: a record top's run failed"; status=1; }; \
 	$(call side_by_side,$(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_GRADE)_eco2 THREADS=$(SIGNOFF_THREADS_SIDE), \
 	  $(MAKE) --no-print-directory signoff-full-ssd_top_$(SIGNOFF_REVISION)_eco2 THREADS=$(SIGNOFF_THREADS_SIDE)) \
 	  || { echo "signoff: an ECO 2 top's run failed"; status=1; }; \
-	mv runs/signoff.csv $(RECORDED_CSV) && cp $(BUILD_DIR)/signoff/committed.csv runs/signoff.csv || exit 1; \
 	$(call three_side_by_side,$(MAKE) --no-print-directory signoff-own-checks, \
 	  $(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-own-checks, \
 	  $(MAKE) --no-print-directory grade-$(SIGNOFF_REVISION)-own-checks) || status=1; \
 	$(call three_side_by_side,$(MAKE) --no-print-directory signoff-eco2-checks, \
 	  $(GRADE_MAKE) -o $(BUILD_DIR)/eco2/src/.done grade-eco2-own-checks grade-eco2-equiv EQUIV_CPUS=7-10, \
 	  $(REVISION_MAKE) -o $(BUILD_DIR)/eco2/src/.done grade-eco2-own-checks grade-eco2-equiv) || status=1; \
-	$(MAKE) --no-print-directory grade-$(SIGNOFF_GRADE)-handoff || { echo "signoff: the grade's hand-off failed"; status=1; }; \
-	$(MAKE) --no-print-directory grade-$(SIGNOFF_REVISION)-handoff || { echo "signoff: revision B's hand-off failed"; status=1; }; \
-	$(GRADE_MAKE) -o $(BUILD_DIR)/eco2/src/.done grade-eco2-handoff || { echo "signoff: the grade's ECO 2 hand-off failed"; status=1; }; \
-	$(REVISION_MAKE) -o $(BUILD_DIR)/eco2/src/.done grade-eco2-handoff || { echo "signoff: revision B's ECO 2 hand-off failed"; status=1; }; \
-	echo "signoff: this run's figures are in $(RECORDED_CSV); copy them to runs/signoff.csv and commit"; \
 	exit $$status
+
+# ECO 3's function checks of its own, on the RTL: the new run in both simulators at the release's
+# period and at the grade's, each with its run on the core side before ECO 3, which must fail
+SIGNOFF_ECO3_CHECKS = eco3-sim eco3-sim-unmended
+signoff-eco3-checks:
+	@status=0; \
+	for grade in "" $(SIGNOFF_GRADE); do \
+	  for target in $(SIGNOFF_ECO3_CHECKS); do \
+	    $(MAKE) --no-print-directory -o $(BUILD_DIR)/eco1/src/.done -o $(BUILD_DIR)/eco2/src/.done -o $(BUILD_DIR)/eco3/src/.done \
+	      -o $(BUILD_DIR)/eco1/src/tests/cases-$(SIGNOFF_GRADE)/.done -o $(BUILD_DIR)/eco2/src/tests/cases-$(SIGNOFF_GRADE)/.done \
+	      -o $(BUILD_DIR)/eco3/src/tests/cases-$(SIGNOFF_GRADE)/.done \
+	      $$target ECO3_SIM_GRADE=$$grade || { echo "signoff: $$target $$grade failed"; status=1; }; \
+	  done; \
+	done; exit $$status
 
 # ECO 2's function checks of its own, on the RTL: the new run in both simulators at the release's
 # period and at the grade's, each with its run on the control side before ECO 2, which must fail

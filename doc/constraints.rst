@@ -251,9 +251,15 @@ are read. The control side loads the access copies at the same
 dropped. The core reads them only after the request has passed its two
 synchronizer flops, at least two core cycles later (interface
 specification, section Control port). Likewise the core loads
-``core_rdata`` with the acknowledge, and the control side captures it only
-two ``cfg_clk`` edges after the acknowledge enters its synchronizer. The
-bound of 714 ps keeps each data path well inside that margin.
+``core_rdata`` with the acknowledge, at the first access of a request only,
+and holds it until it has seen the request low, and the control side
+captures it only two ``cfg_clk`` edges after the acknowledge enters its
+synchronizer. The bound of 714 ps keeps each data path well inside that
+margin. The hold on ``core_rdata`` through a repeated access after a core
+reset is ECO 3's (design review, case R6): in the tops before it, a core
+reset in mid-read can make the core load ``core_rdata`` again within a core
+period of the capturing edge, so the reason holds only for the tops with
+ECO 3. The testbench checks the crossing itself in the project's RTL runs.
 
 The crossing schemes are listed in the top's sign-off configuration. In
 ``shift``, where ``scan_en`` is timed and not held, the reset pins still

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 reads that had no part in writing it and worked concrete cases through it by
 hand and by arithmetic. A second review of the plan added cases R1 to R4. Case R5 was found after
-release 1.4.
+release 1.4, and case R6 after release 1.5.
 Each fault found is listed with its failing case, its severity, the fix and
 the test or run that covers it. The cases that held are listed at the end.
 
@@ -171,6 +171,27 @@ Faults and fixes
      - testbench run ``ack_resets`` of ECO 2's copy, and its check that
        ``ctl_ack`` is 0 while no request is raised; both fail on the control
        side before ECO 2
+   * - R6
+     - A core reset falls a few core cycles after the core has loaded
+       ``core_rdata`` for a read and raised its acknowledge, and lasts 20 to
+       27 core cycles. The control side has already seen the acknowledge
+       enter its synchronizer, but the core leaves reset with the request
+       still high, does the read again and loads ``core_rdata`` with the
+       register's value after the reset (0xFFFF for a threshold) up to a
+       core period before the ``cfg_clk`` edge at which ``ctl_rdata`` takes
+       it. The bits that differ are sampled while they change, so the master
+       can read a value that is neither the old one nor the new one.
+     - serious
+     - ECO 3: the core side loads ``core_rdata`` at the first access of a
+       request only. A register of its own (``served``, no reset) is set
+       once the acknowledge has been 1 and cleared when the request is seen
+       low, so a core reset leaves it and the repeated access keeps the read
+       data. Made on revision B's routed top with ECO 2 in metal only and on
+       the 1.5 GHz grade's with new cells.
+     - testbench run ``rdata_resets`` of ECO 3's copy with the testbench's
+       check that ``core_rdata`` does not change within one core period
+       before a ``cfg_clk`` edge at which ``ctl_rdata`` loads; it fails on
+       the core side before ECO 3
 
 Cases that held
 ---------------

@@ -9,22 +9,23 @@ takes one descriptor every cycle of the 1.4 GHz ``core_clk`` and returns its
 verdict 16 cycles later. The control registers are reached over a
 request/acknowledge port on the 100 MHz ``cfg_clk``. A hand-off set holds
 the GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF and SDC of both
-levels. The signed-off products are release 1.5's tops, and a chip takes
-their sets: ``make grade-eco2-handoff GRADE=revb`` writes the 1.4 GHz
-product's (revision B with ECO 2, in ``build/revb/handoff-eco2``) and
-``make grade-eco2-handoff GRADE=1500mhz`` the 1.5 GHz product's (the grade
-with ECO 2, in ``build/1500mhz/handoff-eco2``). The other sets are records
-of earlier releases and keep the control-port fault of design review case
-R5: ``make grade-revb-handoff`` and ``make grade-1500mhz-handoff`` write
-the tops before ECO 2, ``make handoff-eco1`` release 1.2's and
-``make handoff`` release 1.1's.
+levels. The products are release 1.6's tops, with ECO 2 and ECO 3, and a
+chip takes their sets: ``make grade-eco3-handoff GRADE=revb`` writes the
+1.4 GHz product's (revision B, in ``build/revb/handoff-eco3``) and
+``make grade-eco3-handoff GRADE=1500mhz`` the 1.5 GHz product's (the grade,
+in ``build/1500mhz/handoff-eco3``). The other sets are records of earlier
+releases. ``make grade-eco2-handoff`` writes release 1.5's tops, which keep
+the read-data fault of design review case R6; ``make grade-revb-handoff``,
+``make grade-1500mhz-handoff``, ``make handoff-eco1`` (release 1.2) and
+``make handoff`` (release 1.1) write tops that keep the control-port faults
+of cases R5 and R6.
 
-Release 1.5's two tops, revision B with ECO 2 (`Revision B`_) and the
-1.5 GHz grade with ECO 2 (`The 1.5 GHz grade`_), gave SIGNOFF PASS in run
-release-1.5, with the engines of revision B and of the grade. Release 1.1
-(run release-1.1), release 1.2's top (ECO 1) and the tops before ECO 2 also
-passed, and are kept as records. Every measured figure here names the run
-that gave it.
+Release 1.6's two tops, revision B with ECO 2 and ECO 3 (`Revision B`_)
+and the 1.5 GHz grade with ECO 2 and ECO 3 (`The 1.5 GHz grade`_), are
+signed off with the engines of revision B and of the grade in run
+release-1.6. Release 1.1 (run release-1.1), release 1.2's top (ECO 1) and
+the tops before ECO 3 passed in earlier runs (release-1.5) and are kept as
+records. Every measured figure here names the run that gave it.
 
 Outline and pins
 ----------------
@@ -402,11 +403,11 @@ pins and the feed points are the same too. What differs for the chip:
   Every port budget above stays as it is.
 * The timing views, netlists, SPEF and GDS, which come from the grade's own
   layouts. A new tape-out of the 1.5 GHz product takes the grade's top with
-  ECO 2 (release 1.5): its hand-off set is ``make grade-eco2-handoff
-  GRADE=1500mhz``, under ``build/1500mhz/handoff-eco2``, with the same files
-  and manifest as the release's. The set of the top before ECO 2
-  (``make grade-1500mhz-handoff``) keeps the control-port fault of design
-  review case R5.
+  ECO 2 and ECO 3 (release 1.6): its hand-off set is ``make
+  grade-eco3-handoff GRADE=1500mhz``, under ``build/1500mhz/handoff-eco3``,
+  with the same files and manifest as the release's. The sets before it keep
+  control-port faults: ``make grade-eco2-handoff GRADE=1500mhz`` that of
+  design review case R6, ``make grade-1500mhz-handoff`` those of R5 and R6.
 * The insertion delays, from the grade's views (slow corner, mean and
   range in ps): the engine 291.4 (275.9 to 301.7), the top's ``core_clk``
   registers 471.3 (447.1 to 500.0) and its ``cfg_clk`` registers 67.8
@@ -426,8 +427,8 @@ Revision B
 Release 1.4 adds revision B of the 1.4 GHz product: release 1.2 laid out
 anew at both levels with spare cells, so that a fix found after tape-out can
 be made in metal and vias only. A new tape-out of the 1.4 GHz product takes
-revision B's top with ECO 2 (release 1.5), and release 1.2's layout stays as
-the record of what was taped out before. Function, ``core_clk`` at 714 ps, constraints, port budgets,
+revision B's top with ECO 2 and ECO 3 (release 1.6), and release 1.2's
+layout stays as the record of what was taped out before. Function, ``core_clk`` at 714 ps, constraints, port budgets,
 outline, pins and pin order, supply pins and feed points are release 1.2's:
 each level places every signal pin where release 1.2's final DEF has it, so
 the LEF footprints are the same pin for pin, and the constraint files in
@@ -448,10 +449,10 @@ the LEF footprints are the same pin for pin, and the constraint files in
   ``doc/engine_layout_revb.png`` and ``doc/die_layout_revb.png``.
 * The timing views, netlists, SPEF and GDS, which come from revision B's
   own layouts. The hand-off set of a new tape-out is ``make
-  grade-eco2-handoff GRADE=revb``, under ``build/revb/handoff-eco2``, with
-  the same files and manifest as the release's. The set of the top before
-  ECO 2 (``make grade-revb-handoff``) keeps the control-port fault of design
-  review case R5.
+  grade-eco3-handoff GRADE=revb``, under ``build/revb/handoff-eco3``, with
+  the same files and manifest as the release's. The sets before it keep
+  control-port faults: ``make grade-eco2-handoff GRADE=revb`` that of design
+  review case R6, ``make grade-revb-handoff`` those of R5 and R6.
   The netlists hold the spares, so a netlist comparison with release 1.2's
   must leave out the ``spare_`` instances.
 * The insertion delays, from revision B's views (slow corner, mean and range
@@ -465,12 +466,11 @@ the LEF footprints are the same pin for pin, and the constraint files in
 Open items
 ----------
 
-The sign-off pending list is empty. Every configuration, release 1.5's two
-tops with ECO 2 among them, gave SIGNOFF PASS in one ``make signoff`` from a
-clean checkout of release 1.5, commit b96a277 (run release-1.5). Two of the
-project's own checks of the earlier products (the flat timing of the grade
-and of revision B) were killed for memory in that run and passed when run
-again alone on the same build. The release notes give the weaknesses that remain,
+The sign-off pending list is empty. ``make signoff`` signs off the two
+products, their tops with ECO 3 and their engines, from a clean checkout
+(run release-1.6). The configurations of earlier
+releases passed in run release-1.5 and are records; their final DEFs are
+held to that run's hashes. The release notes give the weaknesses that remain,
 among them the typical-only SRAM views above, the reset arcs of the top's
 Liberty view, the grade's small setup slack at the top, and revision B's
 worked changes: change 1 is traced but not made, and change 2 was made in

@@ -216,7 +216,9 @@ before W. No other counter and no other register changes.
   and k+5. The counter is already 0 then, since the core reset cleared it.
   No counted event can occur before edge k+28, because the first report
   reaches a report queue at edge k+21 (k+22), so the repeat finds 0 and
-  changes nothing that can be read.
+  changes nothing that can be read. The transfer returns what the first
+  access cleared, since the core side keeps its read data through the
+  repeated access.
 * A clear that the control side has taken at ``cfg_clk`` edge C lands at its
   edge W even when a control reset then cuts the transfer (see `Control
   reset`_), unless the core side is in reset, because the request stays
@@ -382,9 +384,12 @@ the thresholds (0xFFFF) and ``EPOCH`` (0), and drops every descriptor in
 flight. It leaves the control side alone. A control access in progress is
 completed after the core leaves reset, from the control side's copies. The
 handshake is not disturbed: ``ctl_ack`` rises once for the transfer, stays 1
-until ``ctl_req`` has fallen, and then falls. A read cut by a core reset
-returns the register's value from before the reset or from after it, and
-which one is free. A write can land twice with the same value, which is
+until ``ctl_req`` has fallen, and then falls. The core side loads its read
+data only at the first access of a request and holds it, through a core
+reset too, until it has seen the request low, so the read data never
+changes while the control side may be taking it. A read cut by a core reset
+therefore returns the register's value from before the reset when its first
+access landed before the reset, and from after it otherwise. A write can land twice with the same value, which is
 harmless because every writable register is set, never stepped, and a
 counter clear is repeated only while the counter is still 0 (see `Counter
 clears against counted events`_).

@@ -128,6 +128,21 @@ release14-defs-bad:
 	  echo "release14-defs-bad: the changed hash was NOT caught"; exit 1; \
 	else echo "release14-defs-bad: the changed hash was caught"; fi
 
+# ECO 2's final DEFs, as commit b96a277 built them in its make signoff (run release-1.5), must come
+# out the same whenever make rebuilds them; they are ECO 3's starts.
+RELEASE15_DEFS = runs/release-1.5.sha256
+.PHONY: release15-defs release15-defs-bad
+release15-defs:
+	sha256sum --check --strict $(RELEASE15_DEFS)
+
+release15-defs-bad:
+	@mkdir -p $(RELEASE_BUILD_DIR)/checks
+	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' $(RELEASE15_DEFS) \
+	  > $(RELEASE_BUILD_DIR)/checks/release15_bad.sha256
+	@if sha256sum --check --strict $(RELEASE_BUILD_DIR)/checks/release15_bad.sha256; then \
+	  echo "release15-defs-bad: the changed hash was NOT caught"; exit 1; \
+	else echo "release15-defs-bad: the changed hash was caught"; fi
+
 # layouts of a grade, engine first, since the top reads the engine's hand-off views
 grade-%-layout:
 	$(MAKE) --no-print-directory engine-final engine-views GRADE=$*
@@ -146,6 +161,19 @@ grade-%-own-checks:
 	  $(MAKE) --no-print-directory grade-check-$$target GRADE=$* -o $(RELEASE_BUILD_DIR)/ssd_engine/final.def \
 	    -o $(RELEASE_BUILD_DIR)/ssd_top/final.def -o $(RELEASE_BUILD_DIR)/eco1/src/.done \
 	    || { echo "grade $*: $$target failed"; status=1; }; \
+	done; exit $$status
+
+# The engine's own checks of a product whose top is changed by an ECO (the top's are the ECO's):
+# scan shift and floorplan of the engine, the Vt mix of both levels and, on revision B, the spare
+# cells of both levels as laid out before the ECOs
+GRADE_ENGINE_CHECKS = scan-shift-engine check-floorplan-engine vt-mix
+.PHONY: grade-engine-checks
+grade-engine-checks:
+	@status=0; \
+	for target in $(GRADE_ENGINE_CHECKS) $(GRADE_OWN_CHECKS_$(GRADE)); do \
+	  $(MAKE) --no-print-directory grade-check-$$target GRADE=$(GRADE) -o $(RELEASE_BUILD_DIR)/ssd_engine/final.def \
+	    -o $(RELEASE_BUILD_DIR)/ssd_top/final.def -o $(RELEASE_BUILD_DIR)/eco1/src/.done \
+	    || { echo "grade $(GRADE): $$target failed"; status=1; }; \
 	done; exit $$status
 
 grade-%-handoff:

@@ -222,12 +222,53 @@ step grade-eco2-equiv 4 --needs grade-eco2-layout --locks cores-11 -- \
   make $grade_built $eco2_inputs -o build/1500mhz/eco2/results/asap7/ssd_top/base/6_final.gds \
   grade-eco2-equiv $grade EQUIV_CPUS=11-14
 
+# ECO 3 (the core side's read data loaded at the first access of a request only): the patched
+# copy, its new run in both simulators at both periods, each with the run on the core side
+# before ECO 3, which must fail; the change on revision B's routed top with ECO 2 in metal only
+# and on the grade's with new cells, the sign-off command's layout checks and the floorplan
+# check on each, and the proofs of each changed netlist and of its bad input
+eco3_inputs="$eco2_inputs -o build/eco3/src/.done"
+step eco3-src 1 --needs eco2-src -- make -o kit -o build/eco1/src/.done $eco2_inputs eco3-src
+step eco3-sim 3 --needs eco3-src -- make $built $eco3_inputs eco3-sim eco3-sim-unmended
+step eco3-grade-cases 1 --needs eco3-src,eco2-grade-cases -- \
+  make $built $eco3_inputs -o build/eco1/src/tests/cases-1500mhz/.done -o build/eco2/src/tests/cases-1500mhz/.done \
+  eco3-cases-1500mhz
+step eco3-grade-sim 3 --needs eco3-grade-cases -- \
+  make $built $eco3_inputs -o build/eco1/src/tests/cases-1500mhz/.done -o build/eco2/src/tests/cases-1500mhz/.done \
+  -o build/eco3/src/tests/cases-1500mhz/.done eco3-sim eco3-sim-unmended ECO3_SIM_GRADE=1500mhz
+step revb-eco3-layout 4 --needs revb-eco2-layout,eco3-src -- \
+  make $revb_built $eco3_inputs -o $revb_top_results/5_route.odb -o build/revb/eco2/results/asap7/ssd_top/base/5_route.odb \
+  grade-eco3 $revb
+step revb-eco3-layout-signoff 6 --needs revb-eco3-layout -- \
+  make $revb_built $eco3_inputs -o build/revb/eco3/results/asap7/ssd_top/base/6_final.gds \
+  grade-eco3-layout-signoff $revb THREADS=6
+step revb-eco3-floorplan 1 --needs revb-eco3-layout -- \
+  make $revb_built $eco3_inputs -o build/revb/eco3/results/asap7/ssd_top/base/6_final.gds \
+  grade-eco3-check-check-floorplan $revb
+step revb-eco3-equiv 4 --needs revb-eco3-layout --locks cores-7 -- \
+  make $revb_built $eco3_inputs -o build/revb/eco3/results/asap7/ssd_top/base/6_final.gds \
+  grade-eco3-equiv $revb EQUIV_CPUS=7-10
+step grade-eco3-layout 4 --needs grade-eco2-layout,eco3-src -- \
+  make $grade_built $eco3_inputs -o $grade_top_results/5_route.odb -o build/1500mhz/eco2/results/asap7/ssd_top/base/5_route.odb \
+  grade-eco3 $grade
+step grade-eco3-layout-signoff 6 --needs grade-eco3-layout -- \
+  make $grade_built $eco3_inputs -o build/1500mhz/eco3/results/asap7/ssd_top/base/6_final.gds \
+  grade-eco3-layout-signoff $grade THREADS=6
+step grade-eco3-floorplan 1 --needs grade-eco3-layout -- \
+  make $grade_built $eco3_inputs -o build/1500mhz/eco3/results/asap7/ssd_top/base/6_final.gds \
+  grade-eco3-check-check-floorplan $grade
+step grade-eco3-equiv 4 --needs grade-eco3-layout --locks cores-11 -- \
+  make $grade_built $eco3_inputs -o build/1500mhz/eco3/results/asap7/ssd_top/base/6_final.gds \
+  grade-eco3-equiv $grade EQUIV_CPUS=11-14
+
 # release 1.2's databases as the release made them
 step release12-defs 1 --needs eco1-layout -- make release12-defs release12-defs-bad
 # and release 1.3's, the grade's two, as its make signoff made them
 step release13-defs 1 --needs grade-engine-layout,grade-top-layout -- make release13-defs release13-defs-bad
 # and release 1.4's, revision B's two, as its make signoff made them
 step release14-defs 1 --needs revb-engine-layout,revb-top-layout -- make release14-defs release14-defs-bad
+# and release 1.5's, ECO 2's two, as its make signoff made them
+step release15-defs 1 --needs revb-eco2-layout,grade-eco2-layout -- make release15-defs release15-defs-bad
 
 # model and self-tests of the project's own checks
 step model-test 1 --after kit -- make model-test
@@ -281,7 +322,7 @@ step handoff 4 --needs top-layout -- make $built handoff THREADS="$engine_thread
 # times put the wall time at 2,329 s in this order, against 2,575 s in the registry's order.
 first=(kit engine-layout engine-views top-layout eco1-src revb-engine-layout grade-engine-layout
   engine-layout-signoff revb-engine-views revb-top-layout function-top grade-engine-views grade-top-layout
-  eco2-src revb-eco2-layout grade-eco2-layout top-layout-signoff eco1-layout function-engine
+  eco2-src revb-eco2-layout grade-eco2-layout eco3-src revb-eco3-layout grade-eco3-layout top-layout-signoff eco1-layout function-engine
   eco1-layout-signoff grade-engine-layout-signoff grade-top-layout-signoff flat-balance-selftest
   flat-timing flat-timing-selftest top-early grade-top-early grade-engine-early)
 order=()

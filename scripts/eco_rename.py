@@ -4,7 +4,8 @@
 An ECO keeps the start's instance names. Where the patched RTL's synthesis names a changed
 register or its clock gate otherwise, the equivalence proof pairs them by name once the copy of
 the ECO's netlist carries the patched names. Names in the list are in the database's naming
-(brackets escaped); in the netlist they are Verilog escaped names. Every listed name must be
+(brackets escaped); in the netlist they are Verilog escaped names, or plain names where a
+spare cell is renamed. Every listed name must be
 found exactly once.
 """
 
@@ -37,8 +38,8 @@ def main():
             return match.group(1) + "\\" + renames[name] + " "
         return match.group(0)
 
-    # an instance: cell, escaped name, opening bracket
-    text = re.sub(r"(?m)^(\s*\S+\s+)\\(\S+)\s(?=\s*\()", rename, text)
+    # an instance: cell, name (escaped, or plain as a spare cell's), opening bracket
+    text = re.sub(r"(?m)^(\s*\S+\s+)\\?(\S+)\s(?=\s*\()", rename, text)
     missing = [name for name, count in found.items() if count != 1]
     if missing:
         sys.exit(f"eco_rename: {len(missing)} names not found exactly once, first {missing[:3]}")

@@ -31,6 +31,8 @@ RELEASE_CASES = "tests/cases"
 ECO1_CASES = "build/eco1/src/tests/cases"
 ECO2_CASES = "build/eco2/src/tests/cases"
 ECO2_RUN = "ack_resets"
+ECO3_CASES = "build/eco3/src/tests/cases"
+ECO3_RUN = "rdata_resets"
 
 
 def grade_period(grade):
@@ -54,6 +56,8 @@ DESIGN_FILES = [
     ("eco/eco1/design.json", "designs/ssd_top-{grade}.json",
      ["flow/constraints/ssd_top-{grade}.func.sdc"]),
     ("eco/eco2/design.json", "designs/ssd_top-{grade}-eco2.json",
+     ["flow/constraints/ssd_top-{grade}.func.sdc"]),
+    ("eco/eco3/design.json", "designs/ssd_top-{grade}-eco3.json",
      ["flow/constraints/ssd_top-{grade}.func.sdc"]),
 ]
 
@@ -99,7 +103,7 @@ def grade_design(text, source, period_ps, sdc, grade):
         if any("+cases=" in arg for arg in bench["plusargs"]):
             raise SystemExit(f"grade_files: {source}: runs name their own cases")
         bench["plusargs"] = [f"{arg} +cases={cases}" for arg in bench["plusargs"]]
-    elif bench["data"] in ([ECO1_CASES], [ECO2_CASES]):
+    elif bench["data"] in ([ECO1_CASES], [ECO2_CASES], [ECO3_CASES]):
         eco_cases = bench["data"][0]
         cases = grade_cases(eco_cases, grade)
         plusargs = [arg.replace(f"+cases={eco_cases}", f"+cases={cases}") for arg in bench["plusargs"]]
@@ -260,10 +264,87 @@ def eco2_config(text, source, grade, period_ps, goal_ns, title):
     return text.rstrip("\n") + "\n"
 
 
+# ECO 3 on a grade's routed top with ECO 2: how each grade's layout takes it, the new register
+# as the frozen check names it (a flop added to the clock tree), and the goals set from the
+# change's own report before the sign-off run (eco3.rpt of the grade's build: 15 nets touched on
+# revision B, 5 cells and 9 nets on the grade), with a net to spare over the counts of rerouted
+# nets in the layout checks of the change's first build (16 and 10, run eco3-01)
+ECO3_LAYOUT = {
+    "revb": ("# The change is made in metal and vias only, on the top's spare cells: a flop, an AO22, an OR2\n"
+             "# and three inverters of the cluster nearest the read data's select are taken off their tie\n"
+             "# nets and wired, and only the nets that lose or gain a pin are routed again.\n",
+             "spare_c11_ff0",
+             {"cells_added": 0, "cells_removed": 0, "cells_moved": 0, "nets_rerouted": 17}),
+    "1500mhz": ("# The grade has no spare cells, so the change is made with new cells beside the read data's\n"
+                "# select, legalised among the start's cells, which stay where they are, and only the nets on\n"
+                "# the new cells are routed again.\n",
+                "u_ctl_regs.served$_DFF_P_",
+                {"cells_added": 5, "cells_removed": 0, "cells_moved": 0, "nets_rerouted": 11}),
+}
+ECO3_FROZEN = """
+# ECO 3's start is the grade's top with ECO 2 as make rebuilds it.
+{how}# Ports, pin shapes and order, outline, the clock tree and the place of every cell of the start
+# stay as they were; the new register is the clock tree's one new sink.
+[frozen]
+start = "build/{grade}/eco2/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["{flop}"]
+reason = "ECO 3 adds the core side's served register, on the core_ack register's clock net, and an OR2 of the read data's hold select and served in place of that select, and removes no cell"
+"""
+RDATA_REASON_OLD = 'reason = "read data held until the next access, captured on cfg_clk only as the synchronized acknowledge rises"'
+RDATA_REASON_NEW = ('reason = "read data loaded at the first access of a request only, a repeated access after a core '
+                    'reset included, and held until the request is seen low, captured on cfg_clk only as the '
+                    'synchronized acknowledge rises"')
+
+
+def eco3_config(text, source, grade, period_ps, goal_ns, title):
+    """The top's sign-off configuration of the grade with ECO 2 and ECO 3 on its routed database:
+    ECO 2's, with the RTL, cases and bench of ECO 3's copy, ECO 3's run in the extra bench, the
+    read data's crossing reason, and the frozen check and goals of the change."""
+    if grade not in ECO3_LAYOUT:
+        return None
+    how, flop, goals = ECO3_LAYOUT[grade]
+    own_period = period_ps != RELEASE_PERIOD_PS
+    text = eco2_config(text, source, grade, period_ps, goal_ns, title)
+    text = text[:text.index("\n# ECO 2's start is")] + "\n"
+    lines = text.splitlines(keepends=True)
+    text = lines[0] + f"# Top of {title}, core_clk at {period_ps} ps, with ECO 2 and ECO 3 made\n" \
+        "# on its routed database: the control port's acknowledge held through a core reset, and the\n" \
+        "# core side's read data loaded at the first access of a request only.\n" + "".join(lines[3:])
+    text = replace_once(text, f'name = "ssd_top-{grade}-eco2"\n', f'name = "ssd_top-{grade}-eco3"\n', source)
+    if own_period:
+        text = replace_once(text, f'design = "designs/ssd_top-{grade}-eco2.json"\n',
+                            f'design = "designs/ssd_top-{grade}-eco3.json"\n', source)
+    else:
+        text = replace_once(text, 'design = "eco/eco2/design.json"\n', 'design = "eco/eco3/design.json"\n', source)
+    for kind in ("synth.v", "final.def", "final.gds"):
+        text = replace_once(text, f'"build/{grade}/eco2/{kind}"', f'"build/{grade}/eco3/{kind}"', source)
+    text = text.replace("build/eco2/src/", "build/eco3/src/")
+    text = replace_once(text, RDATA_REASON_OLD, RDATA_REASON_NEW, source)
+    cases = grade_cases(ECO3_CASES, grade) if own_period else ECO3_CASES
+    text = replace_once(text, f'"+test={ECO2_RUN} +cases={cases}"]',
+                        f'"+test={ECO2_RUN} +cases={cases}", "+test={ECO3_RUN} +cases={cases}"]', source)
+    text = replace_once(text, f"# The counter clears' own runs and ECO 2's ({ECO2_RUN}): a second build of the testbench,",
+                        f"# The counter clears' own runs, ECO 2's ({ECO2_RUN}) and ECO 3's ({ECO3_RUN}): a second\n"
+                        "# build of the testbench,", source)
+    text = replace_once(text, "# ECO 1 changes the counters and their clear (ssd_ctl_regs, ssd_counter), and ECO 2 the control\n"
+                        "# side's acknowledge (ssd_ctl_bridge), which is therefore drawn.",
+                        "# ECO 1 changes the counters and their clear (ssd_ctl_regs, ssd_counter), ECO 2 the control\n"
+                        "# side's acknowledge (ssd_ctl_bridge), which is therefore drawn, and ECO 3 the core side's read\n"
+                        "# data (ssd_ctl_regs).", source)
+    text = text.replace('reason = "unchanged by ECO 1 and ECO 2;', 'reason = "unchanged by ECO 1, ECO 2 and ECO 3;')
+    text = text.rstrip("\n") + "\n" + ECO3_FROZEN.format(how=how, grade=grade, flop=flop)
+    text += "\n# Goals of the change, from its own report before the sign-off run\n"
+    for figure, value in goals.items():
+        text += f'[[goal]]\nfigure = "{figure}"\nmax = {value}\n\n'
+    return text.rstrip("\n") + "\n"
+
+
 CONFIG_FILES = [
     ("signoff/ssd_engine.toml", "signoff/ssd_engine_{grade}.toml", engine_config),
     ("signoff/ssd_top_eco1.toml", "signoff/ssd_top_{grade}.toml", top_config),
     ("signoff/ssd_top_eco1.toml", "signoff/ssd_top_{grade}_eco2.toml", eco2_config),
+    ("signoff/ssd_top_eco1.toml", "signoff/ssd_top_{grade}_eco3.toml", eco3_config),
 ]
 
 
