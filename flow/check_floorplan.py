@@ -482,9 +482,13 @@ class Netlist:
 def trace_chains(report, level, design, masters, settings):
     netlist = Netlist(design, masters)
     flops = [name for name in design["components"] if netlist.is_scan_flop(name)]
-    # spare flops stay off the chains until a fix uses them (design plan, section Spare cells)
-    plain = [name for name, component in design["components"].items()
-             if component["master"].startswith("DFF") and not unescape(name).startswith("spare_")]
+    # spare flops stay off the chains until a fix uses them (design plan, section Spare cells), and
+    # so do the flops that a metal or cell ECO adds, which the caller lists (--off-chain)
+    off_chain = design.get("off_chain", [])
+    plain_flops = [unescape(name) for name, component in design["components"].items()
+                   if component["master"].startswith("DFF")]
+    plain = [name for name in plain_flops if not name.startswith("spare_") and name not in off_chain]
+    listed_missing = [name for name in off_chain if name not in plain_flops]
     chains = TARGETS[level]["chains"]
     engines = TARGETS[level].get("engines", [])
 
@@ -560,7 +564,11 @@ def trace_chains(report, level, design, masters, settings):
     if missing:
         problems.append("%d scan flops on no chain" % missing)
     if plain:
-        problems.append("%d flops without scan, first %s" % (len(plain), unescape(plain[0])))
+        problems.append("%d flops without scan, first %s" % (len(plain), plain[0]))
+    if listed_missing:
+        problems.append("listed off the chains but no flop without scan: %s" % ", ".join(listed_missing))
+    if off_chain and not listed_missing:
+        print("note  %-22s %s" % ("scan chains", "off the chains as listed: " + ", ".join(off_chain)))
     figure = "%d chains, flops per chain %s (%d of %d scan flops)" % (
         chains, " ".join(str(length) for length in lengths), len(on_chain), len(flops))
     if problems:
@@ -741,6 +749,8 @@ def main():
     source.add_argument("--results", help="the flow's results folder: the latest placed stage with a DEF")
     parser.add_argument("--settings", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--off-chain", nargs="+", default=[], metavar="FLOP",
+                        help="flops that an ECO adds without scan; each must be such a flop")
     parser.add_argument("--plant", metavar="FAULT", help="write a copy of the inputs with this fault to --out")
     parser.add_argument("--out", help="folder of the planted copy")
     parser.add_argument("--list-plants", action="store_true", help="print the faults of the level")
@@ -802,6 +812,7 @@ def main():
                 raise CheckError("no LEF site %s" % site)
             width, height = sites[site]
             boxes.append((x, y, x + max(across - 1, 0) * step_x + width, y + max(up - 1, 0) * step_y + height))
+        design["off_chain"] = args.off_chain
         design["core"] = (min(box[0] for box in boxes), min(box[1] for box in boxes),
                           max(box[2] for box in boxes), max(box[3] for box in boxes))
         core = design["core"]

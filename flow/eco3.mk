@@ -72,7 +72,7 @@ $(ECO3_SRC)/tests/cases-%/.done: $(ECO3_SRC)/.done $(ECO3_ECO2_SRC)/tests/cases-
 	  || { tail -20 $(abspath $(ECO3_SRC_BUILD))/gen_cases-$*.log; exit 1; }
 	touch $@
 eco3-cases-%: $(ECO3_SRC)/tests/cases-%/.done
-	@echo "eco3-cases-$*: ECO 2's cases at $(call grade_period,$*) ps in $(<D)"
+	@echo "eco3-cases-$*: ECO 3's cases at $(call grade_period,$*) ps in $(<D)"
 
 # The new run in both simulators on the RTL with ECO 3, at the release's period or at a grade's
 # (ECO3_SIM_GRADE); and in Verilator on the same testbench and case with the control side as it
@@ -230,9 +230,15 @@ grade-eco3-check-reset-x: $(ECO3_SRC)/.done
 	  'DFT_RTL=$(ECO3_RTL_FILES)' DFT_RESET_BENCH=$(ECO3_SRC)/tests/reset/reset_x_tb.sv \
 	  DFT_RESET_ARGS=+core_half_ns=$(shell awk 'BEGIN { print $(GRADE_PERIOD_PS) / 2000 }')
 
+# ECO 3's register is off the scan chains: a spare flop on revision B, which the check passes by
+# its name, and a plain flop on the grade, which it is given by name
+ECO3_OFF_CHAIN_1500mhz = u_ctl_regs.served$$_DFF_P_
 grade-eco3-check-check-floorplan: $(ECO3_FINAL)
-	$(MAKE) --no-print-directory check-floorplan-top 'FLOORPLAN_SOURCE_top=--results $(ECO3_RESULTS)' \
-	  CHECKS_DIR=$(BUILD_DIR)/checks-eco3
+	@mkdir -p $(BUILD_DIR)/checks-eco3
+	$(PYTHON) $(FLOORPLAN_TOOL) --level top --results $(ECO3_RESULTS) \
+	  $(if $(ECO3_OFF_CHAIN_$(GRADE)),--off-chain '$(ECO3_OFF_CHAIN_$(GRADE))') \
+	  --settings $(FLOORPLAN_SETTINGS_top) --lef $(FLOORPLAN_LEFS_top) > $(BUILD_DIR)/checks-eco3/floorplan_top.txt; \
+	  status=$$?; cat $(BUILD_DIR)/checks-eco3/floorplan_top.txt; exit $$status
 
 grade-eco3-check-vt-mix: $(ECO3_FINAL)
 	$(FLOW_DIR)/cell_mix.sh $(ECO3_DIR)/final.v
