@@ -218,8 +218,9 @@ signoff-records:
 	exit $$status
 
 # ECO 3's function checks of its own, on the RTL: the new run in both simulators at the release's
-# period and at the grade's, each with its run on the core side before ECO 3, which must fail
-SIGNOFF_ECO3_CHECKS = eco3-sim eco3-sim-unmended
+# period and at the grade's, each with its run on the core side before ECO 3 and on the surviving
+# mutant of ECO 3's register, which must fail
+SIGNOFF_ECO3_CHECKS = eco3-sim eco3-sim-unmended eco3-sim-mutant
 signoff-eco3-checks:
 	@status=0; \
 	for grade in "" $(SIGNOFF_GRADE); do \

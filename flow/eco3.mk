@@ -86,6 +86,23 @@ ECO3_SIM_PREREQ  = $(ECO3_SRC)/.done $(if $(ECO3_SIM_GRADE),$(ECO3_SRC)/tests/ca
 ECO3_UNMENDED    = $(ECO3_SRC_BUILD)/unmended
 # (the two targets are in tools/eco3.mk, with the simulators' command lines)
 
+# The mutant of ECO 3's register that the sign-off command's draw leaves alive, since its bench
+# runs without the crossing check: served never set ('served || core_ack' stuck at 0). The new
+# run, with the check, must fail on it.
+ECO3_MUTANT = $(ECO3_SRC_BUILD)/mutant-served
+.PHONY: eco3-sim-mutant
+eco3-sim-mutant: $(ECO3_SIM_PREREQ)
+	rm -rf $(ECO3_MUTANT) && mkdir -p $(ECO3_MUTANT)
+	cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(ECO3_SRC)/tests $(ECO3_MUTANT)/
+	sed -i 's/served <= request_seen \&\& (served || core_ack);/served <= request_seen \&\& 1'"'"'b0;/' \
+	  $(ECO3_MUTANT)/rtl/ssd_ctl_regs.v
+	! cmp -s $(ECO3_SRC)/rtl/ssd_ctl_regs.v $(ECO3_MUTANT)/rtl/ssd_ctl_regs.v
+	$(call eco3_sim_verilator,$(ECO3_MUTANT),$(ECO3_CASE),$(ECO3_MUTANT)/sim,$(ECO3_SIM_PERIOD),$(ECO3_SIM_CASES))
+	@log=$(ECO3_MUTANT)/sim/verilator_$(ECO3_CASE).log; grep -m 3 ERROR $$log; \
+	if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH FAIL' && grep -q '$(ECO3_UNMENDED_MESSAGE)' $$log; then \
+	  echo "eco3-sim-mutant: the run failed on served never set, on the read data's crossing"; \
+	else echo "eco3-sim-mutant: the run did NOT fail on served never set"; exit 1; fi
+
 else
 # In a grade's make the copy and its cases are the release's, made by the release's own make.
 $(ECO3_SRC)/.done: FORCE

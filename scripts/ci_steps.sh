@@ -229,13 +229,13 @@ step grade-eco2-equiv 4 --needs grade-eco2-layout --locks cores-11 -- \
 # check on each, and the proofs of each changed netlist and of its bad input
 eco3_inputs="$eco2_inputs -o build/eco3/src/.done"
 step eco3-src 1 --needs eco2-src -- make -o kit -o build/eco1/src/.done $eco2_inputs eco3-src
-step eco3-sim 3 --needs eco3-src -- make $built $eco3_inputs eco3-sim eco3-sim-unmended
+step eco3-sim 3 --needs eco3-src -- make $built $eco3_inputs eco3-sim eco3-sim-unmended eco3-sim-mutant
 step eco3-grade-cases 1 --needs eco3-src,eco2-grade-cases -- \
   make $built $eco3_inputs -o build/eco1/src/tests/cases-1500mhz/.done -o build/eco2/src/tests/cases-1500mhz/.done \
   eco3-cases-1500mhz
 step eco3-grade-sim 3 --needs eco3-grade-cases -- \
   make $built $eco3_inputs -o build/eco1/src/tests/cases-1500mhz/.done -o build/eco2/src/tests/cases-1500mhz/.done \
-  -o build/eco3/src/tests/cases-1500mhz/.done eco3-sim eco3-sim-unmended ECO3_SIM_GRADE=1500mhz
+  -o build/eco3/src/tests/cases-1500mhz/.done eco3-sim eco3-sim-unmended eco3-sim-mutant ECO3_SIM_GRADE=1500mhz
 step revb-eco3-layout 4 --needs revb-eco2-layout,eco3-src -- \
   make $revb_built $eco3_inputs -o $revb_top_results/5_route.odb -o build/revb/eco2/results/asap7/ssd_top/base/5_route.odb \
   grade-eco3 $revb
