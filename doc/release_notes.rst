@@ -1,6 +1,55 @@
 Queanbeyan-SSD release notes
 ============================
 
+Release 1.6
+-----------
+
+Release 1.6 mends the read-data fault of design review case R6 by ECO 3 on
+the routed tops with ECO 2 of revision B (1.4 GHz) and of the 1.5 GHz grade.
+A core reset that fell after the core had done a read, with the control
+side's request still high, made the core do the read again as it left reset
+and load ``core_rdata`` up to a core period before the ``cfg_clk`` edge at
+which the control side took it, qualified by the acknowledge from before the
+reset. With ECO 3 the core side loads its read data at the first access of a
+request only and holds it until it has seen the request low, through a core
+reset too (interface specification, section Core reset). A read cut by a
+core reset returns the value from before the reset when its first access
+landed before the reset, and a counter clear done again after a core reset
+returns what its first landing cleared. The engines, constraints, outline,
+pins, floorplan and every target are unchanged. The read data's crossing
+keeps its exception, and its reason now holds through a core reset
+(constraints document, section Crossings).
+
+What each product took (run eco3-01):
+
+* Revision B, in metal and vias only: a spare flop on the ``core_ack``
+  register's clock net, an AO22, an OR2 and three inverters of cluster c11;
+  15 nets routed again, every one of the 75,189 instances with its master,
+  place, orientation and status. The cluster keeps 40 of its 48 spares.
+* The 1.5 GHz grade: the same register and gates as five new cells,
+  legalised among the start's cells, which stay where they are; 9 nets
+  routed again.
+
+The new register, ``served``, has no reset, so that a core reset leaves it,
+and is off the scan chains. The new run ``rdata_resets`` and the
+testbench's crossing check pass on the RTL with ECO 3 and fail on the core
+side before it.
+
+Configurations that keep the fault, kept as records: release 1.5's tops
+(``ssd_top-revb-eco2``, ``ssd_top-1500mhz-eco2``), which are ECO 3's starts,
+and every earlier top. ``make signoff`` now signs off the two products and
+their engines and holds the records' DEFs to the hashes of the runs that
+signed them off; ``make signoff-records`` signs the records off again.
+Release 1.6's run (make signoff from a clean checkout of a4e5255, run
+release-1.6) gave SIGNOFF PASS on ``ssd_top-revb-eco3`` and
+``ssd_top-1500mhz-eco3`` (29 checks passed each; +11.4 ps and +3.0 ps setup
+at SS, +10.0 ps hold at FF, 537.5 mW and 553.7 mW, drop 1.58% and 1.63%) and
+on both engines. One own check failed in it: the floorplan check of the
+grade's changed top counted the new register as a flop without scan. The
+check now takes an ECO's flops off the chains by name (commit 5122ae4), and
+on the same build it, the grade's proofs and the grade's engine checks
+passed; the whole run has not been repeated with the fix.
+
 Release 1.5
 -----------
 

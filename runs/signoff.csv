@@ -86,6 +86,21 @@ ssd_top-1500mhz-eco2,setup_slack_ns,0.003109
 ssd_top-1500mhz-eco2,synth_cells,28514
 ssd_top-1500mhz-eco2,timed_endpoints,55645
 ssd_top-1500mhz-eco2,wire_length_um,376462
+ssd_top-1500mhz-eco3,bench_latency_cycles,16
+ssd_top-1500mhz-eco3,bench_throughput_per_kcycle,1000
+ssd_top-1500mhz-eco3,cell_area_um2,6406.61
+ssd_top-1500mhz-eco3,core_area_um2,105408
+ssd_top-1500mhz-eco3,die_area_um2,106827
+ssd_top-1500mhz-eco3,excepted_endpoints,3420
+ssd_top-1500mhz-eco3,exceptions,25
+ssd_top-1500mhz-eco3,hold_slack_ns,0.010042
+ssd_top-1500mhz-eco3,max_delays_ns,0.666
+ssd_top-1500mhz-eco3,period_ns,0.666
+ssd_top-1500mhz-eco3,power_mw,553.715
+ssd_top-1500mhz-eco3,setup_slack_ns,0.002998
+ssd_top-1500mhz-eco3,synth_cells,28640
+ssd_top-1500mhz-eco3,timed_endpoints,55647
+ssd_top-1500mhz-eco3,wire_length_um,376476
 ssd_top-eco1,bench_latency_cycles,16
 ssd_top-eco1,bench_throughput_per_kcycle,1000
 ssd_top-eco1,cell_area_um2,6385.49
@@ -131,3 +146,18 @@ ssd_top-revb-eco2,setup_slack_ns,0.011379
 ssd_top-revb-eco2,synth_cells,28414
 ssd_top-revb-eco2,timed_endpoints,55645
 ssd_top-revb-eco2,wire_length_um,373767
+ssd_top-revb-eco3,bench_latency_cycles,16
+ssd_top-revb-eco3,bench_throughput_per_kcycle,1000
+ssd_top-revb-eco3,cell_area_um2,6663.03
+ssd_top-revb-eco3,core_area_um2,105408
+ssd_top-revb-eco3,die_area_um2,106827
+ssd_top-revb-eco3,excepted_endpoints,3420
+ssd_top-revb-eco3,exceptions,25
+ssd_top-revb-eco3,hold_slack_ns,0.010038
+ssd_top-revb-eco3,max_delays_ns,0.714
+ssd_top-revb-eco3,period_ns,0.714
+ssd_top-revb-eco3,power_mw,537.488
+ssd_top-revb-eco3,setup_slack_ns,0.011405
+ssd_top-revb-eco3,synth_cells,28373
+ssd_top-revb-eco3,timed_endpoints,55647
+ssd_top-revb-eco3,wire_length_um,373927

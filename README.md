@@ -20,6 +20,90 @@ the report queues, the watch table and its macros, the alert queue and the
 control port (`make picture-die`; the engine alone: `doc/engine_layout.png`,
 `make picture-engine`).
 
+## Release 1.6: ECO 3, the read data held through a core reset
+
+A core reset that falls after the core has done a read, while the control
+side's request is still high, makes the core do the read again as it leaves
+reset. The core loaded `core_rdata` at that access too, and when the control
+side had already seen the first acknowledge enter its synchronizer it took
+`core_rdata` at the next-but-one `cfg_clk` edge while the repeated access was
+loading it, up to a core period before. The bits that differ are then sampled
+while they change (design review, case R6). ECO 3 gives the core side a
+register, `served`, which has no reset, is set once the acknowledge has been
+1 and is cleared when the request is seen low, and loads the read data only
+while it is 0. The read data therefore stays as the first access left it
+until the transfer is over, through a core reset too (interface
+specification, section Core reset). A read cut by a core reset returns the
+value from before the reset when its first access landed before the reset,
+and a counter clear done twice returns what its first landing cleared. The
+change is a patch on ECO 2's patched copy (`eco/eco3/`, see `flow/eco3.mk`).
+
+ECO 3 is made on the routed tops with ECO 2 of the two products, with their
+engines unchanged (run eco3-01):
+
+* revision B (1.4 GHz), in metal and vias only (`make grade-eco3 GRADE=revb`,
+  `flow/ssd_top/eco3_spares.tcl`): a spare flop on the `core_ack` register's
+  clock net, an AO22, an OR2 and three inverters of cluster c11, taken off
+  their tie nets and wired; 15 nets routed again, every one of the 75,189
+  instances with its master, place, orientation and status, no router
+  violation;
+* the 1.5 GHz grade (`make grade-eco3 GRADE=1500mhz`,
+  `flow/ssd_top/eco3_cells.tcl`): the same gates and register as five new
+  cells, legalised among the start's cells, which stay where they are; 9 nets
+  routed again.
+
+![ECO 3 on revision B's top (run eco3-01): the six spares taken from cluster c11 (red, the cluster orange), the core_ack register (blue) and the change's nets (green)](doc/eco3_revb.png)
+
+![ECO 3 on the 1.5 GHz grade's top (run eco3-01): the five new cells (red) beside the core_ack register (blue), and the change's nets (green)](doc/eco3_1500mhz.png)
+
+The pictures are made by `make picture-revb-eco3` and
+`make picture-1500mhz-eco3` from the changed tops' final DEFs.
+
+The test is the run `rdata_resets` of ECO 3's testbench and generator: 224
+reads of a written `VRD_THRESHOLD` cut by core resets of 4, 12, 18 to 27, 36
+and 44 core cycles falling 0 to 15 core cycles after the read's access, and
+12 cut clears of `ALERT_COUNT`, with the testbench's new check that
+`core_rdata` does not change within one core period before, or at, a
+`cfg_clk` edge at which `ctl_rdata` loads. It passes in both simulators on the
+RTL with ECO 3 at 714 ps and at 666 ps (`make signoff-eco3-checks`, which
+also runs `clear_resets` and `ack_resets`), and fails on the core side
+before ECO 3 (`make eco3-sim-unmended`) with 9 crossing errors at 714 ps and
+6 at 666 ps. The check reads RTL paths, so it is compiled only with
+`READ_DATA_CROSSING`, which the project's own runs set; the sign-off
+command's bench runs `rdata_resets` without it.
+
+Configurations, and whether their top has the control-port faults:
+
+| Configuration | Case R5 (ECO 2) | Case R6 (ECO 3) | Sign-off verdict | Run |
+|---|---|---|---|---|
+| `ssd_top-revb-eco3`, the 1.4 GHz product (`signoff/ssd_top_revb_eco3.toml`) | mended | mended | **SIGNOFF PASS** | release-1.6 |
+| `ssd_engine-revb` (`signoff/ssd_engine_revb.toml`) | none: the engine has no control port | none | **SIGNOFF PASS** | release-1.6 |
+| `ssd_top-1500mhz-eco3`, the 1.5 GHz product (`signoff/ssd_top_1500mhz_eco3.toml`) | mended | mended | **SIGNOFF PASS** | release-1.6 |
+| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | none | none | **SIGNOFF PASS** | release-1.6 |
+| `ssd_top-revb-eco2`, release 1.5's top (`signoff/ssd_top_revb_eco2.toml`) | mended | **has the fault**; kept as a record and as ECO 3's start | **SIGNOFF PASS** | release-1.5 |
+| `ssd_top-1500mhz-eco2`, release 1.5's top (`signoff/ssd_top_1500mhz_eco2.toml`) | mended | **has the fault**; kept as a record and as ECO 3's start | **SIGNOFF PASS** | release-1.5 |
+| `ssd_top-revb`, release 1.4's top (`signoff/ssd_top_revb.toml`) | **has the fault** | **has the fault**; kept as a record | **SIGNOFF PASS** | release-1.5 |
+| `ssd_top-1500mhz`, release 1.3's top (`signoff/ssd_top_1500mhz.toml`) | **has the fault** | **has the fault**; kept as a record | **SIGNOFF PASS** | release-1.5 |
+| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **has the fault** | **has the fault**; kept as a record | **SIGNOFF PASS** | release-1.5 |
+| `ssd_engine`, release 1.2's engine (`signoff/ssd_engine.toml`) | none | none | **SIGNOFF PASS** | release-1.5 |
+| `ssd_top`, release 1.1's top (`signoff/ssd_top.toml`) | **has the fault** | **has the fault**; kept as a record | **SIGNOFF PASS** | release-1.1 |
+
+One `make signoff` from a clean checkout of a4e5255 (run release-1.6,
+`runs/release-1.6.rst`, 163 minutes) gave these four verdicts with the pending
+list empty: the products' tops with 29 checks passed each (revision B +11.4 ps
+setup at SS and +10.0 ps hold at FF, 537.5 mW, drop 1.58%; the grade +3.0 ps
+and +10.0 ps, 553.7 mW, 1.63%), and their engines as in run release-1.5.
+Release 1.2's to 1.5's DEFs kept their recorded hashes, and every own check
+passed but one: the floorplan check of the grade's changed top counted ECO 3's
+register, a plain flop off the scan chains, as a flop without scan, so the run
+ended with exit 2 and skipped the grade's proofs and engine checks after it.
+Commit 5122ae4 lets the check take an ECO's flops by name; on the same build
+that check, the grade's proofs and its engine checks then passed. The whole
+run has not been repeated on a commit with the fix. The sign-off command's
+mutant draw left `served || core_ack` stuck at 0 alive, since its bench runs
+without the crossing check; `make eco3-sim-mutant` (commit ec6d426) shows
+the run with the check failing on it at both periods.
+
 ## Release 1.5: ECO 2, the control port's acknowledge through a core reset
 
 A core reset that cut a control transfer after the core had acknowledged it
@@ -67,31 +151,15 @@ before ECO 2 (`make eco2-sim-unmended`): four reads return `0xFFFF` in
 place of the value written just before, and `ctl_ack` is 1 with no request
 raised at four `cfg_clk` edges.
 
-Configurations that `make signoff` signs off, and whether their top has the
-fault:
-
-| Configuration | The fault of case R5 | Sign-off verdict | Run |
-|---|---|---|---|
-| `ssd_engine` (`signoff/ssd_engine.toml`) | none: the engine has no control port | **SIGNOFF PASS** | release-1.5 |
-| `ssd_top-eco1`, release 1.2's top (`signoff/ssd_top_eco1.toml`) | **has the fault**; kept as a record, not mended | **SIGNOFF PASS** | release-1.5 |
-| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | none | **SIGNOFF PASS** | release-1.5 |
-| `ssd_top-1500mhz`, release 1.3's top (`signoff/ssd_top_1500mhz.toml`) | **has the fault**; kept as a record and as ECO 2's start | **SIGNOFF PASS** | release-1.5 |
-| `ssd_top-1500mhz-eco2` (`signoff/ssd_top_1500mhz_eco2.toml`) | mended by ECO 2 | **SIGNOFF PASS** | release-1.5 |
-| `ssd_engine-revb` (`signoff/ssd_engine_revb.toml`) | none | **SIGNOFF PASS** | release-1.5 |
-| `ssd_top-revb`, release 1.4's top (`signoff/ssd_top_revb.toml`) | **has the fault**; kept as a record and as ECO 2's start | **SIGNOFF PASS** | release-1.5 |
-| `ssd_top-revb-eco2` (`signoff/ssd_top_revb_eco2.toml`) | mended by ECO 2 | **SIGNOFF PASS** | release-1.5 |
-
 Release 1.5 is commit b96a277. One `make signoff` from a clean checkout of
-it (run release-1.5, `runs/release-1.5.rst`) gave these eight verdicts with
+it (run release-1.5, `runs/release-1.5.rst`) gave SIGNOFF PASS on the eight
+configurations of that release (the table above gives them) with
 the pending list empty, every own check of ECO 2's two tops and of release
 1.2's layouts passing, and release 1.2's, 1.3's and 1.4's DEFs with their
 recorded hashes. It ended with exit 2: the flat timing of the grade and of
 revision B lost their shift sessions to the machine's out-of-memory killer
 while a CI trial ran beside it, and both passed when run again alone on the
-same build; the whole run was not repeated. The commits after b96a277
-change documents, run records and the picture targets only.
-The release-1.1 top (`signoff/ssd_top.toml`, not in `make signoff`) has the
-fault too. The sign-off command's layout checks with the frozen check pass on
+same build; the whole run was not repeated. The sign-off command's layout checks with the frozen check pass on
 both changed tops (revision B: no cell added, removed or moved, 11 nets
 rerouted, setup +11.4 ps at SS and hold +10.0 ps at FF; the grade: 2 cells
 added, none removed or moved, 7 nets rerouted, setup +3.1 ps and hold
@@ -353,6 +421,16 @@ the die holds about 150,000 placed cells.
 
 ## What is closed and what is open
 
+Closed in release 1.6: the read-data fault of design review case R6, by
+ECO 3 on revision B's routed top with ECO 2 in metal only and on the grade's
+with five new cells (run eco3-01), with the run `rdata_resets` and the
+testbench's crossing check, seen to fail on the core side before ECO 3; and
+the integration notes' hand-off sets, which now name the products' sets.
+Open in release 1.6: the tops before ECO 3 keep the fault (they are
+records), the proofs cannot show the start unequal to the RTL with ECO 3
+(below), and the release run's one failed own check was fixed and passed on
+the same build but has not been through a whole clean run since.
+
 Closed in release 1.5: the control-port fault of design review case R5, by
 ECO 2 on revision B's routed top in metal only and on the grade's with two
 new cells (run eco2-01), with the run `ack_resets` and the testbench's check
@@ -465,7 +543,10 @@ ECO 2 it makes ECO 2's copy, runs `ack_resets` in both simulators at 714 ps
 and at 666 ps, each with its run on the control side before ECO 2, which
 must fail, makes ECO 2 on revision B's and on the grade's routed top, and
 runs the sign-off command's layout checks with the frozen check, the
-floorplan check and both proofs on each. The steps run side by side as
+floorplan check and both proofs on each. For ECO 3 it does the same on the
+tops with ECO 2, with `rdata_resets`, `clear_resets` and `ack_resets` in both
+simulators at both periods and `rdata_resets` on the core side before ECO 3,
+and checks release 1.5's DEF hashes. The steps run side by side as
 their inputs allow, within 15 threads at pinned counts
 (`scripts/ci_steps.sh`), and each writes its log to `build/ci/`. It ends with
 a line `N passed, N failed`.
@@ -473,23 +554,24 @@ a line `N passed, N failed`.
 `make signoff` is the release run: from a clean checkout it builds the
 engine, the release-1.1 top and ECO 1 to GDS, the 1.5 GHz grade's engine
 and top and revision B's engine and top (independent builds side by side),
-runs the sign-off command whole on the engine, on the ECO's configuration
-and on both configurations of the grade and of revision B with their
-figures recorded (ECO 1's cases at 666 ps are made first), then on the
-ECO's, the grade's and revision B's layouts flat timing, scan shift, the
-reset simulation (at 666 ps for the grade), the floorplan, Vt mix and
-feed-point checks and the withdrawn-shape check, revision B's spare check
-with its bad input, and the ECO's removed-cell list, release 1.2's and 1.3's
-DEF hashes, the grade's generated files, the cases' sums at 714 ps and the
-grade's cases against the generator, and writes the hand-off sets of
-release 1.2 (from the ECO's database), of the grade and of revision B. It
-then makes ECO 2's copy and cases, ECO 2 on the grade's and on revision B's
-routed tops with their views, runs the sign-off command whole on both changed
-tops, and on them flat timing, scan shift, the reset simulation, the
-floorplan, Vt mix and feed-point checks, both proofs, the new run in both
-simulators at both periods with its bad input, and writes their hand-off
-sets (`build/1500mhz/handoff-eco2`, `build/revb/handoff-eco2`), and checks
-release 1.4's DEF hashes. Any failure fails it. The recorded figures end up in `build/signoff/signoff.csv`, and the
+ECO 1's cases at 666 ps, ECO 2's and ECO 3's copies and cases, and ECO 2 and
+then ECO 3 on the grade's and on revision B's routed tops with their views.
+It then runs the sign-off command whole, with the figures recorded, on the
+two products that ECO 3 changes and on their engines, whose reports the tops
+read: `ssd_engine-1500mhz`, `ssd_engine-revb`, `ssd_top-1500mhz-eco3` and
+`ssd_top-revb-eco3`. On the changed tops it runs flat timing of the die,
+scan shift of the top and of the die, the reset simulation on the RTL with
+ECO 3, the floorplan, Vt mix and feed-point checks and both proofs; on their
+engines scan shift, the floorplan check, the Vt mix and, for revision B, the
+spare check with its bad input; ECO 3's runs in both simulators at both
+periods with their bad input; release 1.2's to 1.5's DEF hashes, the grade's
+generated files, the cases' sums and the grade's cases against the
+generator, and the withdrawn-shape check. It writes the hand-off sets of the
+two products (`build/1500mhz/handoff-eco3`, `build/revb/handoff-eco3`). The
+configurations of earlier releases are records whose verdicts stand from
+their release runs while their DEFs keep those runs' hashes;
+`make signoff-records`, on the same build, signs them off again with their
+own checks. Any failure fails it. The recorded figures end up in `build/signoff/signoff.csv`, and the
 committed `runs/signoff.csv` is put back before the hand-off, so that the
 manifest names a clean commit. Copy the new file to `runs/signoff.csv` and
 commit it after the run. The top's drop is judged only in the whole run,
@@ -539,6 +621,17 @@ ECO 2 and makes the change on the grade's routed top in `build/GRADE/eco2`,
 are its whole sign-off runs, after the grade's engine's. `make release14-defs`
 checks revision B's DEF hashes (`runs/release-1.4.sha256`).
 
+ECO 3 is built in the same way on ECO 2's routed tops: `make eco3-src`,
+`make eco3-cases-1500mhz`, `make eco3-sim` and `make eco3-sim-unmended`
+(with `ECO3_SIM_GRADE=1500mhz` at 666 ps, both periods at once by
+`make signoff-eco3-checks`), `make grade-eco3 GRADE=revb` (or
+`GRADE=1500mhz`) in `build/GRADE/eco3`, `make grade-eco3-equiv`,
+`make grade-eco3-own-checks`, `make grade-eco3-layout-signoff`,
+`make grade-eco3-handoff` and `make grade-engine-checks` (each with
+`GRADE=`), and `make signoff-full-ssd_top_revb_eco3` and
+`make signoff-full-ssd_top_1500mhz_eco3`, after the grade's engine's.
+`make release15-defs` checks ECO 2's DEF hashes (`runs/release-1.5.sha256`).
+
 Other targets: `make engine-final top-final eco1-final` (layouts),
 `make handoff-eco1` (the hand-off set of release 1.2, below; `make handoff`
 writes release 1.1's), `make eco1-own-checks`, `make eco1-sim-all` (the
@@ -556,16 +649,16 @@ copy.
 
 ## Hand-off
 
-The sets of release 1.5 are written by `make grade-eco2-handoff GRADE=revb`
-(revision B with ECO 2, in `build/revb/handoff-eco2`) and
-`make grade-eco2-handoff GRADE=1500mhz` (the grade with ECO 2, in
-`build/1500mhz/handoff-eco2`), the top's files from the changed database and
-the engine's as for the grade; `make grade-revb-handoff` and
-`make grade-1500mhz-handoff` still write the sets of the tops before ECO 2,
-which have the control-port fault.
-`make handoff-eco1` builds both levels and ECO 1 as far as needed and writes
-the set of release 1.2 for chip integration to `build/handoff/`, the top's
-files from the ECO's database (`make handoff` writes release 1.1's). Each level has a folder of its own
+The products' sets, those of release 1.6, are written by
+`make grade-eco3-handoff GRADE=revb` (revision B with ECO 2 and ECO 3, in
+`build/revb/handoff-eco3`) and `make grade-eco3-handoff GRADE=1500mhz` (the
+grade with ECO 2 and ECO 3, in `build/1500mhz/handoff-eco3`), the top's files
+from the changed database and the engine's as for the grade. The other sets
+are records with control-port faults: `make grade-eco2-handoff` writes
+release 1.5's tops (case R6), `make grade-revb-handoff` and
+`make grade-1500mhz-handoff` the tops before ECO 2 (cases R5 and R6), and
+`make handoff-eco1` and `make handoff` release 1.2's and release 1.1's sets
+(cases R5 and R6) in `build/handoff/`. Each level has a folder of its own
 (`ssd_engine/`, `ssd_top/`) holding these files, shown for the engine:
 
 | File | Contents |
@@ -602,6 +695,40 @@ committed.
 
 ## Known weaknesses
 
+* ECO 3 is made on the tops with ECO 2 only. Release 1.5's tops
+  (`ssd_top-revb-eco2`, `ssd_top-1500mhz-eco2`) and every earlier top keep
+  the read-data fault of design review case R6 and are kept as records; on
+  them a read or counter clear cut by a core reset can return a value that
+  is sampled while it changes.
+* ECO 3's crossing check reads RTL paths (`u_ctl_regs.core_rdata` and the
+  bridge's capture condition), so it is compiled only with
+  `READ_DATA_CROSSING` and runs in the project's own RTL simulations
+  (`make signoff-eco3-checks`), not in the sign-off command's bench, gate-level
+  runs or mutant draw, which run `rdata_resets` with the value check alone.
+  No simulation can show a torn value: in a zero-delay run a cut transfer
+  always returns a whole one, and the value check accepts either the value
+  from before the reset or the one after it. For the same reason the
+  sign-off command's mutant draw leaves `served || core_ack` stuck at 0
+  (ECO 3's register never set) alive; `make eco3-sim-mutant` runs
+  `rdata_resets` with the check on that mutant, and it fails.
+* The proofs cannot show ECO 3's start (ECO 2's top) unequal to the RTL with
+  ECO 3: the difference needs a read cut by a core reset in mid-access, and
+  the proof ended without a verdict (run eco3-01). The proof's bad input is
+  the changed top with the new select held at 1, which is found unequal but
+  is a coarser fault than the one that ECO 3 mends.
+* ECO 3's register `served` has no reset and is off the scan chains (a spare
+  flop on revision B, a plain flop on the grade). It settles once the request
+  has been seen low, which the control reset brings about at power-up; the
+  four-state reset run passes on the RTL with ECO 3.
+* ECO 3's generator makes `clear_resets` again: its clear that landed before
+  a core reset and is done again after it now returns either its first
+  landing's count or the repeat's 0, where the case before ECO 3 wanted 0.
+* ECO 3's `rdata_resets` covers every core cycle from the access to past the
+  capture at 14 reset lengths; reset lengths 5 to 11, 13 to 17 and 28 to 43
+  cycles are left out to keep the run short (3 s).
+* The spare check is not run on revision B's tops with ECO 2 or ECO 3, whose
+  c11 spares are now wired; the changes' own sessions and the frozen check
+  stand for it.
 * ECO 2 is made on revision B's and on the grade's tops only. Release 1.2's
   top (`ssd_top-eco1`) and release 1.1's (`ssd_top`) keep the control-port
   fault of design review case R5 and are kept as records; a master on them
@@ -616,11 +743,6 @@ committed.
   request fell, so the model and the generator were not changed for ECO 2
   and no fault of the model's own list stands for the old behaviour; the
   run's bad input is the RTL before ECO 2 (`make eco2-sim-unmended`).
-* The spare check is not run on revision B's changed top: it holds each
-  cluster to the plan, and c11's AND4 and OR2 are now wired. The change's
-  own session checks that it took only free spares of one cluster and that
-  every instance kept its master, place, orientation and status, and the
-  sign-off command's frozen check holds the placement to release 1.4's top.
 * The grade's ECO 2 removes two filler cells and moves one to make room for
   its two new cells; the frozen check holds every other cell in place.
 * Two mutants of the control side survive the draw of both ECO 2
