@@ -252,8 +252,8 @@
                 is not read. The testbench also fails a run in which
                 ``ctl_ack`` is 1 while no request is raised.
 +rdata_resets   Reads of ``VRD_THRESHOLD``, holding a written value, each cut
-+               by a core reset of 4 to 44 core cycles that falls 0 to 15
-+               core cycles after the read's access W (656 reads), so that
++               by a core reset of 4, 12, 18 to 27, 36 or 44 core cycles that
++               falls 0 to 15 core cycles after its access W (224 reads), so that
 +               the access done again after the reset lands in every core
 +               cycle from W+7 to past the ``cfg_clk`` edge C+3 at which
 +               ``ctl_rdata`` loads. Each is followed by a write of the next
