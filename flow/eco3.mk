@@ -83,13 +83,14 @@ ECO3_SIM_PERIOD  = $(if $(ECO3_SIM_GRADE),$(call grade_period_ns,$(ECO3_SIM_GRAD
 ECO3_SIM_CASES   = tests/cases$(if $(ECO3_SIM_GRADE),-$(ECO3_SIM_GRADE))
 ECO3_SIM_DIR     = $(ECO3_SRC_BUILD)/sim$(if $(ECO3_SIM_GRADE),-$(ECO3_SIM_GRADE))
 ECO3_SIM_PREREQ  = $(ECO3_SRC)/.done $(if $(ECO3_SIM_GRADE),$(ECO3_SRC)/tests/cases-$(ECO3_SIM_GRADE)/.done)
-ECO3_UNMENDED    = $(ECO3_SRC_BUILD)/unmended
+# each period has its own copies, since CI runs the two periods side by side
+ECO3_UNMENDED    = $(ECO3_SRC_BUILD)/unmended$(if $(ECO3_SIM_GRADE),-$(ECO3_SIM_GRADE))
 # (the two targets are in tools/eco3.mk, with the simulators' command lines)
 
 # The mutant of ECO 3's register that the sign-off command's draw leaves alive, since its bench
 # runs without the crossing check: served never set ('served || core_ack' stuck at 0). The new
 # run, with the check, must fail on it.
-ECO3_MUTANT = $(ECO3_SRC_BUILD)/mutant-served
+ECO3_MUTANT = $(ECO3_SRC_BUILD)/mutant-served$(if $(ECO3_SIM_GRADE),-$(ECO3_SIM_GRADE))
 .PHONY: eco3-sim-mutant
 eco3-sim-mutant: $(ECO3_SIM_PREREQ)
 	rm -rf $(ECO3_MUTANT) && mkdir -p $(ECO3_MUTANT)
