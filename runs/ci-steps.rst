@@ -320,3 +320,17 @@ hashes). The run shared the cores and memory with the release run for most
 of its time, so its wall time says little of CI alone; it was not repeated
 alone, for time. The commits after fef41c4 change documents and run
 records only.
+
+Trial of ec6d426 (ECO 3's steps)
+--------------------------------
+
+A clean clone of ec6d426 with an empty HOME (``CI=true bash .ci/run``), alone
+on the machine: 98 of 99 steps passed in 5,648 s (94 minutes), ECO 3's steps
+among them. The step ``eco3-sim`` failed: its run on the core side before
+ECO 3 shared a folder with the same run at 666 ps (step ``eco3-grade-sim``),
+which ran beside it and removed the folder while it was being built.
+Commit d950dad gives each period its own folder; both steps' commands were
+then run side by side again in the trial's clone, and both passed (the
+ECO 3 runs in both simulators, and the runs on the core side before ECO 3
+and on the surviving mutant failing as they must). The whole trial was not
+repeated on d950dad, for time.
