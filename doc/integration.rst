@@ -23,7 +23,7 @@ of cases R5 and R6.
 Release 1.6's two tops, revision B with ECO 2 and ECO 3 (`Revision B`_)
 and the 1.5 GHz grade with ECO 2 and ECO 3 (`The 1.5 GHz grade`_), gave
 SIGNOFF PASS with the engines of revision B and of the grade in run
-release-1.6. Release 1.1 (run release-1.1), release 1.2's top (ECO 1) and
+release-1.6-02. Release 1.1 (run release-1.1), release 1.2's top (ECO 1) and
 the tops before ECO 3 passed in earlier runs (release-1.5) and are kept as
 records. Every measured figure here names the run that gave it.
 
@@ -468,12 +468,9 @@ Open items
 
 The sign-off pending list is empty. ``make signoff`` signs off the two
 products, their tops with ECO 3 and their engines, from a clean checkout,
-and all four gave SIGNOFF PASS in run release-1.6. One of the project's own
-checks failed in that run, the floorplan check of the grade's top, which
-counted ECO 3's register as a flop without scan; with the check taking an
-ECO's flops by name it passed on the same build, but the whole run has not
-been repeated. The configurations of earlier releases passed in run
-release-1.5 and are records; their final DEFs are held to that run's hashes.
+and all four gave SIGNOFF PASS in run release-1.6-02, with every one of the
+project's own checks passing. The configurations of earlier releases passed
+in run release-1.5 and are records; their final DEFs are held to that run's hashes.
 ECO 3's register, ``u_ctl_regs.served`` (on revision B the spare flop
 ``spare_c11_ff0``), has no reset and is on no scan chain. The release notes give the weaknesses that remain,
 among them the typical-only SRAM views above, the reset arcs of the top's

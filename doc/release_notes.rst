@@ -40,15 +40,15 @@ Configurations that keep the fault, kept as records: release 1.5's tops
 and every earlier top. ``make signoff`` now signs off the two products and
 their engines and holds the records' DEFs to the hashes of the runs that
 signed them off; ``make signoff-records`` signs the records off again.
-Release 1.6's run (make signoff from a clean checkout of a4e5255, run
-release-1.6) gave SIGNOFF PASS on ``ssd_top-revb-eco3`` and
+Release 1.6's run (make signoff from a clean checkout of a59a9f6, run
+release-1.6-02, exit 0) gave SIGNOFF PASS on ``ssd_top-revb-eco3`` and
 ``ssd_top-1500mhz-eco3`` (29 checks passed each; +11.4 ps and +3.0 ps setup
 at SS, +10.0 ps hold at FF, 537.5 mW and 553.7 mW, drop 1.58% and 1.63%) and
-on both engines. One own check failed in it: the floorplan check of the
-grade's changed top counted the new register as a flop without scan. The
-check now takes an ECO's flops off the chains by name (commit 5122ae4), and
-on the same build it, the grade's proofs and the grade's engine checks
-passed; the whole run has not been repeated with the fix.
+on both engines, with every own check passing. The first run of the
+release, release-1.6 (of a4e5255), gave the same verdicts and figures but
+lost one own check: the floorplan check of the grade's changed top counted
+the new register as a flop without scan. The check now takes an ECO's flops
+off the chains by name (commit 5122ae4).
 
 Release 1.5
 -----------

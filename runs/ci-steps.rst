@@ -334,3 +334,10 @@ then run side by side again in the trial's clone, and both passed (the
 ECO 3 runs in both simulators, and the runs on the core side before ECO 3
 and on the surviving mutant failing as they must). The whole trial was not
 repeated on d950dad, for time.
+
+CI of a59a9f6
+-------------
+
+CI's own run of a59a9f6 (the 99 steps with d950dad's separate folders)
+passed in 5,715 s (95 minutes). Its step times are not on record here. CI
+stays over its 30-minute aim.

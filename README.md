@@ -76,10 +76,10 @@ Configurations, and whether their top has the control-port faults:
 
 | Configuration | Case R5 (ECO 2) | Case R6 (ECO 3) | Sign-off verdict | Run |
 |---|---|---|---|---|
-| `ssd_top-revb-eco3`, the 1.4 GHz product (`signoff/ssd_top_revb_eco3.toml`) | mended | mended | **SIGNOFF PASS** | release-1.6 |
-| `ssd_engine-revb` (`signoff/ssd_engine_revb.toml`) | none: the engine has no control port | none | **SIGNOFF PASS** | release-1.6 |
-| `ssd_top-1500mhz-eco3`, the 1.5 GHz product (`signoff/ssd_top_1500mhz_eco3.toml`) | mended | mended | **SIGNOFF PASS** | release-1.6 |
-| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | none | none | **SIGNOFF PASS** | release-1.6 |
+| `ssd_top-revb-eco3`, the 1.4 GHz product (`signoff/ssd_top_revb_eco3.toml`) | mended | mended | **SIGNOFF PASS** | release-1.6-02 |
+| `ssd_engine-revb` (`signoff/ssd_engine_revb.toml`) | none: the engine has no control port | none | **SIGNOFF PASS** | release-1.6-02 |
+| `ssd_top-1500mhz-eco3`, the 1.5 GHz product (`signoff/ssd_top_1500mhz_eco3.toml`) | mended | mended | **SIGNOFF PASS** | release-1.6-02 |
+| `ssd_engine-1500mhz` (`signoff/ssd_engine_1500mhz.toml`) | none | none | **SIGNOFF PASS** | release-1.6-02 |
 | `ssd_top-revb-eco2`, release 1.5's top (`signoff/ssd_top_revb_eco2.toml`) | mended | **has the fault**; kept as a record and as ECO 3's start | **SIGNOFF PASS** | release-1.5 |
 | `ssd_top-1500mhz-eco2`, release 1.5's top (`signoff/ssd_top_1500mhz_eco2.toml`) | mended | **has the fault**; kept as a record and as ECO 3's start | **SIGNOFF PASS** | release-1.5 |
 | `ssd_top-revb`, release 1.4's top (`signoff/ssd_top_revb.toml`) | **has the fault** | **has the fault**; kept as a record | **SIGNOFF PASS** | release-1.5 |
@@ -88,21 +88,25 @@ Configurations, and whether their top has the control-port faults:
 | `ssd_engine`, release 1.2's engine (`signoff/ssd_engine.toml`) | none | none | **SIGNOFF PASS** | release-1.5 |
 | `ssd_top`, release 1.1's top (`signoff/ssd_top.toml`) | **has the fault** | **has the fault**; kept as a record | **SIGNOFF PASS** | release-1.1 |
 
-One `make signoff` from a clean checkout of a4e5255 (run release-1.6,
-`runs/release-1.6.rst`, 163 minutes) gave these four verdicts with the pending
-list empty: the products' tops with 29 checks passed each (revision B +11.4 ps
-setup at SS and +10.0 ps hold at FF, 537.5 mW, drop 1.58%; the grade +3.0 ps
-and +10.0 ps, 553.7 mW, 1.63%), and their engines as in run release-1.5.
-Release 1.2's to 1.5's DEFs kept their recorded hashes, and every own check
-passed but one: the floorplan check of the grade's changed top counted ECO 3's
-register, a plain flop off the scan chains, as a flop without scan, so the run
-ended with exit 2 and skipped the grade's proofs and engine checks after it.
-Commit 5122ae4 lets the check take an ECO's flops by name; on the same build
-that check, the grade's proofs and its engine checks then passed. The whole
-run has not been repeated on a commit with the fix. The sign-off command's
-mutant draw left `served || core_ack` stuck at 0 alive, since its bench runs
-without the crossing check; `make eco3-sim-mutant` (commit ec6d426) shows
-the run with the check failing on it at both periods.
+Release 1.6 is commit a59a9f6. One `make signoff` from a clean checkout of
+it (run release-1.6-02, `runs/release-1.6-02.rst`, 193 minutes, exit 0)
+gave these four verdicts with the pending list empty: the products' tops with 29 checks passed each
+(revision B +11.4 ps setup at SS and +10.0 ps hold at FF, 537.5 mW, drop
+1.58%; the grade +3.0 ps and +10.0 ps, 553.7 mW, 1.63%), and their engines
+with 27 each, as in run release-1.5. Every own check in it passed: release
+1.2's to 1.5's DEF hashes, ECO 3's runs in both simulators at both periods
+with the runs on the core side before ECO 3 and on the surviving mutant
+failing as they must, the flat timing, scan, reset and floorplan checks of
+both changed tops, their proofs and bad inputs, the engine checks and the
+spare check of revision B's levels before the ECOs. The changed tops' DEFs
+and the recorded figures are those of the first release run, release-1.6
+(`runs/release-1.6.rst`, of a4e5255), in which the floorplan check of the
+grade's changed top counted ECO 3's register, a plain flop off the scan
+chains, as a flop without scan; commit 5122ae4 lets the check take an ECO's
+flops by name. The sign-off command's mutant draw leaves `served || core_ack`
+stuck at 0 alive, since its bench runs without the crossing check;
+`make eco3-sim-mutant` runs `rdata_resets` with the check on it and fails at
+both periods.
 
 ## Release 1.5: ECO 2, the control port's acknowledge through a core reset
 
@@ -425,11 +429,11 @@ Closed in release 1.6: the read-data fault of design review case R6, by
 ECO 3 on revision B's routed top with ECO 2 in metal only and on the grade's
 with five new cells (run eco3-01), with the run `rdata_resets` and the
 testbench's crossing check, seen to fail on the core side before ECO 3; and
-the integration notes' hand-off sets, which now name the products' sets.
-Open in release 1.6: the tops before ECO 3 keep the fault (they are
-records), the proofs cannot show the start unequal to the RTL with ECO 3
-(below), and the release run's one failed own check was fixed and passed on
-the same build but has not been through a whole clean run since.
+the integration notes' hand-off sets, which now name the products' sets;
+and one clean `make signoff` with every own check passing (run
+release-1.6-02). Open in release 1.6: the tops before ECO 3 keep the fault
+(they are records), and the proofs cannot show the start unequal to the RTL
+with ECO 3 (below).
 
 Closed in release 1.5: the control-port fault of design review case R5, by
 ECO 2 on revision B's routed top in metal only and on the grade's with two
