@@ -219,8 +219,9 @@ signoff-records:
 
 # ECO 3's function checks of its own, on the RTL: the new run in both simulators at the release's
 # period and at the grade's, each with its run on the core side before ECO 3 and on the surviving
-# mutant of ECO 3's register, which must fail
-SIGNOFF_ECO3_CHECKS = eco3-sim eco3-sim-unmended eco3-sim-mutant
+# mutant of ECO 3's register, which must fail, and the control side's checks of copies held while
+# busy and of ctl_ack in a control reset, each with its run on a surviving mutant, which must fail
+SIGNOFF_ECO3_CHECKS = eco3-sim eco3-sim-unmended eco3-sim-mutant eco3-sim-bridge
 signoff-eco3-checks:
 	@status=0; \
 	for grade in "" $(SIGNOFF_GRADE); do \

@@ -104,6 +104,52 @@ eco3-sim-mutant: $(ECO3_SIM_PREREQ)
 	  echo "eco3-sim-mutant: the run failed on served never set, on the read data's crossing"; \
 	else echo "eco3-sim-mutant: the run did NOT fail on served never set"; exit 1; fi
 
+# The two mutants of the control side that the sign-off command's draws have left alive since
+# ECO 2, each with a check of tests/bridge/bench.patch that must fail on it:
+#   take stuck at 1 as the load condition of access_address, which then follows ctl_addr at
+#   every cfg_clk edge; the design's bench changes a request's fields only as it raises the next
+#   request, when the control side takes them anyway. With the patch the master changes them as
+#   soon as it has seen ctl_ack, and the bench checks that the copies hold while busy.
+#   cfg_rst_n stuck at 1 in ctl_ack's own reset, so that ctl_ack falls one edge late in a
+#   control reset; the patch checks that ctl_ack is 0 while the control side is in reset.
+# ECO 3's runs and cfg_reset with the patch must pass on the RTL with ECO 3, rdata_resets must
+# fail on the first mutant and cfg_reset on the second.
+ECO3_BRIDGE          = $(ECO3_SRC_BUILD)/bridge$(if $(ECO3_SIM_GRADE),-$(ECO3_SIM_GRADE))
+ECO3_BRIDGE_RUNS     = $(ECO3_SIM_RUNS) cfg_reset
+ECO3_BRIDGE_MUTANTS  = copies:$(ECO3_CASE) ack:cfg_reset
+ECO3_BRIDGE_MESSAGE_copies = the control side's copies moved
+ECO3_BRIDGE_MESSAGE_ack    = with the control side in reset
+.PHONY: eco3-sim-bridge
+eco3-sim-bridge: $(ECO3_SIM_PREREQ) tests/bridge/bench.patch
+	rm -rf $(ECO3_BRIDGE) && mkdir -p $(ECO3_BRIDGE)/checked
+	cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(ECO3_SRC)/tests $(ECO3_BRIDGE)/checked/
+	patch -d $(ECO3_BRIDGE)/checked -p1 --no-backup-if-mismatch < tests/bridge/bench.patch
+	cp -r $(ECO3_BRIDGE)/checked $(ECO3_BRIDGE)/copies
+	sed -i -e 's/^      access_address <= ctl_addr;$$//' \
+	  -e 's/^  \/\/ read data, captured as the acknowledge rises$$/  always @(posedge cfg_clk) access_address <= ctl_addr;\n\n&/' \
+	  $(ECO3_BRIDGE)/copies/rtl/ssd_ctl_bridge.v
+	test $$(grep -c 'access_address <= ctl_addr;' $(ECO3_BRIDGE)/copies/rtl/ssd_ctl_bridge.v) = 1
+	grep -q '^  always @(posedge cfg_clk) access_address <= ctl_addr;$$' $(ECO3_BRIDGE)/copies/rtl/ssd_ctl_bridge.v
+	cp -r $(ECO3_BRIDGE)/checked $(ECO3_BRIDGE)/ack
+	sed -i 's/^      ctl_ack <= 1'"'"'b0;$$/      ctl_ack <= busy \&\& (ack_seen || (ctl_ack \&\& request));/' \
+	  $(ECO3_BRIDGE)/ack/rtl/ssd_ctl_bridge.v
+	test $$(grep -c 'ctl_ack <= busy && (ack_seen || (ctl_ack && request));' $(ECO3_BRIDGE)/ack/rtl/ssd_ctl_bridge.v) = 2
+	$(call eco3_sim_verilator,$(ECO3_BRIDGE)/checked,$(ECO3_BRIDGE_RUNS),$(ECO3_BRIDGE)/checked/sim,$(ECO3_SIM_PERIOD),$(ECO3_SIM_CASES))
+	$(call eco3_sim_verilator,$(ECO3_BRIDGE)/copies,$(ECO3_CASE),$(ECO3_BRIDGE)/copies/sim,$(ECO3_SIM_PERIOD),$(ECO3_SIM_CASES))
+	$(call eco3_sim_verilator,$(ECO3_BRIDGE)/ack,cfg_reset,$(ECO3_BRIDGE)/ack/sim,$(ECO3_SIM_PERIOD),$(ECO3_SIM_CASES))
+	@status=0; for run in $(ECO3_BRIDGE_RUNS); do log=$(ECO3_BRIDGE)/checked/sim/verilator_$$run.log; \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "eco3-sim-bridge $$run: PASS"; \
+	  else grep -m 20 -E 'ERROR|FAIL|Error' $$log; echo "eco3-sim-bridge $$run: FAIL"; status=1; fi; \
+	done; \
+	for m in $(ECO3_BRIDGE_MUTANTS); do mutant=$${m%%:*}; run=$${m#*:}; \
+	  log=$(ECO3_BRIDGE)/$$mutant/sim/verilator_$$run.log; \
+	  case $$mutant in copies) message="$(ECO3_BRIDGE_MESSAGE_copies)";; ack) message="$(ECO3_BRIDGE_MESSAGE_ack)";; esac; \
+	  grep -m 3 ERROR $$log; \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH FAIL' && grep -q "$$message" $$log; then \
+	    echo "eco3-sim-bridge: $$run failed on the mutant $$mutant, as it must"; \
+	  else echo "eco3-sim-bridge: $$run did NOT fail on the mutant $$mutant"; status=1; fi; \
+	done; exit $$status
+
 else
 # In a grade's make the copy and its cases are the release's, made by the release's own make.
 $(ECO3_SRC)/.done: FORCE

@@ -95,10 +95,11 @@ gives the proof's hints; nothing in them is believed. With the hints of the
 unchanged RTL's synthesis, the proof of the changed netlist ended with no
 answer (exit 2: one compare point undecided at the end of the hint ladder,
 then a clock gate without a partner), which is no pass; with the changed
-RTL's own synthesis as hints::
+RTL's own synthesis as hints (the log lines with the prover's name left
+out)::
 
-  equiv change2: 6_final 745666a10bfa9355, eqcheck exit 0            (EQUIVALENT)
-  equiv change2-unchanged: 6_final 18c2aeb35ec1cf70, eqcheck exit 1  (NOT-EQUIVALENT)
+  equiv change2: 6_final 745666a10bfa9355, exit 0            (EQUIVALENT)
+  equiv change2-unchanged: 6_final 18c2aeb35ec1cf70, exit 1  (NOT-EQUIVALENT)
   equiv-change2-bad: the unchanged engine was found unequal to the RTL with the change
 
 Not done

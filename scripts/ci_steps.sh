@@ -224,18 +224,23 @@ step grade-eco2-equiv 4 --needs grade-eco2-layout --locks cores-11 -- \
 
 # ECO 3 (the core side's read data loaded at the first access of a request only): the patched
 # copy, its new run in both simulators at both periods, each with the run on the core side
-# before ECO 3, which must fail; the change on revision B's routed top with ECO 2 in metal only
-# and on the grade's with new cells, the sign-off command's layout checks and the floorplan
-# check on each, and the proofs of each changed netlist and of its bad input
+# before ECO 3 and on the surviving mutant of its register, which must fail, and the control
+# side's checks (copies held while busy, ctl_ack in a control reset) with their runs on the
+# control side's two survivors; the
+# change on revision B's routed top with ECO 2 in metal only and on the grade's with new cells,
+# the sign-off command's layout checks and the floorplan check on each, and the proofs of each
+# changed netlist and of its bad input
 eco3_inputs="$eco2_inputs -o build/eco3/src/.done"
 step eco3-src 1 --needs eco2-src -- make -o kit -o build/eco1/src/.done $eco2_inputs eco3-src
-step eco3-sim 3 --needs eco3-src -- make $built $eco3_inputs eco3-sim eco3-sim-unmended eco3-sim-mutant
+step eco3-sim 3 --needs eco3-src -- make $built $eco3_inputs eco3-sim eco3-sim-unmended eco3-sim-mutant \
+  eco3-sim-bridge
 step eco3-grade-cases 1 --needs eco3-src,eco2-grade-cases -- \
   make $built $eco3_inputs -o build/eco1/src/tests/cases-1500mhz/.done -o build/eco2/src/tests/cases-1500mhz/.done \
   eco3-cases-1500mhz
 step eco3-grade-sim 3 --needs eco3-grade-cases -- \
   make $built $eco3_inputs -o build/eco1/src/tests/cases-1500mhz/.done -o build/eco2/src/tests/cases-1500mhz/.done \
-  -o build/eco3/src/tests/cases-1500mhz/.done eco3-sim eco3-sim-unmended eco3-sim-mutant ECO3_SIM_GRADE=1500mhz
+  -o build/eco3/src/tests/cases-1500mhz/.done eco3-sim eco3-sim-unmended eco3-sim-mutant eco3-sim-bridge \
+  ECO3_SIM_GRADE=1500mhz
 step revb-eco3-layout 4 --needs revb-eco2-layout,eco3-src -- \
   make $revb_built $eco3_inputs -o $revb_top_results/5_route.odb -o build/revb/eco2/results/asap7/ssd_top/base/5_route.odb \
   grade-eco3 $revb

@@ -626,8 +626,9 @@ are its whole sign-off runs, after the grade's engine's. `make release14-defs`
 checks revision B's DEF hashes (`runs/release-1.4.sha256`).
 
 ECO 3 is built in the same way on ECO 2's routed tops: `make eco3-src`,
-`make eco3-cases-1500mhz`, `make eco3-sim` and `make eco3-sim-unmended`
-(with `ECO3_SIM_GRADE=1500mhz` at 666 ps, both periods at once by
+`make eco3-cases-1500mhz`, `make eco3-sim`, `make eco3-sim-unmended`,
+`make eco3-sim-mutant` and `make eco3-sim-bridge` (with
+`ECO3_SIM_GRADE=1500mhz` at 666 ps, both periods at once by
 `make signoff-eco3-checks`), `make grade-eco3 GRADE=revb` (or
 `GRADE=1500mhz`) in `build/GRADE/eco3`, `make grade-eco3-equiv`,
 `make grade-eco3-own-checks`, `make grade-eco3-layout-signoff`,
@@ -749,19 +750,26 @@ committed.
   run's bad input is the RTL before ECO 2 (`make eco2-sim-unmended`).
 * The grade's ECO 2 removes two filler cells and moves one to make room for
   its two new cells; the frozen check holds every other cell in place.
-* Two mutants of the control side survive the draw of both ECO 2
-  configurations (run release-1.5; the draw passes at 86.7% of all and 90%
-  in control logic), and neither has a better test yet:
-  `cfg_rst_n` stuck at 1 in `ctl_ack`'s own reset, which makes `ctl_ack`
-  fall one `cfg_clk` edge late in a control reset, since `busy` and the
-  request level still clear it; a testbench check that `ctl_ack` is 0 from
-  the control reset's fourth edge while `cfg_rst_n` is low, in `cfg_reset`'s
-  resets at the acknowledge, would show it. And `take` stuck at 1 as the
-  copies' load enable, which lets the copies follow the port after the
-  master has seen `ctl_ack`; only an access done again after a core reset
-  that ends in the edge after `ctl_req` falls reads them then, so a master
-  that changes address and data as it lowers `ctl_req`, with a core reset
-  ending there, would show it.
+* Two mutants of the control side survive the sign-off command's draws of
+  the ECO 2 and ECO 3 configurations (runs release-1.5 and release-1.6-02;
+  the draws pass at 86.7% of all and 90% in control logic), since that
+  bench cannot show them: `cfg_rst_n` stuck at 1 in `ctl_ack`'s own reset,
+  which makes `ctl_ack` fall one `cfg_clk` edge late in a control reset, and
+  `take` stuck at 1 as the load condition of `access_address`, which lets
+  the copy follow `ctl_addr` while the control side is busy (the bench
+  changes a request's fields only as it raises the next request). Their
+  better test is `make eco3-sim-bridge` (run bridge-01,
+  `runs/bridge-01.rst`): two testbench checks of `tests/bridge/bench.patch`,
+  applied to a copy, that `ctl_ack` is 0 while the control side is in reset
+  and that the copies hold while it is busy, with a master that changes
+  `ctl_write`, `ctl_addr` and `ctl_wdata` as soon as it has seen `ctl_ack`.
+  ECO 3's runs and `cfg_reset` pass with them on the RTL with ECO 3 at
+  714 ps and 666 ps, and `cfg_reset` fails on the first mutant and
+  `rdata_resets` on the second. The checks read RTL paths, so they run only
+  in the project's own RTL simulations (in Verilator only), not in
+  the sign-off command's bench, whose draw still counts both mutants as
+  survivors. `make signoff` runs them since the commit after release 1.6;
+  run release-1.6-02 did not.
 
 * Revision B's worked change 1 (design plan, section Spare cells) is traced
   cell by cell through the netlist but was not made, simulated, proved or
