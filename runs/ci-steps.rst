@@ -341,3 +341,16 @@ CI of a59a9f6
 CI's own run of a59a9f6 (the 99 steps with d950dad's separate folders)
 passed in 5,715 s (95 minutes). Its step times are not on record here. CI
 stays over its 30-minute aim.
+
+Trial of 134a2d8 (the control side's checks)
+--------------------------------------------
+
+A clean clone of 134a2d8 with an empty HOME (``CI=true bash .ci/run``),
+alone on the machine: 99 of 99 steps passed in 6,469 s (108 minutes),
+``eco3-sim`` (339 s) and ``eco3-grade-sim`` (348 s) with
+``make eco3-sim-bridge`` among them. A first start of the trial lost its
+steps to a start with the machine's environment cleared (the kit step
+needs it) and to processes of that start left writing into the same
+folder; both were stopped and the trial was run again from a new clone,
+which is the run given here. CI stays over its 30-minute aim.
+
